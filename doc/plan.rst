@@ -1,0 +1,485 @@
+RXLL specification
+==================
+
+RXLL is the receive link layer of one 20-lane cache-coherent socket link. It
+is one hard block in ASAP7, clocked at 1.125 GHz, and a server socket places
+four copies, one for each link. The block takes two ten-lane PHY halves, each
+on its own forwarded clock, forms one x20 port or two x10 ports, corrects and
+checks 80-byte flits, restores their order after a replay, and hands two
+16-byte message slots per core cycle to the protocol layer. It returns
+acknowledges, replay requests and credits to the transmit link layer, and is
+configured over AXI4-Lite.
+
+The ports and registers are listed in ``doc/interface.rst``. This document
+gives the behaviour behind them, the clocking, the memories, the floorplan and
+the derived sizes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, hold / setup
+     - Logic
+   * - ``core_clk``
+     - chip clock tree
+     - 0.8889 ns
+     - 5 ns
+     - 10 / 27 ps
+     - everything after the elastic-buffer write side
+   * - ``rx_fclk_a``, ``rx_fclk_b``
+     - PHY, one per half
+     - 0.8886 ns
+     - 5 ns
+     - 10 / 27 ps
+     - capture flops and elastic-buffer storage of one half
+   * - ``cfg_clk``
+     - chip clock controller
+     - 1.7778 ns
+     - 5 ns
+     - 10 / 50 ps
+     - AXI4-Lite slave and configuration registers
+
+The forwarded clocks run at 1.125 GHz within 300 ppm and are asynchronous to
+``core_clk`` and to each other. The constraints use the fastest forwarded
+period (1.125 GHz plus 300 ppm). Every path between a forwarded clock and
+``core_clk`` is a listed crossing through a two-flop synchronizer or behind a
+synchronized Gray pointer, bounded by ``set_max_delay -ignore_clock_latency``
+of one forwarded period with the hold check removed.
+
+``cfg_clk`` is ``core_clk`` divided by two and phase aligned at the pins, so
+paths between the two are ordinary synchronous paths. A ``cfg_clk`` register
+is read by ``core_clk`` logic on any core edge, and a ``core_clk`` register is
+read by ``cfg_clk`` logic on the next configuration edge.
+
+Each reset is low active, asserted asynchronously, and released through a
+two-flop synchronizer in its own domain (``rxll_reset_sync``). In ``shift``
+mode and whenever ``test_mode`` is high the synchronizer is bypassed and the
+raw reset pin drives the domain. Every other flop has a synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_rst_a_n`` or ``rx_rst_b_n``
+  A PHY half reset is a retrain of its lanes. The write side of that half
+  returns to its hunt state (see Elastic buffer), and the core flushes the read
+  side of that half while the half shows reset through its synchronized status
+  bit. In x20 mode the core flushes both read sides and hunts for a flit that
+  both halves mark as first after a null, so the other half needs no reset of
+  its own and no reset crosses between the forwarded domains. The port
+  keeps its sequence state (expected number, window, requests). Flits in
+  flight are lost and are recovered by replay once later flits show the gap.
+  The first beats after the reset ends are discarded until a null flit has
+  been seen.
+
+``core_rst_n``
+  A core reset alone is a link restart. Every port state returns to sequence
+  0 with an empty window, the credit counters clear, and the error counters
+  clear. After it, a port stays down, with ``tl_ack_valid``,
+  ``tl_replay_valid`` and the message bus low for that port, until the link is
+  started (``CTRL.START`` seen high) and each PHY half of the port has been in
+  reset and released again. The remote transmitter then starts again at
+  sequence 0. In x20 mode port A needs both halves, in x10 mode port A needs
+  half A and port B half B. While ``core_rst_n`` is low the block ignores
+  ``pl_crd_valid`` and holds ``tl_crd_valid`` low.
+
+``cfg_rst_n``
+  A configuration reset alone returns the configuration registers to their
+  defaults and drops any AXI4-Lite transfer in progress. While it is low, and
+  in the first ``cfg_clk`` cycle in which the synchronized reset is high, the
+  slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
+  The core keeps the mode and replay timeout that it sampled at link start
+  until its own next reset, so the link keeps running.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Flit format
+-----------
+
+A flit is 80 bytes, held as a 640-bit vector in which byte ``j`` is bits
+``8j+7`` to ``8j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 5
+     - header, 48 bits, below
+   * - 6 to 69
+     - four 16-byte message slots, slot ``i`` in bytes ``6+16i`` to ``21+16i``
+   * - 70 to 73
+     - CRC-32 over bytes 0 to 69, least significant byte in byte 70
+   * - 74 to 79
+     - FEC check bytes, two for each of three interleaves
+
+.. list-table:: Header bits (bit 0 is bit 0 of byte 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type, 1 for a data flit
+   * - 11:4
+     - sequence number
+   * - 19:12
+     - acknowledge number, the last flit that the sender has received in order
+   * - 24:20, 29:25, 34:30, 39:35
+     - descriptor of slots 0 to 3: bit 0 valid, bits 3:1 message class (0 to
+       5), bit 4 virtual network (0 is VN0, 1 is VNA)
+   * - 43:40
+     - credit count returned, 0 for none
+   * - 46:44
+     - credit message class
+   * - 47
+     - credit virtual network
+
+The message classes are 0 HOM, 1 DRS, 2 NDR, 3 SNP, 4 NCS and 5 NCB.
+
+CRC
+~~~
+
+The CRC is the reflected CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7,
+initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF), as computed by zlib's
+``crc32`` over bytes 0 to 69 in order.
+
+FEC
+~~~
+
+Byte ``j`` belongs to interleave ``j mod 3``. Interleave ``k`` is the codeword
+``c_0 .. c_{n-1}`` with ``c_p`` = byte ``3p+k``, so ``n`` is 27, 27 and 26. Each
+codeword is a shortened Reed-Solomon code over GF(256), built on the primitive
+polynomial x^8+x^4+x^3+x^2+1 (0x11D) with alpha = 0x02, whose two check bytes
+are its last two positions (bytes 75 and 78, 76 and 79, 74 and 77). A valid
+codeword has zero syndromes
+
+    S0 = XOR over p of c_p, S1 = XOR over p of c_p * alpha^p.
+
+The receiver decodes each interleave alone:
+
+* S0 = 0 and S1 = 0: no error.
+* S0 != 0 and S1 = S0 * alpha^p for one position p < n: byte ``3p+k`` is
+  corrected by XOR with S0.
+* anything else: the interleave is uncorrectable and the flit fails.
+
+A flit passes when no interleave is uncorrectable, the CRC of the corrected
+bytes 0 to 69 equals the corrected bytes 70 to 73, and its type is 1. Every
+other flit fails and is dropped.
+
+Lane mapping
+~~~~~~~~~~~~
+
+Each lane carries 16 bits per beat, ``phy_a_data[16l+15:16l]`` for lane ``l``
+of half A. Bits 7:0 of a lane carry the lower-numbered byte. Each lane carries
+consecutive flit bytes, so a burst of up to three bytes on one lane touches
+each interleave at most once and is corrected.
+
+* x20: lane ``l`` (0 to 9 on half A, 10 to 19 on half B as its lanes 0 to 9)
+  carries bytes ``4l+2b`` and ``4l+2b+1`` in beat ``b``. A flit takes two beats
+  of both halves.
+* x10: lane ``l`` (0 to 9) of a half carries bytes ``8l+2b`` and ``8l+2b+1`` in
+  beat ``b``. A flit takes four beats. Half A feeds port A and half B port B.
+
+A null flit is sent as valid low on every beat of one flit time (two beats in
+x20 on both halves, four in x10). It is never written into the elastic buffer.
+The transmitter sends a null at least once every 512 flits on each port, and
+in x20 on both halves in the same flit time.
+
+Receive path
+------------
+
+Capture
+~~~~~~~
+
+``rxll_capture`` registers the 160 data bits and the valid of one half on the
+rising edge of its forwarded clock, in lane groups of 16 flops placed over
+each lane's pins. At the pins data and valid change from 160 ps to 470 ps
+after the forwarded clock's rising edge, and are captured on the next edge.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+``rxll_elastic_buffer`` holds ``EB_DEPTH`` entries of 162 bits: 160 data bits,
+a start-of-flit bit (``sof``) and a first-after-null bit (``first``). Write and
+read pointers are Gray coded over ``2 * EB_DEPTH`` codes and cross through
+two-flop synchronizers. The write side, in the forwarded clock domain:
+
+* after its reset, hunts: it discards valid beats until it sees a beat with
+  valid low;
+* then writes every valid beat, counting beats modulo the beats of a flit (two
+  in x20, four in x10); ``sof`` is set on beat 0 of each flit, and ``first`` on
+  beat 0 of the first flit after a valid-low beat;
+* restarts the beat count at every valid-low beat.
+
+The write side does not check for a full buffer. The depth bound below keeps
+the occupancy inside the buffer for the stated clock offset and null cadence.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+The core reads beats straight into the port's flit register, with no beat
+register between. A read needs the beat to be visible through the
+synchronized write pointer.
+
+* x20: beat ``b`` of a flit is read from both halves together, only in a cycle
+  in which both halves have a beat. Flits enter stage A at most every other
+  cycle.
+* x10: port A reads beat ``b`` only in cycles where ``cycle mod 4 = b``, and
+  port B where ``cycle mod 4 = (b + 2) mod 4``, counted by a free-running
+  two-bit counter that ``core_rst_n`` clears. A beat that is not yet visible
+  waits a full rotation of four cycles. So each port's flit completes at a
+  fixed phase, and port B's flit reaches each stage two cycles after port A's.
+
+The read side checks the marks. It discards beats until the head of a half
+holds ``first``. It reads beat 0 only when the head holds ``sof``, and beats 1
+to 3 only when the head does not; a mismatch discards up to the next
+``first``.
+
+In x20 the two halves must hold the same flit. While hunting, the read side
+starts a flit only when both heads hold ``first`` in the same read. If one
+head holds ``first`` and the other half has shown no beat for four cycles,
+the read side discards that ``first`` beat and hunts on. If, at beat 0 of a
+running link, one head holds ``first`` and the other does not, the halves are
+misaligned: both are discarded up to the next ``first``, and the
+``ERROR.ALIGN`` bit is set. Every null thus checks the alignment again.
+
+Least elastic-buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A written beat is visible to the reader after at most three core edges (one
+edge to sample the Gray pointer, two synchronizer stages). In x10 it then
+waits at most three more cycles for its phase. While the oldest beat waits,
+the writer adds one beat per cycle, so at most seven beats stand behind it,
+and the entry being written makes eight. Between nulls the writer can gain
+600 ppm of 2,048 beats (x10), 1.23 beats. The least working depth is
+therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less
+(three edges, one cycle of phase, 0.61 beats). ``EB_DEPTH`` is 10 or 12, chosen
+from the placed instance count.
+
+Pipeline
+--------
+
+The pipeline takes one flit every two core cycles from either port. Cycle
+numbers count from the edge that loads a flit's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - A
+     - flit register complete, port known
+   * - 1
+     - S
+     - six syndrome bytes and the raw CRC of bytes 0 to 69
+   * - 2
+     - L
+     - error position and value of each interleave
+   * - 3
+     - C
+     - corrected flit, and the CRC correction term from the corrected bytes
+   * - 4
+     - K
+     - verdict, sequence check, port state update, delivery or park decision
+   * - 5
+     - D
+     - bypass register loaded, or window write issued
+   * - 6, 7
+     - M
+     - slots 0 and 1, then slots 2 and 3, on the message bus flops
+
+In-order latency runs from the edge that reads a flit's first beat to the
+edge that puts its last two slots on the bus: 8 cycles in x20 and 10 in x10,
+against the limit of 12. At the pins the bench sees this plus the capture
+flop, the synchronizer and the phase wait, and holds pin-to-bus latency of a
+flit that arrives in order, with no contention, to at most 17 cycles in x20
+and 19 in x10.
+
+Sequence check, replay and the reorder window
+---------------------------------------------
+
+Port state
+~~~~~~~~~~
+
+Each port keeps
+
+* ``E``, the next expected sequence number (8 bits, 0 after a core reset);
+* a presence bitmap of ``W`` entries, with ``W`` = 64 per port in x10 and 128
+  for port A in x20;
+* ``req``, one outstanding replay request, and its timer;
+* ``fails``, a count of failed flits not yet answered by a request;
+* ``last_rmt_ack``, the last remote acknowledge forwarded (255 after a core
+  reset).
+
+A flit with sequence number ``S`` is at distance ``d = (S - E) mod 256``.
+Window entry ``S mod W`` holds it.
+
+One update point per cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage K and the drain both change a port's state. Each port's state is
+written once per cycle. In a cycle, the drain decision is made first on the
+registered state, and stage K then judges its flit against ``E`` and the
+bitmap as they stand after that drain commit. A park made by stage K is seen
+by the drain from the next cycle. Every delivery, by bypass or by drain,
+clears the entry of the number delivered, and ``E`` advances when a flit is
+committed to the output order.
+
+Stage K
+~~~~~~~
+
+For a flit of port ``p`` in stage K, judged after the same cycle's drain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Action
+   * - fails
+     - dropped, ``fails`` + 1
+   * - passes, ``d = 0``, bus free for its two cycles
+     - delivered by bypass, ``E`` + 1
+   * - passes, ``d = 0``, bus taken
+     - parked at ``E mod W`` (always free), delivered by the drain
+   * - passes, ``0 < d < W``, entry empty
+     - parked
+   * - passes, ``d >= W`` or entry present
+     - dropped as a duplicate
+
+A flit that is delivered or parked is accepted. Its header credit return (a
+non-zero count) is forwarded once, on ``tl_rmt_crd_*``, in the cycle after
+stage K. A duplicate never forwards it again.
+
+The remote acknowledge of every passing flit, accepted or duplicate, is
+forwarded on ``tl_rmt_ack_*`` when it is newer than ``last_rmt_ack``, that is
+when ``(ack - last_rmt_ack) mod 256`` lies in 1 to 128. The transmitter
+writes its current acknowledge into a flit each time it sends or replays it,
+before the CRC and FEC are computed. A replayed flit therefore never carries
+an acknowledge older than one already received, and the range check only
+removes repeats. Without that transmitter rule no range can separate a stale
+acknowledge from a new one once they are more than 128 apart.
+
+Drain
+~~~~~
+
+In each cycle the drain of a port commits entry ``E`` when it is present and
+the bus is free for two cycles: it issues the window read of ``E mod W``,
+clears the entry, and advances ``E``. A drain commit and a bypass both take
+the two bus cycles that follow the cycle after the decision. The port whose
+flit is in stage K decides first (its drain, then its bypass); the other
+port's drain takes the bus only if it is still free. Which port's drain goes
+first in a cycle with no flit in stage K is free.
+
+Replay requests
+~~~~~~~~~~~~~~~
+
+A port raises a selective replay request for ``E`` (``tl_replay_valid`` for
+one cycle, with ``tl_replay_seq = E``) in any cycle in which no request is
+outstanding, entry ``E`` is not present, and either some entry is present or
+``fails`` is above zero. A request raised while ``fails`` is above zero takes
+one from it. The request is outstanding until ``E`` advances. While it is
+outstanding its timer counts core cycles, and when it reaches
+``REPLAY_TIMEOUT`` the request is raised again and the timer restarts.
+
+These rules cover the cases of the design review: a failure while a request
+is outstanding (R2), and a failure while the drain is active (a present entry
+at ``E``), are both counted and requested when the drain stops at the hole.
+
+The transmitter answers a request by sending that one flit again, and
+ignores a request for a number that it has not sent.
+
+Acknowledge
+~~~~~~~~~~~
+
+``tl_ack_seq`` is ``E - 1``, valid while the port is running.
+
+The remote's replay buffer holds ``W`` flits, so no accepted flit reaches
+``E + W`` and the entry of ``E`` is always free when a flit parks there.
+
+Credits
+-------
+
+``rxll_credit`` holds 24 counters of 8 bits, one for each port, virtual
+network and message class. Each cycle the protocol layer may return one
+credit on each of its two lanes (``pl_crd_*``). A lane with a class above 5
+is ignored and sets ``ERROR.CRD_CLASS``. A counter at 255 holds and sets
+``ERROR.CRD_OVF``.
+
+The return arbiter offers one non-zero counter at a time on ``tl_crd_*``,
+round robin over the 24 counters, with ``tl_crd_count`` the counter's value
+up to 15. The offer is held stable until ``tl_crd_ready``. In the cycle of the
+handshake the counter loses the count offered and gains that cycle's
+returns. Two returns on one counter in one cycle add two. Every counter
+update takes effect in the cycle after the return.
+
+Message bus
+-----------
+
+The bus carries two 16-byte slots per cycle, ``pl_msg_data[127:0]`` for the
+lower slot. A delivered flit takes two consecutive cycles, slots 0 and 1 and
+then slots 2 and 3. ``pl_msg_valid`` is high in a cycle in which at least one
+of its two slots is valid, and ``pl_msg_slot_valid``, ``pl_msg_class`` and
+``pl_msg_vn`` are copied from the slot descriptors. The protocol layer has no
+backpressure; its buffers are governed by credits.
+
+Configuration
+-------------
+
+The configuration registers live on ``cfg_clk``. The core samples
+``CTRL.X20`` and ``REPLAY_TIMEOUT`` when it first sees ``CTRL.START`` high
+after its reset (link start). The status and error counters live on
+``core_clk`` and are cleared by ``core_rst_n``. The register map is in
+``doc/interface.rst``.
+
+Test
+----
+
+Scan is full, with 21 chains, each inside one clock domain: ``scan_in[15:0]``
+and ``scan_out[15:0]`` on ``core_clk``, bits 16 and 17 on ``rx_fclk_a``, 18
+and 19 on ``rx_fclk_b``, and 20 on ``cfg_clk``. ``test_mode`` bypasses the
+reset synchronizers, which stay out of the chains. ``scan_en`` drives the test
+enable of every clock gate. The RTL declares the scan ports and ties
+``scan_out`` low; the flow swaps the flops for scan flops and stitches the
+chains by location.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - x10 mode
+     - x20 mode
+   * - ``u_pay0``, ``u_pay1``
+     - ``fakeram7_64x256``
+     - port A, slots 0 and 1 in ``u_pay0``, slots 2 and 3 in ``u_pay1``
+     - entries 0 to 63
+   * - ``u_pay2``, ``u_pay3``
+     - ``fakeram7_64x256``
+     - port B, same split
+     - entries 64 to 127
+   * - ``u_tag0``, ``u_tag1``
+     - ``fakeram7_64x28``
+     - port A, port B
+     - entries 0 to 63, 64 to 127
+
+A tag entry holds the four slot descriptors (bits 19:0) and the sequence
+number (bits 27:20). The macros are single port. A parked flit needs one
+write cycle and a drained flit one read cycle, and a flit takes two cycles,
+so one bank serves both at line rate. A bank takes one access per cycle.
+The write of a parked flit is issued in stage D, the cycle after stage K, and
+a drain read is issued in the cycle after its commit. When both fall on one
+bank in one cycle, the read goes first and the write waits one cycle in a
+holding register. No read of that bank can follow in the next cycle, because
+the drain's two bus cycles block a second commit. A read of an entry in any
+cycle after its write returns the new data.
