@@ -483,3 +483,136 @@ bank in one cycle, the read goes first and the write waits one cycle in a
 holding register. No read of that bank can follow in the next cycle, because
 the drain's two bus cycles block a second commit. A read of an entry in any
 cycle after its write returns the new data.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, min / max
+     - Counted from
+   * - ``phy_a_*``, ``phy_b_*``
+     - ``rx_fclk_a``, ``rx_fclk_b``
+     - 160 / 470 ps
+     - the forwarded clock pin
+   * - ``pl_*``
+     - ``core_clk``
+     - 0 / 400 ps
+     - the mean clock arrival at the block's registers
+   * - ``tl_*``
+     - ``core_clk``
+     - 0 / 445 ps
+     - the mean clock arrival
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 0 / 800 ps
+     - the mean clock arrival
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, ``shift`` mode only
+     - 0 / 1,000 ps
+     - the mean clock arrival
+
+A PHY beat is captured on the forwarded edge after the one that launched it.
+Its setup window is 888.6 - 470 = 418.6 ps, less the pin-to-flop wire and
+the setup time, plus the capture flop's clock insertion. Its hold window is
+the 160 ps minimum less the insertion, so the forwarded-clock insertion of at
+most 120 ps leaves at least 40 ps of hold margin before the flop's own hold
+time.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees
+4 fF. The load is a neighbour's input buffer (about 0.6 fF) and 20 um of M4
+or M5 wire to it (0.17 fF/um, 3.4 fF), since the neighbours abut the block
+and register their ports near the edge.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2:1, sized at RTL freeze for 52% starting
+utilization. Starting utilization counts the synthesized cells, before scan
+and repair, and the six macros:
+
+    core area = (synthesized cell area + 6,400 um2) / 0.52
+
+The macros take 4 x 33.25 x 46.8 + 2 x 14.63 x 6.0 = 6,400 um2. The SRAM row
+sets the width. West to east it holds ``u_pay0``, an 18 um channel,
+``u_pay1``, a central gap of 50 um, ``u_pay2``, an 18 um channel and
+``u_pay3``: 4 x 33.25 + 18 + 50 + 18 = 219 um. Every fakeram pin (521 on a
+64x256) lies on one M4 edge, so each pin edge gets its own routing space.
+``u_pay0`` and ``u_pay1`` are mirrored so that their pins face east, and
+``u_pay2`` and ``u_pay3`` are not, so their pins face west. ``u_pay0`` and
+``u_pay3`` face their own channels, and ``u_pay1`` and ``u_pay2`` face the
+central gap, which holds the tag macros, the window control, the output
+select and the message bus flops under the ``pl_`` pins. Signals cross the
+macros on M5 to M7, since the macros block only M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - north, 47 um
+     - the SRAM row, flush with the north core edge
+   * - middle
+     - flit assembly, FEC, CRC and sequence check, flowing north
+   * - south, about 20 um
+     - capture flops above their pins, lane by lane, half A in the west and
+       half B in the east, each half's elastic buffer just north of it
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``pl_*`` and ``tl_*``, with ``core_clk`` and ``core_rst_n`` in the
+       middle
+   * - west
+     - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
+   * - south
+     - ``phy_a_*`` in the west half and ``phy_b_*`` in the east half, in the
+       PHY's lane order west to east, each forwarded clock and its reset in
+       the middle of its half's lanes
+   * - east
+     - ``scan_*``, ``test_mode``
+
+Signals use M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh and M7
+straps, which carry the block's supply pins. For static IR drop each 64x256
+macro draws 4 mW and each 64x28 1 mW, and the limit is 2.5% of the supply on
+each rail. Chip integration adds its own drop above the block's M7 pins, so
+the block's share of the chip budget must be agreed at the top level.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew or spread
+   * - ``core_clk``
+     - at most 350 ps, to match both neighbours
+     - at most 80 ps, SRAM clock pins included and at most 30 ps early
+   * - ``rx_fclk_a``, ``rx_fclk_b`` to capture flops
+     - at most 120 ps
+     - at most 20 ps within a lane's 16 capture flops, 50 ps across a half
+   * - ``cfg_clk``
+     - balanced to the mean insertion of ``core_clk``
+     - within 40 ps of that mean
+
+``core_clk`` is built with low-Vt buffers routed on M5 and above, and clock
+gates at the leaves. The six SRAM clock pins hang on an early branch at most
+30 ps ahead of the mean, with the flop spread held to 50 ps. The fakeram
+inputs need 50 ps of hold at every corner, so one to three hold buffers per
+SRAM input are allowed for in its channel.
+
+Each forwarded clock has a short tree of its own for its 161 capture flops,
+with a spine along the south band and one leaf buffer per lane. The
+elastic-buffer storage hangs on a second branch.
+
+``cfg_clk`` paths to and from ``core_clk`` are synchronous, so the
+``cfg_clk`` tree must end within 40 ps of the core tree's mean insertion, or
+the hold checks between the two fail by the difference.
