@@ -84,7 +84,10 @@ Reset of one domain alone
   clear. After it, a port stays down, with ``tl_ack_valid``,
   ``tl_replay_valid`` and the message bus low for that port, until the link is
   started (``CTRL.START`` seen high) and each PHY half of the port has been in
-  reset and released again. The remote transmitter then starts again at
+  reset and released again. A half reset that ends after the core reset
+  counts, whether it ends before or after link start, so a port whose resets
+  follow the power-up order comes up as soon as ``CTRL.START`` is seen. The
+  remote transmitter then starts again at
   sequence 0. In x20 mode port A needs both halves, in x10 mode port A needs
   half A and port B half B. While ``core_rst_n`` is low the block ignores
   ``pl_crd_valid`` and holds ``tl_crd_valid`` low.
@@ -345,14 +348,14 @@ For a flit of port ``p`` in stage K, judged after the same cycle's drain:
      - Action
    * - fails
      - dropped, ``fails`` + 1
+   * - passes, ``d >= W`` or entry present
+     - dropped as a duplicate
    * - passes, ``d = 0``, bus free for its two cycles
      - delivered by bypass, ``E`` + 1
    * - passes, ``d = 0``, bus taken
-     - parked at ``E mod W`` (always free), delivered by the drain
+     - parked at ``E mod W``, delivered by the drain
    * - passes, ``0 < d < W``, entry empty
      - parked
-   * - passes, ``d >= W`` or entry present
-     - dropped as a duplicate
 
 A flit that is delivered or parked is accepted. Its header credit return (a
 non-zero count) is forwarded once, on ``tl_rmt_crd_*``, in the cycle after
@@ -387,14 +390,25 @@ outstanding, entry ``E`` is not present, and either some entry is present or
 ``fails`` is above zero. A request raised while ``fails`` is above zero takes
 one from it. The request is outstanding until ``E`` advances. While it is
 outstanding its timer counts core cycles, and when it reaches
-``REPLAY_TIMEOUT`` the request is raised again and the timer restarts.
+``REPLAY_TIMEOUT`` the request is raised again and the timer restarts. A
+repeat takes nothing from ``fails``. ``fails`` is 8 bits and holds at 255, so
+it counts more than ``W`` failures.
+
+The request is judged on the registered state, so it can be raised in the
+cycle in which ``E`` advances. That costs at most one needless replay. A
+failed duplicate also counts in ``fails``, so after a recovery a request can
+stay outstanding for an ``E`` that the transmitter has not sent yet, and it
+repeats every ``REPLAY_TIMEOUT`` cycles until flit ``E`` arrives.
 
 These rules cover the cases of the design review: a failure while a request
 is outstanding (R2), and a failure while the drain is active (a present entry
 at ``E``), are both counted and requested when the drain stops at the hole.
 
 The transmitter answers a request by sending that one flit again, and
-ignores a request for a number that it has not sent.
+ignores a request for a number that it has not sent. A flit lost whole (in a
+retrain, or discarded while a half hunts) leaves no trace when no later flit
+follows it, so the transmitter must also resend its oldest unacknowledged
+flit when its acknowledge has not advanced for a timeout of its own.
 
 Acknowledge
 ~~~~~~~~~~~
@@ -403,6 +417,88 @@ Acknowledge
 
 The remote's replay buffer holds ``W`` flits, so no accepted flit reaches
 ``E + W`` and the entry of ``E`` is always free when a flit parks there.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The replay rules are checked by two Murphi models in ``model/murphi``, which
+you run with ``make model``. Each runs on four threads with a limit of five
+minutes. The target also builds copies of the models with one rule broken,
+and fails unless the verifier reports every one of them.
+
+The message model (``replay_messages.m``) holds a transmitter with a replay
+buffer of ``W`` = 4 flits and sequence numbers modulo 8, a FIFO channel two
+flits deep that can corrupt or lose a flit, a lossy one-entry path for replay
+requests, and the receiver as specified, whose request timer may fire at any
+time. An acknowledge is newer when ``(ack - last_rmt_ack) mod 8`` lies in 1
+to 4, the 8-bit rule scaled down. The model checks that every flit is
+delivered exactly once and in order, that no flit parks over a present entry
+or outside the window, that the entry of ``E`` is free when flit ``E`` parks
+there, that no stale acknowledge is forwarded and no new one held back, and
+that every run ends with all flits delivered.
+
+The pipeline model (``stage_k_pipeline.m``) steps one x20 port edge by edge
+with ``W`` = 8 in two banks of four entries and a flit in stage K at most
+every other cycle. It holds the drain decision, the bus reservation, the
+bypass register, the park write with its holding register, the drain read and
+the single-port banks. It checks the data of both bus cycles of every flit,
+the order on the bus, one access per bank and cycle, that no write overwrites
+an entry before its read, and progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time, 4 threads
+   * - ``replay_messages``
+     - 5,415,845
+     - 64 s
+   * - ``stage_k_pipeline``
+     - 1,288,473
+     - 79 s
+
+The models leave out the x10 arbitration between the two ports, the credit
+fields, and channels deeper than two flits (a channel of three took 248 s).
+Each case below was found by a model while its rules were written, and is
+kept as a broken copy in the model target. The rules above contain the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Fix
+   * - copy of ``E`` while ``E`` is parked
+     - flit 0 parks at ``E`` because the bus is taken, and a copy of 0 arrives
+       before the drain and parks over it
+     - a passing flit whose entry is present is a duplicate, also at ``d`` = 0
+   * - a repeat takes a failure (R2)
+     - 0 fails and is requested, 1 fails while the request is outstanding,
+       and the timer repeat takes the count, so 1 is never requested
+     - a repeat takes nothing from ``fails``
+   * - ``fails`` too narrow
+     - four failures in a row, then idle, with a 2-bit count
+     - ``fails`` counts more than ``W``
+   * - whole loss at the tail
+     - flits are lost whole and no later flit follows
+     - the transmitter resends its oldest unacknowledged flit on a timeout of
+       its own
+   * - older acknowledge on a replay (R7)
+     - without the transmitter rule, a replayed flit carries an acknowledge
+       four behind, which looks new
+     - the transmitter writes its current acknowledge into every flit it sends
+   * - drain and stage K write the state apart (R1)
+     - the drain commits 1 while stage K parks 2, the stage K write overwrites
+       the drain's, and 1 drains twice
+     - one update point per port and cycle
+   * - bypass beside a drain commit
+     - flit ``E`` bypasses in the cycle of a drain commit, and two commits
+       share the bus cycles and the bypass register
+     - a bypass needs the bus free, otherwise the flit parks
+   * - park write meets a drain read
+     - the park and the drain read fall on one bank in one cycle
+     - the write waits one cycle in the holding register
 
 Credits
 -------
