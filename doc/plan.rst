@@ -202,16 +202,20 @@ Capture
 
 ``rxll_capture`` registers the 160 data bits and the valid of one half on the
 rising edge of its forwarded clock, in lane groups of 16 flops placed over
-each lane's pins. At the pins data and valid change from 160 ps to 470 ps
+each lane's pins. The valid flop resets to 1, so that a reset is never taken
+for a null and the write side hunts for a real one. At the pins data and valid change from 160 ps to 470 ps
 after the forwarded clock's rising edge, and are captured on the next edge.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
 ``rxll_elastic_buffer`` holds ``EB_DEPTH`` entries of 162 bits: 160 data bits,
-a start-of-flit bit (``sof``) and a first-after-null bit (``first``). Write and
-read pointers are Gray coded over ``2 * EB_DEPTH`` codes and cross through
-two-flop synchronizers. The write side, in the forwarded clock domain:
+a start-of-flit bit (``sof``) and a first-after-null bit (``first``). The
+write pointer is Gray coded over ``2 * EB_DEPTH`` codes and crosses to the
+core through a two-flop synchronizer. The write side never checks for a full
+buffer, so the read pointer stays in the core domain. The storage has no
+reset, and a read only ever returns a beat written since the last flush. The
+write side, in the forwarded clock domain:
 
 * after its reset, hunts: it discards valid beats until it sees a beat with
   valid low;
@@ -245,9 +249,11 @@ to 3 only when the head does not; a mismatch discards up to the next
 ``first``.
 
 In x20 the two halves must hold the same flit. While hunting, the read side
-starts a flit only when both heads hold ``first`` in the same read. If one
-head holds ``first`` and the other half has shown no beat for four cycles,
-the read side discards that ``first`` beat and hunts on. If, at beat 0 of a
+starts a flit only when both heads hold ``first`` in the same read. A
+``first`` beat that has waited four cycles at its head without a ``first`` on
+the other half is discarded, and the read side hunts on. Note that a rule on
+the other half's idle cycles would not serve, because both halves are idle
+during every null. If, at beat 0 of a
 running link, one head holds ``first`` and the other does not, the halves are
 misaligned: both are discarded up to the next ``first``, and the
 ``ERROR.ALIGN`` bit is set. Every null thus checks the alignment again.

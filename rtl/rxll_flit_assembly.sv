@@ -1,0 +1,227 @@
+// Flit assembly and bifurcation
+
+module rxll_flit_assembly (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         x20,
+  input  logic         link_started,
+
+  // elastic buffer of half A
+  output logic         rd_a_flush,
+  output logic         rd_a_en,
+  input  logic         rd_a_visible,
+  input  logic [159:0] rd_a_data,
+  input  logic         rd_a_sof,
+  input  logic         rd_a_first,
+
+  // elastic buffer of half B
+  output logic         rd_b_flush,
+  output logic         rd_b_en,
+  input  logic         rd_b_visible,
+  input  logic [159:0] rd_b_data,
+  input  logic         rd_b_sof,
+  input  logic         rd_b_first,
+
+  input  logic [1:0]   half_in_reset,
+
+  // stage A
+  output logic         asm_valid,
+  output logic         asm_port,
+  output logic [639:0] asm_flit,
+
+  // status
+  output logic [1:0]   port_running,
+  output logic [1:0]   port_receiving,
+  output logic         err_align
+);
+
+  logic [1:0]            visible;
+  logic [1:0]            sof;
+  logic [1:0]            first;
+  logic [1:0][159:0]     data;
+  logic [1:0]            phase;
+  logic [1:0][1:0]       port_phase;
+  logic [1:0]            hunting;
+  logic [1:0]            hunting_next;
+  logic [1:0][1:0]       beat;
+  logic [1:0][1:0]       beat_next;
+  logic [1:0][1:0]       wait_count;
+  logic [1:0]            alone;
+  logic [1:0]            seen_reset;
+  logic [1:0]            restarted;
+  logic [1:0]            flush;
+  logic [1:0]            discard;
+  logic [7:0]            load;
+  logic [1:0]            done;
+  logic                  misaligned;
+  logic [639:0]          flit_a;
+  logic [639:0]          flit_b;
+
+  assign visible = {rd_b_visible, rd_a_visible};
+  assign sof = {rd_b_sof, rd_a_sof};
+  assign first = {rd_b_first, rd_a_first};
+  assign data = {rd_b_data, rd_a_data};
+
+  // Run the phase counter
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // Port B runs two cycles behind port A
+  assign port_phase[0] = phase;
+  assign port_phase[1] = phase + 2'd2;
+
+  // Count the cycles that a first mark waits for its partner in x20
+  assign alone[0] = visible[0] && first[0] && !(visible[1] && first[1]);
+  assign alone[1] = visible[1] && first[1] && !(visible[0] && first[0]);
+
+  always_ff @(posedge core_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (!core_rst_n || !alone[h] || !hunting[0]) begin
+        wait_count[h] <= 2'd0;
+      end else if (wait_count[h] != 2'd3) begin
+        wait_count[h] <= wait_count[h] + 2'd1;
+      end
+    end
+  end
+
+  // Schedule the reads
+  always_comb begin
+    flush = 2'b00;
+    discard = 2'b00;
+    load = '0;
+    done = 2'b00;
+    misaligned = 1'b0;
+    hunting_next = hunting;
+    beat_next = beat;
+
+    if (x20) begin
+      hunting_next[1] = 1'b1;
+      if (half_in_reset != 2'b00 || !port_running[0]) begin
+        flush = 2'b11;
+        hunting_next[0] = 1'b1;
+      end else if (hunting[0]) begin
+        if (visible == 2'b11 && first == 2'b11) begin
+          load[0] = 1'b1;
+          hunting_next[0] = 1'b0;
+          beat_next[0] = 2'd1;
+        end else begin
+          // Drop a first mark that has waited four cycles, so that a lone
+          // mark cannot hold its half while the other half runs on
+          for (int h = 0; h < 2; h++) begin
+            discard[h] = visible[h] && (!first[h] || (alone[h] && wait_count[h] == 2'd3));
+          end
+        end
+      end else if (visible == 2'b11) begin
+        if (beat[0] == 2'd0) begin
+          if (first[0] != first[1]) begin
+            discard = 2'b11;
+            misaligned = 1'b1;
+            hunting_next[0] = 1'b1;
+          end else if (sof == 2'b11) begin
+            load[0] = 1'b1;
+            beat_next[0] = 2'd1;
+          end else begin
+            hunting_next[0] = 1'b1;
+          end
+        end else begin
+          if (sof == 2'b00) begin
+            load[1] = 1'b1;
+            beat_next[0] = 2'd0;
+            done[0] = 1'b1;
+          end else begin
+            hunting_next[0] = 1'b1;
+          end
+        end
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (half_in_reset[p] || !port_running[p]) begin
+          flush[p] = 1'b1;
+          hunting_next[p] = 1'b1;
+        end else if (hunting[p]) begin
+          if (visible[p] && !first[p]) begin
+            discard[p] = 1'b1;
+          end else if (visible[p] && port_phase[p] == 2'd0) begin
+            load[4*p] = 1'b1;
+            hunting_next[p] = 1'b0;
+            beat_next[p] = 2'd1;
+          end
+        end else if (visible[p] && port_phase[p] == beat[p]) begin
+          if (sof[p] == (beat[p] == 2'd0)) begin
+            load[4*p+int'(beat[p])] = 1'b1;
+            beat_next[p] = beat[p] + 2'd1;
+            done[p] = beat[p] == 2'd3;
+          end else begin
+            hunting_next[p] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Drive the elastic buffers
+  assign rd_a_flush = flush[0];
+  assign rd_b_flush = flush[1];
+  assign rd_a_en = discard[0] || load[3:0] != 4'd0;
+  assign rd_b_en = discard[1] || (x20 ? load[3:0] != 4'd0 : load[7:4] != 4'd0);
+
+  // Update the port state
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hunting <= 2'b11;
+      beat <= '0;
+      asm_valid <= 1'b0;
+      asm_port <= 1'b0;
+      err_align <= 1'b0;
+    end else begin
+      hunting <= hunting_next;
+      beat <= beat_next;
+      asm_valid <= done != 2'b00;
+      asm_port <= done[1];
+      err_align <= misaligned;
+    end
+  end
+
+  // Restart each port after a core reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      seen_reset <= 2'b00;
+      restarted <= 2'b00;
+      port_running <= 2'b00;
+    end else begin
+      seen_reset <= seen_reset | half_in_reset;
+      restarted <= restarted | (seen_reset & ~half_in_reset);
+      port_running[0] <= link_started && restarted[0] && (restarted[1] || !x20);
+      port_running[1] <= link_started && restarted[1] && !x20;
+    end
+  end
+
+  assign port_receiving = port_running & ~hunting;
+
+  // Load the flit registers straight from the buffers
+  for (genvar j = 0; j < 80; j++) begin : flit_byte
+    localparam int X20_LANE = j / 4;
+    localparam int X20_HALF = X20_LANE / 10;
+    localparam int X20_BIT = 16 * (X20_LANE % 10) + 8 * (j % 2);
+    localparam int X20_BEAT = (j % 4) / 2;
+    localparam int X10_BIT = 16 * (j / 8) + 8 * (j % 2);
+    localparam int X10_BEAT = (j % 8) / 2;
+
+    always_ff @(posedge core_clk) begin
+      if (x20 ? load[X20_BEAT] : load[X10_BEAT]) begin
+        flit_a[8*j +: 8] <= x20 ? data[X20_HALF][X20_BIT +: 8] : data[0][X10_BIT +: 8];
+      end
+      if (load[4+X10_BEAT]) begin
+        flit_b[8*j +: 8] <= data[1][X10_BIT +: 8];
+      end
+    end
+  end
+
+  assign asm_flit = asm_port ? flit_b : flit_a;
+
+endmodule
