@@ -1,0 +1,75 @@
+# RXLL receive link layer, sign-off configuration
+include = "signoff/rxll.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two and phase aligned at the pins
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/rxll/synth.v"
+odb = "build/rxll/final.odb"
+gds = "build/rxll/final.gds"
+
+# SRAMs, with models of their own because the kit ships empty stubs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/model/fakeram7_64x28.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rxll_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxll_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL ties scan_out low"
+
+# Port drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_a.wr_code", "u_eb_b.wr_code"]
+reason = "Gray-coded write pointer of each elastic buffer, two flops on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_a.entry*", "u_eb_b.entry*"]
+reason = "elastic-buffer entries, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a_rst_sync.sync_stage", "u_rx_b_rst_sync.sync_stage"]
+reason = "a PHY half's synchronized reset, brought to core_clk as the half-in-reset status bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.x20"]
+reason = "mode sampled at link start, quasi-static, synchronized on each forwarded clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_a_n", "rx_rst_b_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_a_n", "rx_rst_b_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the reset pins are held still while the chains shift"

@@ -1,0 +1,2391 @@
+// RXLL top-level testbench
+
+`timescale 1ns/1ps
+
+module rxll_tb;
+  import rxll_tb_pkg::*;
+
+  localparam int HIST = 512;
+  localparam int TXN_RING = 8192;
+  localparam int CREDIT_INIT = 32;
+  localparam real LATENCY_LIMIT_X20 = 17.0;
+  localparam real LATENCY_LIMIT_X10 = 19.0;
+
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_CTRL    = 12'h004;
+  localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS  = 12'h00C;
+  localparam logic [11:0] ADDR_ERROR   = 12'h010;
+  localparam logic [11:0] ADDR_FAIL    = 12'h020;
+  localparam logic [11:0] ADDR_CORR    = 12'h028;
+  localparam logic [11:0] ADDR_REPLAY  = 12'h030;
+  localparam logic [11:0] ADDR_DUP     = 12'h038;
+
+  localparam int ERR_NONE = -1;
+  localparam int ERR_SINGLE = 0;
+  localparam int ERR_BURST = 1;
+  localparam int ERR_FAIL = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_ONCE = 3;
+
+  // DUT ports
+  logic         core_clk = 0;
+  logic         core_rst_n = 0;
+  logic         rx_fclk_a = 0;
+  logic         rx_rst_a_n = 0;
+  logic [159:0] phy_a_data = '0;
+  logic         phy_a_valid = 0;
+  logic         rx_fclk_b = 0;
+  logic         rx_rst_b_n = 0;
+  logic [159:0] phy_b_data = '0;
+  logic         phy_b_valid = 0;
+  logic         pl_msg_valid;
+  logic         pl_msg_port;
+  logic [1:0]   pl_msg_slot_valid;
+  logic [5:0]   pl_msg_class;
+  logic [1:0]   pl_msg_vn;
+  logic [255:0] pl_msg_data;
+  logic [1:0]   pl_crd_valid = '0;
+  logic [1:0]   pl_crd_port = '0;
+  logic [1:0]   pl_crd_vn = '0;
+  logic [5:0]   pl_crd_class = '0;
+  logic [1:0]   tl_ack_valid;
+  logic [15:0]  tl_ack_seq;
+  logic [1:0]   tl_replay_valid;
+  logic [15:0]  tl_replay_seq;
+  logic [1:0]   tl_rmt_ack_valid;
+  logic [15:0]  tl_rmt_ack_seq;
+  logic [1:0]   tl_rmt_crd_valid;
+  logic [1:0]   tl_rmt_crd_vn;
+  logic [5:0]   tl_rmt_crd_class;
+  logic [7:0]   tl_rmt_crd_count;
+  logic         tl_crd_valid;
+  logic         tl_crd_ready = 0;
+  logic         tl_crd_port;
+  logic         tl_crd_vn;
+  logic [2:0]   tl_crd_class;
+  logic [3:0]   tl_crd_count;
+  logic         cfg_clk = 0;
+  logic         cfg_rst_n = 0;
+  logic         s_axi_awvalid = 0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [20:0]  scan_in = '0;
+  logic [20:0]  scan_out;
+
+  rxll dut (.*);
+
+  // Run state
+  string test_name = "";
+  real   core_period = 0.8889;
+  real   fclk_period [2];
+  real   fclk_phase [2];
+  int    errors = 0;
+  int    core_cycle = 0;
+  bit    x20 = 1;
+  bit    port_live [2];
+  bit    quiet_required = 0;
+  int    core_live_edge = 1 << 30;
+  int    core_quiet_from = 1 << 30;
+  bit    counters_exact = 1;
+  bit    ack_end_check = 1;
+
+  // Data files
+  flit_t        kat_flit [0:31];
+  beat_word_t   kat_beat [0:31];
+  logic [647:0] err_mask [0:218];
+  logic [7:0]   link_case [0:11];
+  // Arrays of queues keep power-of-two sizes. Verilator drops the contents
+  // of a queue pushed through an index it cannot prove in range.
+  int           mask_index [4][2][$];
+  int           kat_flit_count;
+  int           kat_beat_count;
+
+  // Beats on the way to the pins
+  typedef struct {
+    logic       valid;
+    beat_word_t data;
+    int         txn;
+    int         beat;
+  } beat_t;
+
+  beat_t half_queue [2][$];
+  beat_t on_pins [2];
+  bit    window_on [2];
+  bit    released [2];
+  int    edges_since_release [2];
+  bit    release_request [2];
+  bit    release_aligned [2];
+  real   release_not_before [2];
+  real   release_time [2];
+
+  // Transmitter, one per port
+  bit         tx_live [2];
+  bit         tx_on [2];
+  int         tx_new_left [2];
+  int         next_serial [2];
+  int         ack_serial [2];
+  logic [7:0] rmt_ack_now [2];
+  bit         ack_step_one [2];
+  int         since_null [2];
+  int         null_gap_max [2];
+  int         null_permille [2];
+  int         start_nulls [2];
+  int         force_data [2];
+  bit         hold_replays [2];
+  int         replay_queue [2][$];
+  int         new_error_queue [2][$];
+  int         replay_error_queue [2][$];
+  int         random_error_permille [2];
+  bit         random_error_fail [2];
+  int         slot_permille [2];
+  bit         all_slots [2];
+  bit         allow_empty [2];
+  int         header_credit_permille = 500;
+  int         credit_pool [2][2][6];
+  int         pool_extra [2][2][6];
+  bit         one_half_null = 0;
+  int         nulls_sent [2];
+  int         null_marks [2][$];
+  int         flits_sent [2];
+  bit         ack_sent [2][256];
+  logic [7:0] last_good_ack [2];
+  bit         any_good_ack [2];
+  int         exp_fail [2];
+  int         exp_corr [2];
+  int         copies_total [2];
+  int         discards_total [2];
+
+  // History by serial number
+  int           hist_serial [2][HIST];
+  logic [19:0]  hist_desc [2][HIST];
+  logic [511:0] hist_slots [2][HIST];
+  logic [7:0]   hist_credit [2][HIST];
+  bit           hist_credited [2][HIST];
+  int           hist_copies [2][HIST];
+  int           hist_discards [2][HIST];
+  int           hist_first_txn [2][HIST];
+
+  // Transmissions
+  int         txn_count = 0;
+  int         txn_port [TXN_RING];
+  int         txn_serial [TXN_RING];
+  int         txn_error [TXN_RING];
+  logic [7:0] txn_ack [TXN_RING];
+  real        txn_capture [TXN_RING];
+  bit         txn_discard [TXN_RING];
+
+  // Receive side
+  int         bus_serial [2];
+  int         phase_first_serial [2];
+  int         second_pending = -1;
+  int         second_serial = 0;
+  logic [7:0] last_rmt_ack [2];
+  int         replay_seen [2];
+  int         replay_log_seq [2][$];
+  int         replay_log_cycle [2][$];
+  int         last_delivery_cycle [2];
+  bit         down_reported [2];
+  int         deliveries [2];
+  bit         latency_on = 0;
+  real        latency_max = 0.0;
+  int         latency_count = 0;
+
+  // Protocol layer and credit model
+  int  pl_buffer [2][2][6];
+  int  pl_fifo [$];
+  int  pl_return_permille = 1000;
+  int  credit_model [2][2][6];
+  int  ready_mode = READY_ALWAYS;
+  int  ready_once_cycle = -1;
+  bit  offer_held = 0;
+  logic [8:0] offer_last;
+  int  return_pending_lane [2];
+  bit  return_pending_valid [2];
+  bit  return_pending_counted [2];
+  bit  garbage_returns = 0;
+
+  typedef struct {
+    int cycle;
+    int lane;
+    int port;
+    int vn;
+    int cls;
+  } directed_return_t;
+
+  directed_return_t directed_returns [$];
+
+  // Start from known values, since gate-level runs fill the rest at random
+  function automatic void clear_state();
+    for (int i = 0; i < 2; i++) begin
+      port_live[i] = 0;
+      on_pins[i].valid = 0;
+      on_pins[i].txn = -1;
+      window_on[i] = 0;
+      released[i] = 0;
+      edges_since_release[i] = 0;
+      release_request[i] = 0;
+      release_aligned[i] = 0;
+      release_not_before[i] = 0.0;
+      release_time[i] = 0.0;
+      tx_live[i] = 0;
+      nulls_sent[i] = 0;
+      flits_sent[i] = 0;
+      discards_total[i] = 0;
+      deliveries[i] = 0;
+      last_delivery_cycle[i] = 0;
+      down_reported[i] = 0;
+      return_pending_lane[i] = -1;
+      return_pending_valid[i] = 0;
+      return_pending_counted[i] = 0;
+      last_good_ack[i] = 8'd255;
+      reset_port_state(i);
+    end
+    for (int i = 0; i < TXN_RING; i++) begin
+      txn_port[i] = 0;
+      txn_serial[i] = -1;
+      txn_error[i] = ERR_NONE;
+      txn_capture[i] = 0.0;
+      txn_discard[i] = 0;
+    end
+    clear_credit_model();
+  endfunction
+
+  // Report and stop
+  // Stay quiet once stopped, because the simulator finishes the time step
+  // after $finish
+  bit stopped = 0;
+
+  function automatic void stop_run(string verdict);
+    if (stopped)
+      return;
+    stopped = 1;
+    $display("%s", verdict);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (stopped)
+      return;
+    errors++;
+    $display("ERROR at %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, message);
+    if (errors >= 25) begin
+      $display("stopping after %0d errors", errors);
+      stop_run("BENCH FAIL");
+    end
+  endfunction
+
+  function automatic void progress(string message);
+    if (!stopped)
+      $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic int window_size();
+    return x20 ? 128 : 64;
+  endfunction
+
+  function automatic int beats_per_flit();
+    return x20 ? 2 : 4;
+  endfunction
+
+  function automatic int port_count();
+    return x20 ? 1 : 2;
+  endfunction
+
+  function automatic int half_count();
+    return x20 ? 2 : 1;
+  endfunction
+
+  function automatic int port_of_half(int half);
+    return x20 ? 0 : half;
+  endfunction
+
+  function automatic bit port_window_on(int port);
+    return x20 ? (window_on[0] || window_on[1]) : window_on[port];
+  endfunction
+
+  // Clocks
+  initial begin : core_clock
+    real next_edge;
+    void'($value$plusargs("period_ns=%f", core_period));
+    next_edge = 0.0;
+    forever begin
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      if (core_clk)
+        cfg_clk = ~cfg_clk;
+    end
+  end
+
+  task automatic forwarded_clock(input int half);
+    real next_edge;
+    #0.001;
+    next_edge = fclk_phase[half];
+    forever begin
+      next_edge += fclk_period[half] / 2.0;
+      #(next_edge - $realtime);
+      if (half == 0)
+        rx_fclk_a = ~rx_fclk_a;
+      else
+        rx_fclk_b = ~rx_fclk_b;
+    end
+  endtask
+
+  initial begin
+    fclk_period[0] = 0.8889;
+    fclk_period[1] = 0.8889;
+    fclk_phase[0] = 0.1 + 0.001 * $urandom_range(700);
+    fclk_phase[1] = 0.1 + 0.001 * $urandom_range(700);
+    #0.0005;
+    fclk_period[0] = core_period;
+    fclk_period[1] = core_period;
+    fork
+      forwarded_clock(0);
+      forwarded_clock(1);
+    join_none
+  end
+
+  task automatic set_ppm(input int half, input real ppm);
+    fclk_period[half] = core_period / (1.0 + ppm * 1.0e-6);
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 100000.0;
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+    stop_run("BENCH FAIL");
+  end
+
+  // Error masks
+  function automatic flit_t pick_mask(int kind);
+    int mode_index = x20 ? 0 : 1;
+    int count = mask_index[kind][mode_index].size();
+    int row = mask_index[kind][mode_index][$urandom_range(count - 1)];
+    return err_mask[row][639:0];
+  endfunction
+
+  // Transmitter
+  function automatic int serial_of_seq(int port, int seq);
+    int serial = ack_serial[port] + 1 + ((seq - (ack_serial[port] + 1)) & 255);
+    if (serial >= next_serial[port])
+      return -1;
+    return serial;
+  endfunction
+
+  function automatic bit take_credit(int port, output int vn, output int cls);
+    int start = $urandom_range(11);
+    for (int i = 0; i < 12; i++) begin
+      int pick = (start + i) % 12;
+      if (credit_pool[port][pick / 6][pick % 6] > 0) begin
+        vn = pick / 6;
+        cls = pick % 6;
+        credit_pool[port][vn][cls]--;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int new_flit(int port);
+    int serial = next_serial[port];
+    int index = serial % HIST;
+    logic [19:0] descriptors = '0;
+    logic [511:0] slots;
+    logic [7:0] credit = '0;
+    int vn;
+    int cls;
+    int taken = 0;
+
+    // window of the remote replay buffer
+    if (serial - (ack_serial[port] + 1) >= window_size())
+      return -1;
+
+    // slot descriptors within the credits held
+    for (int slot = 0; slot < 4; slot++) begin
+      bit want = all_slots[port] || ($urandom_range(999) < slot_permille[port]);
+      if (want && take_credit(port, vn, cls)) begin
+        descriptors[5*slot +: 5] = {vn[0], cls[2:0], 1'b1};
+        taken++;
+      end else if (all_slots[port]) begin
+        for (int undo = 0; undo < slot; undo++)
+          credit_pool[port][descriptors[5*undo+4]][descriptors[5*undo+1 +: 3]]++;
+        return -1;
+      end
+    end
+    if (taken == 0 && !allow_empty[port])
+      return -1;
+
+    // payload tagged with its serial number
+    for (int slot = 0; slot < 4; slot++)
+      slots[128*slot +: 128] = {serial, 7'd0, port[0], 6'd0, slot[1:0], $urandom, $urandom, 16'hA5C3};
+
+    if ($urandom_range(999) < header_credit_permille)
+      credit = {1'($urandom_range(1)), 3'($urandom_range(5)), 4'($urandom_range(15, 1))};
+
+    hist_serial[port][index] = serial;
+    hist_desc[port][index] = descriptors;
+    hist_slots[port][index] = slots;
+    hist_credit[port][index] = credit;
+    hist_credited[port][index] = 0;
+    hist_copies[port][index] = 0;
+    hist_discards[port][index] = 0;
+    hist_first_txn[port][index] = -1;
+    next_serial[port]++;
+    if (tx_new_left[port] > 0)
+      tx_new_left[port]--;
+    return serial;
+  endfunction
+
+  function automatic void push_null(int port);
+    beat_t item;
+    item.valid = 0;
+    item.txn = -1;
+    for (int beat = 0; beat < beats_per_flit(); beat++) begin
+      item.beat = beat;
+      item.data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      if (x20) begin
+        half_queue[0].push_back(item);
+        half_queue[1].push_back(item);
+      end else begin
+        half_queue[port].push_back(item);
+      end
+    end
+    nulls_sent[port]++;
+    null_marks[port].push_back(next_serial[port]);
+    if (null_marks[port].size() > 64)
+      void'(null_marks[port].pop_front());
+  endfunction
+
+  function automatic void transmit(int port, int serial, bit is_replay);
+    int index = serial % HIST;
+    int error_kind = ERR_NONE;
+    int txn = txn_count % TXN_RING;
+    flit_t flit;
+    beat_t item;
+
+    // current acknowledge, written on every send
+    if (ack_step_one[port])
+      rmt_ack_now[port] += 1;
+    else
+      rmt_ack_now[port] += 8'($urandom_range(2));
+
+    // error for this copy
+    if (is_replay && replay_error_queue[port].size() > 0)
+      error_kind = replay_error_queue[port].pop_front();
+    else if (!is_replay && new_error_queue[port].size() > 0)
+      error_kind = new_error_queue[port].pop_front();
+    else if ($urandom_range(999) < random_error_permille[port])
+      error_kind = random_error_fail[port] ? ERR_FAIL : $urandom_range(1);
+
+    flit = '0;
+    flit[47:0] = pack_header(serial[7:0], rmt_ack_now[port], hist_desc[port][index], hist_credit[port][index]);
+    flit[48 +: 512] = hist_slots[port][index];
+    flit = encode(flit);
+    if (error_kind != ERR_NONE)
+      flit ^= pick_mask(error_kind);
+
+    txn_port[txn] = port;
+    txn_serial[txn] = serial;
+    txn_error[txn] = error_kind;
+    txn_ack[txn] = rmt_ack_now[port];
+    txn_capture[txn] = 0.0;
+    txn_discard[txn] = 0;
+    txn_count++;
+    if (hist_first_txn[port][index] < 0)
+      hist_first_txn[port][index] = txn;
+    hist_copies[port][index]++;
+    copies_total[port]++;
+    ack_sent[port][rmt_ack_now[port]] = 1;
+    if (error_kind == ERR_FAIL)
+      exp_fail[port]++;
+    else if (error_kind != ERR_NONE)
+      exp_corr[port]++;
+
+    // map onto the lanes
+    item.txn = txn;
+    for (int beat = 0; beat < beats_per_flit(); beat++) begin
+      for (int half = 0; half < half_count(); half++) begin
+        item.beat = beat;
+        item.valid = !(one_half_null && half == 0);
+        item.data = flit_beat(flit, x20, half, beat);
+        half_queue[x20 ? half : port].push_back(item);
+      end
+    end
+    if (one_half_null) begin
+      one_half_null = 0;
+      txn_discard[txn] = 1;
+      hist_discards[port][index]++;
+      since_null[port] = null_gap_max[port] - 6;
+    end
+    flits_sent[port]++;
+  endfunction
+
+  // Decide one flit time of a port
+  function automatic void produce(int port);
+    int serial = -1;
+    bit is_replay = 0;
+    bit want_null = 1;
+
+    if (tx_live[port]) begin
+      if (start_nulls[port] > 0) begin
+        start_nulls[port]--;
+        want_null = 1;
+      end else if (since_null[port] >= null_gap_max[port]) begin
+        want_null = 1;
+      end else if (force_data[port] > 0) begin
+        want_null = 0;
+      end else begin
+        want_null = ($urandom_range(999) < null_permille[port]);
+      end
+    end
+
+    if (!want_null) begin
+      while (!hold_replays[port] && replay_queue[port].size() > 0 && serial < 0) begin
+        serial = serial_of_seq(port, replay_queue[port].pop_front());
+        is_replay = (serial >= 0);
+      end
+      if (serial < 0 && tx_on[port] && tx_new_left[port] != 0)
+        serial = new_flit(port);
+    end
+    if (force_data[port] > 0)
+      force_data[port]--;
+
+    if (serial < 0) begin
+      push_null(port);
+      since_null[port] = 0;
+    end else begin
+      transmit(port, serial, is_replay);
+      since_null[port]++;
+    end
+  endfunction
+
+  // Beat capture bookkeeping at a forwarded edge
+  function automatic void note_capture(int half);
+    beat_t item = on_pins[half];
+    int txn;
+    int port;
+    int index;
+    bit in_reset = (half == 0) ? !rx_rst_a_n : !rx_rst_b_n;
+
+    if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= 1)
+      window_on[half] = 0;
+    if (!item.valid || item.txn < 0 || item.beat != 0)
+      return;
+
+    txn = item.txn;
+    port = txn_port[txn];
+    index = txn_serial[txn] % HIST;
+    if ($realtime > txn_capture[txn])
+      txn_capture[txn] = $realtime;
+    if (port_window_on(port) && !txn_discard[txn]) begin
+      txn_discard[txn] = 1;
+      discards_total[port]++;
+      if (hist_serial[port][index] == txn_serial[txn])
+        hist_discards[port][index]++;
+    end
+    if (!txn_discard[txn] && txn_error[txn] != ERR_FAIL) begin
+      last_good_ack[port] = txn_ack[txn];
+      any_good_ack[port] = 1;
+    end
+  endfunction
+
+  function automatic void drive_pins(int half, beat_t item);
+    if (half == 0) begin
+      phy_a_valid = item.valid;
+      phy_a_data = item.data;
+    end else begin
+      phy_b_valid = item.valid;
+      phy_b_data = item.data;
+    end
+    on_pins[half] = item;
+  endfunction
+
+  // PHY half driver, data 160 to 470 ps after the forwarded edge
+  task automatic drive_half(input int half);
+    beat_t item;
+    real skew;
+    forever begin
+      if (half == 0)
+        @(posedge rx_fclk_a);
+      else
+        @(posedge rx_fclk_b);
+      note_capture(half);
+      edges_since_release[half]++;
+
+      if (half_queue[half].size() > 0) begin
+        item = half_queue[half].pop_front();
+      end else begin
+        item.valid = 0;
+        item.txn = -1;
+        item.beat = 0;
+        item.data = '0;
+        if (tx_live[port_of_half(half)])
+          fail($sformatf("bench: half %0d ran out of beats", half));
+      end
+
+      skew = 0.160 + 0.001 * $urandom_range(310);
+      #(skew);
+      drive_pins(half, item);
+
+      // release a reset so that a flit starts on the third edge after it
+      if (release_request[half] && $realtime >= release_not_before[half] &&
+          (!release_aligned[half] || (item.valid && item.beat == beats_per_flit() - 2))) begin
+        if (half == 0)
+          rx_rst_a_n = 1;
+        else
+          rx_rst_b_n = 1;
+        release_request[half] = 0;
+        released[half] = 1;
+        release_time[half] = $realtime;
+        edges_since_release[half] = 0;
+      end
+    end
+  endtask
+
+  // Keep both queues ahead of their drivers. The feeder may run after a
+  // driver on the same edge, so it keeps at least two flit times queued.
+  always @(posedge rx_fclk_a or posedge rx_fclk_b) begin
+    int port;
+    port = 0;
+    while (port < port_count()) begin
+      while (half_queue[x20 ? 0 : port].size() < 2 * beats_per_flit() + 2)
+        produce(port);
+      port++;
+    end
+  end
+
+  initial begin
+    on_pins[0].valid = 0;
+    on_pins[0].txn = -1;
+    on_pins[1].valid = 0;
+    on_pins[1].txn = -1;
+    #0.002;
+    fork
+      drive_half(0);
+      drive_half(1);
+    join_none
+  end
+
+  // Message bus
+  function automatic void compare_slots(int port, int serial, int upper);
+    int index = serial % HIST;
+    logic [19:0] descriptors = hist_desc[port][index];
+    for (int i = 0; i < 2; i++) begin
+      int slot = 2 * upper + i;
+      logic [4:0] descriptor = descriptors[5*slot +: 5];
+      if (pl_msg_slot_valid[i] !== descriptor[0])
+        fail($sformatf("port %0d seq %0d slot %0d: slot valid expected %0d, seen %0d",
+                       port, serial & 255, slot, descriptor[0], pl_msg_slot_valid[i]));
+      else if (descriptor[0]) begin
+        if (pl_msg_class[3*i +: 3] !== descriptor[3:1] || pl_msg_vn[i] !== descriptor[4])
+          fail($sformatf("port %0d seq %0d slot %0d: class/vn expected %0d/%0d, seen %0d/%0d",
+                         port, serial & 255, slot, descriptor[3:1], descriptor[4],
+                         pl_msg_class[3*i +: 3], pl_msg_vn[i]));
+        if (pl_msg_data[128*i +: 128] !== hist_slots[port][index][128*slot +: 128])
+          fail($sformatf("port %0d seq %0d slot %0d: data expected %h, seen %h",
+                         port, serial & 255, slot, hist_slots[port][index][128*slot +: 128],
+                         pl_msg_data[128*i +: 128]));
+      end
+    end
+  endfunction
+
+  function automatic void complete_flit(int port, int serial, bit upper_seen);
+    int index = serial % HIST;
+    logic [19:0] descriptors = hist_desc[port][index];
+    int txn;
+    real latency;
+
+    if (hist_copies[port][index] == hist_discards[port][index])
+      fail($sformatf("port %0d seq %0d delivered, but each of its %0d copies was sent while the half was in reset or before the next null",
+                     port, serial & 255, hist_copies[port][index]));
+
+    // pin-to-bus latency of flits sent once
+    if (latency_on && upper_seen && hist_copies[port][index] == 1) begin
+      txn = hist_first_txn[port][index];
+      latency = ($realtime - core_period - txn_capture[txn]) / core_period;
+      latency_count++;
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+
+    // hand the messages to the protocol layer
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [4:0] descriptor = descriptors[5*slot +: 5];
+      if (descriptor[0]) begin
+        int vn = descriptor[4];
+        int cls = descriptor[3:1];
+        pl_buffer[port][vn][cls]++;
+        if (pl_buffer[port][vn][cls] > CREDIT_INIT)
+          fail($sformatf("port %0d vn %0d class %0d: protocol-layer buffer overflow", port, vn, cls));
+        pl_fifo.push_back(port * 12 + vn * 6 + cls);
+      end
+    end
+    bus_serial[port]++;
+    deliveries[port]++;
+    last_delivery_cycle[port] = core_cycle;
+  endfunction
+
+  function automatic void monitor_bus();
+    int port;
+    int serial;
+    int index;
+    bit lower;
+    bit upper;
+
+    if (core_cycle < 3)
+      return;
+    if (core_cycle >= core_quiet_from) begin
+      second_pending = -1;
+      if (pl_msg_valid)
+        fail($sformatf("message on port %0d while core_rst_n is in reset or the link is down", pl_msg_port));
+      return;
+    end
+    if (!pl_msg_valid) begin
+      if (second_pending >= 0)
+        fail($sformatf("port %0d seq %0d: second bus cycle missing", second_pending, second_serial & 255));
+      second_pending = -1;
+      return;
+    end
+
+    port = pl_msg_port;
+    if (quiet_required || core_cycle >= core_quiet_from) begin
+      fail($sformatf("message on port %0d while the link is down", port));
+      return;
+    end
+    if (x20 && port != 0)
+      fail("pl_msg_port is 1 in x20 mode");
+    if (pl_msg_slot_valid == 2'b00)
+      fail("pl_msg_valid high with no slot valid");
+    if (!port_live[port]) begin
+      fail($sformatf("message on port %0d, which is not running", port));
+      return;
+    end
+
+    // second cycle of a flit
+    if (second_pending >= 0) begin
+      if (second_pending != port) begin
+        fail($sformatf("port %0d seq %0d: second bus cycle missing", second_pending, second_serial & 255));
+        second_pending = -1;
+      end else begin
+        compare_slots(port, second_serial, 1);
+        complete_flit(port, second_serial, 1);
+        second_pending = -1;
+        return;
+      end
+    end
+
+    // first visible cycle, skipping flits with no valid slot
+    forever begin
+      serial = bus_serial[port];
+      if (serial >= next_serial[port]) begin
+        fail($sformatf("port %0d: message seen, but every flit sent (up to seq %0d) was delivered",
+                       port, (serial - 1) & 255));
+        return;
+      end
+      index = serial % HIST;
+      lower = hist_desc[port][index][0] || hist_desc[port][index][5];
+      upper = hist_desc[port][index][10] || hist_desc[port][index][15];
+      if (lower || upper)
+        break;
+      complete_flit(port, serial, 0);
+    end
+
+    if (lower) begin
+      compare_slots(port, serial, 0);
+      if (upper) begin
+        second_pending = port;
+        second_serial = serial;
+      end else begin
+        complete_flit(port, serial, 0);
+      end
+    end else begin
+      compare_slots(port, serial, 1);
+      complete_flit(port, serial, 1);
+    end
+  endfunction
+
+  // Acknowledge, replay and forwarded remote fields
+  function automatic void monitor_link_outputs();
+    if (core_cycle < 3)
+      return;    for (int port = 0; port < 2; port++) begin
+      bit down = quiet_required || core_cycle >= core_quiet_from || (x20 && port == 1);
+      logic [7:0] seq;
+      int serial;
+      int delta;
+
+      if (down && (tl_ack_valid[port] || tl_replay_valid[port] || tl_rmt_ack_valid[port] || tl_rmt_crd_valid[port])) begin
+        if (!down_reported[port])
+          fail($sformatf("port %0d: tl_ack/tl_replay/tl_rmt_ack/tl_rmt_crd valid %b%b%b%b while the port is down (reported once)",
+                         port, tl_ack_valid[port], tl_replay_valid[port], tl_rmt_ack_valid[port], tl_rmt_crd_valid[port]));
+        down_reported[port] = 1;
+        continue;
+      end
+      if (!port_live[port])
+        continue;
+
+      // acknowledge E - 1
+      if (tl_ack_valid[port]) begin
+        seq = tl_ack_seq[8*port +: 8];
+        delta = (seq - ack_serial[port]) & 255;
+        if (delta >= 128)
+          fail($sformatf("port %0d: acknowledge moved back from %0d to %0d", port, ack_serial[port] & 255, seq));
+        else if (ack_serial[port] + delta >= next_serial[port])
+          fail($sformatf("port %0d: acknowledge %0d of a flit not yet sent", port, seq));
+        else
+          ack_serial[port] += delta;
+
+        // flits with no valid slot show only through the acknowledge
+        while (bus_serial[port] <= ack_serial[port] && second_pending != port &&
+               hist_desc[port][bus_serial[port] % HIST][0] == 0 && hist_desc[port][bus_serial[port] % HIST][5] == 0 &&
+               hist_desc[port][bus_serial[port] % HIST][10] == 0 && hist_desc[port][bus_serial[port] % HIST][15] == 0)
+          complete_flit(port, bus_serial[port], 0);
+        if (ack_serial[port] + 1 - bus_serial[port] > 4)
+          fail($sformatf("port %0d: acknowledge %0d runs ahead of the bus at seq %0d", port, seq, bus_serial[port] & 255));
+        if (bus_serial[port] > ack_serial[port] + 1)
+          fail($sformatf("port %0d: seq %0d delivered before it was acknowledged (ack %0d)",
+                         port, (bus_serial[port] - 1) & 255, seq));
+      end
+
+      // replay request for E
+      if (tl_replay_valid[port]) begin
+        seq = tl_replay_seq[8*port +: 8];
+        replay_seen[port]++;
+        replay_log_seq[port].push_back(seq);
+        replay_log_cycle[port].push_back(core_cycle);
+        delta = (seq - bus_serial[port]) & 255;
+        if (delta > 4)
+          fail($sformatf("port %0d: replay request for seq %0d, but the bus waits for seq %0d",
+                         port, seq, bus_serial[port] & 255));
+        replay_queue[port].push_back(seq);
+      end
+
+      // newer remote acknowledge only
+      if (tl_rmt_ack_valid[port]) begin
+        seq = tl_rmt_ack_seq[8*port +: 8];
+        delta = (seq - last_rmt_ack[port]) & 255;
+        if (delta < 1 || delta > 128)
+          fail($sformatf("port %0d: remote acknowledge %0d forwarded after %0d, not newer", port, seq, last_rmt_ack[port]));
+        if (!ack_sent[port][seq])
+          fail($sformatf("port %0d: remote acknowledge %0d was never sent", port, seq));
+        else if (((rmt_ack_now[port] - seq) & 255) >= 128)
+          fail($sformatf("port %0d: remote acknowledge %0d is ahead of the transmitter", port, seq));
+        last_rmt_ack[port] = seq;
+      end
+
+      // header credit, once for each accepted flit
+      if (tl_rmt_crd_valid[port]) begin
+        logic [7:0] credit = {tl_rmt_crd_vn[port], tl_rmt_crd_class[3*port +: 3], tl_rmt_crd_count[4*port +: 4]};
+        bit found = 0;
+        if (credit[3:0] == 0)
+          fail($sformatf("port %0d: header credit forwarded with count 0", port));
+        for (serial = bus_serial[port] - 8; serial < next_serial[port] && !found; serial++) begin
+          int index = (serial + HIST) % HIST;
+          if (serial >= phase_first_serial[port] && hist_serial[port][index] == serial &&
+              !hist_credited[port][index] && hist_credit[port][index] == credit) begin
+            hist_credited[port][index] = 1;
+            found = 1;
+          end
+        end
+        if (!found)
+          fail($sformatf("port %0d: header credit vn %0d class %0d count %0d matches no accepted flit still owed one",
+                         port, credit[7], credit[6:4], credit[3:0]));
+      end
+    end
+  endfunction
+
+  // Local credit return, the transmit link layer side
+  function automatic void credit_side();
+    int take_port = 0;
+    int take_vn = 0;
+    int take_cls = 0;
+    int take_count = 0;
+    int returns [2][2][6];
+    logic [8:0] offer = {tl_crd_port, tl_crd_vn, tl_crd_class, tl_crd_count};
+    bit dut_live = core_cycle >= core_live_edge;
+
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++)
+          returns[port][vn][cls] = 0;
+
+    if (!dut_live && core_cycle >= core_quiet_from + 1 && tl_crd_valid)
+      fail("tl_crd_valid high while core_rst_n is in reset");
+
+    if (dut_live && tl_crd_valid) begin
+      if (tl_crd_count == 0 || tl_crd_class > 5)
+        fail($sformatf("credit offer with class %0d count %0d", tl_crd_class, tl_crd_count));
+      if (offer_held && offer !== offer_last)
+        fail($sformatf("credit offer changed before ready: %h to %h", offer_last, offer));
+      if (tl_crd_ready && tl_crd_class <= 5) begin
+        take_port = tl_crd_port;
+        take_vn = tl_crd_vn;
+        take_cls = tl_crd_class;
+        take_count = tl_crd_count;
+        if (take_count > credit_model[take_port][take_vn][take_cls])
+          fail($sformatf("credit offer port %0d vn %0d class %0d count %0d, but only %0d were returned",
+                         take_port, take_vn, take_cls, take_count, credit_model[take_port][take_vn][take_cls]));
+        credit_pool[take_port][take_vn][take_cls] += take_count;
+      end
+      offer_held = !tl_crd_ready;
+      offer_last = offer;
+    end else begin
+      if (dut_live && offer_held)
+        fail("credit offer withdrawn before ready");
+      offer_held = 0;
+    end
+
+    // returns sampled at this edge
+    for (int lane = 0; lane < 2; lane++) begin
+      if (return_pending_valid[lane] && return_pending_counted[lane] && dut_live) begin
+        int code = return_pending_lane[lane];
+        returns[code / 12][(code / 6) % 2][code % 6]++;
+      end
+    end
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++) begin
+          int value = credit_model[port][vn][cls] + returns[port][vn][cls];
+          if (take_count > 0 && port == take_port && vn == take_vn && cls == take_cls)
+            value -= take_count;
+          credit_model[port][vn][cls] = (value > 255) ? 255 : value;
+        end
+
+    // ready for the next edge
+    case (ready_mode)
+      READY_ALWAYS: tl_crd_ready <= 1;
+      READY_RANDOM: tl_crd_ready <= ($urandom_range(3) != 0);
+      READY_ONCE:   tl_crd_ready <= (core_cycle + 1 == ready_once_cycle);
+      default:      tl_crd_ready <= 0;
+    endcase
+  endfunction
+
+  // Credit returns of the protocol layer, two lanes
+  function automatic void return_side();
+    logic [1:0] valid = '0;
+    logic [1:0] port = '0;
+    logic [1:0] vn = '0;
+    logic [5:0] cls = '0;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      int code = -1;
+      bit counted = 1;
+
+      // directed returns take the lane
+      foreach (directed_returns[i]) begin
+        if (directed_returns[i].cycle == core_cycle + 1 && directed_returns[i].lane == lane) begin
+          code = directed_returns[i].port * 12 + directed_returns[i].vn * 6 + (directed_returns[i].cls % 6);
+          cls[3*lane +: 3] = directed_returns[i].cls[2:0];
+          counted = (directed_returns[i].cls <= 5) && (core_cycle + 1 >= core_live_edge);
+          if (counted)
+            pool_extra[directed_returns[i].port][directed_returns[i].vn][directed_returns[i].cls]++;
+          valid[lane] = 1;
+          port[lane] = directed_returns[i].port[0];
+          vn[lane] = directed_returns[i].vn[0];
+        end
+      end
+
+      if (code < 0 && garbage_returns) begin
+        code = $urandom_range(23);
+        counted = 0;
+        valid[lane] = 1;
+        port[lane] = code / 12;
+        vn[lane] = (code / 6) % 2;
+        cls[3*lane +: 3] = 3'(code % 6);
+      end
+
+      if (code < 0 && pl_fifo.size() > 0 && $urandom_range(999) < pl_return_permille) begin
+        code = pl_fifo.pop_front();
+        pl_buffer[code / 12][(code / 6) % 2][code % 6]--;
+        valid[lane] = 1;
+        port[lane] = code / 12;
+        vn[lane] = (code / 6) % 2;
+        cls[3*lane +: 3] = 3'(code % 6);
+      end
+
+      return_pending_valid[lane] = valid[lane];
+      return_pending_lane[lane] = code;
+      return_pending_counted[lane] = counted;
+    end
+
+    while (directed_returns.size() > 0 && directed_returns[0].cycle <= core_cycle + 1)
+      void'(directed_returns.pop_front());
+
+    pl_crd_valid <= valid;
+    pl_crd_port <= port;
+    pl_crd_vn <= vn;
+    pl_crd_class <= cls;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    monitor_bus();
+    monitor_link_outputs();
+    credit_side();
+    return_side();
+  end
+
+  // AXI4-Lite master, one engine on cfg_clk fed by a request queue
+  typedef struct {
+    bit          write;
+    bit          read;
+    logic [11:0] write_address;
+    logic [11:0] read_address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  axi_request_t axi_current;
+  int          axi_issued = 0;
+  int          axi_completed = 0;
+  int          axi_state = 0;
+  int          axi_wait = 0;
+  int          cfg_edge_count = 0;
+  bit          axi_write_taken;
+  bit          axi_read_taken;
+  bit          axi_write_answered;
+  bit          axi_read_answered;
+  int          axi_write_edge;
+  int          axi_read_edge;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic [1:0]  axi_bresp;
+  bit          axi_ready_forbidden = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_count++;
+    if (axi_ready_forbidden && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail("AXI ready high while cfg_rst_n is in reset");
+
+    case (axi_state)
+      0: if (axi_requests.size() > 0) begin
+        axi_current = axi_requests.pop_front();
+        axi_write_taken = !axi_current.write;
+        axi_read_taken = !axi_current.read;
+        axi_write_answered = !axi_current.write;
+        axi_read_answered = !axi_current.read;
+        axi_write_edge = -1;
+        axi_read_edge = -1;
+        axi_wait = 0;
+        s_axi_awvalid <= axi_current.write;
+        s_axi_wvalid <= axi_current.write;
+        s_axi_awaddr <= axi_current.write_address;
+        s_axi_wdata <= axi_current.data;
+        s_axi_wstrb <= axi_current.strobe;
+        s_axi_arvalid <= axi_current.read;
+        s_axi_araddr <= axi_current.read_address;
+        axi_state = 1;
+      end
+      default: begin
+        // address phase
+        if (!axi_write_taken && s_axi_awvalid && s_axi_awready && s_axi_wready) begin
+          axi_write_taken = 1;
+          axi_write_edge = cfg_edge_count;
+          s_axi_awvalid <= 0;
+          s_axi_wvalid <= 0;
+        end
+        if (!axi_read_taken && s_axi_arvalid && s_axi_arready) begin
+          axi_read_taken = 1;
+          axi_read_edge = cfg_edge_count;
+          s_axi_arvalid <= 0;
+        end
+
+        // responses, ready always high
+        if (axi_state == 2 && !axi_write_answered && s_axi_bvalid) begin
+          axi_write_answered = 1;
+          axi_bresp = s_axi_bresp;
+        end
+        if (axi_state == 2 && !axi_read_answered && s_axi_rvalid) begin
+          axi_read_answered = 1;
+          axi_rdata = s_axi_rdata;
+          axi_rresp = s_axi_rresp;
+        end
+        if (axi_write_taken && axi_read_taken)
+          axi_state = 2;
+        if (axi_write_answered && axi_read_answered) begin
+          axi_completed++;
+          axi_state = 0;
+        end
+
+        axi_wait++;
+        if (axi_wait == 200 + (axi_ready_forbidden ? 100 : 0)) begin
+          fail($sformatf("AXI transfer (write %03h taken %0d, read %03h taken %0d) not completed",
+                         axi_current.write_address, axi_write_taken, axi_current.read_address, axi_read_taken));
+          s_axi_awvalid <= 0;
+          s_axi_wvalid <= 0;
+          s_axi_arvalid <= 0;
+          axi_bresp = 2'b11;
+          axi_rresp = 2'b11;
+          axi_rdata = '0;
+          axi_completed++;
+          axi_state = 0;
+        end
+      end
+    endcase
+  end
+
+  function automatic void axi_post(bit write, bit read, logic [11:0] write_address, logic [11:0] read_address,
+                                   logic [31:0] data, logic [3:0] strobe);
+    axi_request_t request;
+    request.write = write;
+    request.read = read;
+    request.write_address = write_address;
+    request.read_address = read_address;
+    request.data = data;
+    request.strobe = strobe;
+    axi_requests.push_back(request);
+    axi_issued++;
+  endfunction
+
+  task automatic axi_transfer(input bit write, input bit read, input logic [11:0] write_address,
+                              input logic [11:0] read_address, input logic [31:0] data, input logic [3:0] strobe);
+    axi_post(write, read, write_address, read_address, data, strobe);
+    wait (axi_completed == axi_issued);
+    #0.01;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response);
+    axi_transfer(1, 0, address, 0, data, strobe);
+    response = axi_bresp;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_transfer(0, 1, 0, address, 0, 0);
+    data = axi_rdata;
+    response = axi_rresp;
+  endtask
+
+  function automatic void expect_okay(string what, logic [11:0] address, logic [1:0] response);
+    if (response != 2'b00)
+      fail($sformatf("%s: AXI access of %03h gave response %0d, expected OKAY", what, address, response));
+  endfunction
+
+  function automatic void expect_value(string what, logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    expect_okay(what, address, axi_rresp);
+    if (axi_rresp == 2'b00 && (axi_rdata & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, axi_rdata, expected, mask));
+  endfunction
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    axi_transfer(1, 0, address, 0, data, 4'hF);
+    expect_okay("write", address, axi_bresp);
+  endtask
+
+  task automatic check_reg(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    axi_transfer(0, 1, 0, address, 0, 0);
+    expect_value(what, address, expected, mask);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    axi_transfer(0, 1, 0, address, 0, 0);
+    expect_okay("read", address, axi_rresp);
+    data = axi_rdata;
+  endtask
+
+  // Step the sequencer just past core edges, so it never races the monitors
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #0.01;
+  endtask
+
+  // Link bring-up and teardown
+  function automatic void reset_port_state(int port);
+    down_reported[port] = 0;
+    tx_on[port] = 0;
+    tx_new_left[port] = -1;
+    next_serial[port] = 0;
+    ack_serial[port] = -1;
+    rmt_ack_now[port] = 8'd255;
+    since_null[port] = 0;
+    start_nulls[port] = 4;
+    force_data[port] = 0;
+    hold_replays[port] = 0;
+    replay_queue[port].delete();
+    new_error_queue[port].delete();
+    replay_error_queue[port].delete();
+    random_error_permille[port] = 0;
+    exp_fail[port] = 0;
+    exp_corr[port] = 0;
+    copies_total[port] = 0;
+    discards_total[port] = 0;
+    any_good_ack[port] = 0;
+    bus_serial[port] = 0;
+    phase_first_serial[port] = 0;
+    last_rmt_ack[port] = 8'd255;
+    replay_seen[port] = 0;
+    replay_log_seq[port].delete();
+    replay_log_cycle[port].delete();
+    for (int v = 0; v < 256; v++)
+      ack_sent[port][v] = 0;
+    for (int i = 0; i < HIST; i++) begin
+      hist_serial[port][i] = -1;
+      hist_desc[port][i] = '0;
+      hist_credit[port][i] = '0;
+      hist_credited[port][i] = 0;
+      hist_copies[port][i] = 0;
+      hist_discards[port][i] = 0;
+      hist_first_txn[port][i] = -1;
+    end
+    for (int vn = 0; vn < 2; vn++)
+      for (int cls = 0; cls < 6; cls++) begin
+        credit_pool[port][vn][cls] = CREDIT_INIT;
+        pool_extra[port][vn][cls] = 0;
+        pl_buffer[port][vn][cls] = 0;
+      end
+  endfunction
+
+  function automatic void clear_credit_model();
+    pl_fifo.delete();
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++) begin
+          credit_model[port][vn][cls] = 0;
+          pl_buffer[port][vn][cls] = 0;
+        end
+  endfunction
+
+  task automatic assert_half_reset(input int half);
+    if (half == 0)
+      rx_rst_a_n = 0;
+    else
+      rx_rst_b_n = 0;
+    window_on[half] = 1;
+    released[half] = 0;
+    release_request[half] = 0;
+  endtask
+
+  task automatic release_half(input int half, input bit aligned, input real not_before);
+    release_aligned[half] = aligned;
+    release_not_before[half] = not_before;
+    release_request[half] = 1;
+  endtask
+
+  task automatic wait_released(input int half);
+    int cycles = 0;
+    while (!released[half] && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (!released[half])
+      fail($sformatf("bench: half %0d release never found a flit boundary", half));
+  endtask
+
+  task automatic assert_core_reset();
+    #(core_period * 0.3);
+    core_rst_n = 0;
+    core_live_edge = 1 << 30;
+    core_quiet_from = core_cycle + 2;
+    clear_credit_model();
+  endtask
+
+  // Release just after an edge, so the logic runs from the third edge on
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    if (directed_returns.size() > 0 && directed_returns[0].cycle <= core_cycle)
+      fail("bench: directed credit return planned too late");
+    core_rst_n = 1;
+    core_live_edge = core_cycle + 3;
+  endtask
+
+  task automatic link_start_body(input bit mode_x20, input int timeout, input bit full_reset);
+    progress($sformatf("link start in %s, replay repeat every %0d cycles", mode_x20 ? "x20" : "x10", timeout));
+    port_live[0] = 0;
+    port_live[1] = 0;
+    tx_live[0] = 0;
+    tx_live[1] = 0;
+    latency_on = 0;
+    ready_mode = READY_ALWAYS;
+    second_pending = -1;
+
+    if (full_reset) begin
+      core_rst_n = 0;
+      cfg_rst_n = 0;
+      rx_rst_a_n = 0;
+      rx_rst_b_n = 0;
+      core_quiet_from = core_cycle + 3;
+      core_live_edge = 1 << 30;
+      clear_credit_model();
+      core_cycles(16);
+      cfg_rst_n = 1;
+      release_core_reset();
+      core_cycles(8);
+    end else begin
+      write_reg(ADDR_CTRL, 0);
+      assert_core_reset();
+      core_cycles(12);
+      release_core_reset();
+      core_cycles(8);
+    end
+
+    // configure, then start
+    write_reg(ADDR_TIMEOUT, timeout);
+    write_reg(ADDR_CTRL, {30'd0, mode_x20, 1'b1});
+    core_cycles(8);
+    restart_ports_body(mode_x20);
+  endtask
+
+  // All resets, released without a link start
+  task automatic power_up();
+    quiet_required = 1;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    rx_rst_a_n = 0;
+    rx_rst_b_n = 0;
+    core_quiet_from = core_cycle + 3;
+    core_live_edge = 1 << 30;
+    clear_credit_model();
+    core_cycles(16);
+    cfg_rst_n = 1;
+    release_core_reset();
+    core_cycles(4);
+    rx_rst_a_n = 1;
+    rx_rst_b_n = 1;
+    core_cycles(16);
+  endtask
+
+  // Both halves in and out of reset, the transmitter from sequence 0
+  task automatic restart_ports_body(input bit mode_x20);
+    quiet_required = 1;
+    port_live[0] = 0;
+    port_live[1] = 0;
+    tx_live[0] = 0;
+    tx_live[1] = 0;
+    assert_half_reset(0);
+    assert_half_reset(1);
+    core_cycles(4);
+    x20 = mode_x20;
+    half_queue[0].delete();
+    half_queue[1].delete();
+    reset_port_state(0);
+    reset_port_state(1);
+    second_pending = -1;
+    core_cycles(24);
+    release_half(0, 0, 0.0);
+    release_half(1, 0, 0.0);
+    wait_released(0);
+    wait_released(1);
+    quiet_required = 0;
+    core_quiet_from = 1 << 30;
+    for (int port = 0; port < (mode_x20 ? 1 : 2); port++) begin
+      port_live[port] = 1;
+      tx_live[port] = 1;
+      last_delivery_cycle[port] = core_cycle;
+    end
+    core_cycles(16);
+  endtask
+
+  // Traffic knobs of a port
+  task automatic traffic(input int port, input bit on, input int slots_permille, input bit full,
+                         input int null_rate, input int error_rate, input bit error_fail);
+    tx_on[port] = on;
+    slot_permille[port] = slots_permille;
+    all_slots[port] = full;
+    allow_empty[port] = 0;
+    null_permille[port] = null_rate;
+    null_gap_max[port] = 511;
+    random_error_permille[port] = error_rate;
+    random_error_fail[port] = error_fail;
+    ack_step_one[port] = 0;
+  endtask
+
+  task automatic wait_sent_body(input int port, input int serial, input int limit);
+    int cycles = 0;
+    while (next_serial[port] < serial && cycles < limit) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (next_serial[port] < serial)
+      fail($sformatf("port %0d: transmitter stuck at seq %0d (window or credits), acknowledge %0d",
+                     port, next_serial[port] & 255, ack_serial[port] & 255));
+  endtask
+
+  task automatic wait_delivered_body(input int port, input int limit);
+    int cycles = 0;
+    while (bus_serial[port] < next_serial[port] && cycles < limit) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (bus_serial[port] < next_serial[port])
+      fail($sformatf("port %0d: stalled, seq %0d never reached the bus (sent up to %0d, acknowledge %0d, %0d replay requests)",
+                     port, bus_serial[port] & 255, (next_serial[port] - 1) & 255,
+                     ack_serial[port] & 255, replay_seen[port]));
+  endtask
+
+  // Stop new flits, drain everything and check the totals
+  task automatic finish_phase_body(input string name);
+    int cycles;
+    bit settled;
+    logic [31:0] value;
+    int ports = x20 ? 1 : 2;
+
+    for (int port = 0; port < ports; port++)
+      tx_on[port] = 0;
+    for (int port = 0; port < ports; port++)
+      wait_delivered_body(port, 4000);
+
+    // let the protocol layer return every credit
+    pl_return_permille = 1000;
+    ready_mode = READY_ALWAYS;
+    cycles = 0;
+    settled = 0;
+    while (!settled && cycles < 2000) begin
+      int quiet = 0;
+      while (pl_fifo.size() == 0 && !tl_crd_valid && quiet < 24) begin
+        core_cycles(1);
+        quiet++;
+      end
+      settled = (quiet >= 24);
+      core_cycles(1);
+      cycles += quiet + 1;
+    end
+    if (!settled)
+      fail($sformatf("%s: credit returns never settled", name));
+
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++) begin
+          if (credit_model[port][vn][cls] != 0)
+            fail($sformatf("%s: port %0d vn %0d class %0d: %0d credits returned but never offered",
+                           name, port, vn, cls, credit_model[port][vn][cls]));
+          if (port < ports && credit_pool[port][vn][cls] != CREDIT_INIT + pool_extra[port][vn][cls])
+            fail($sformatf("%s: port %0d vn %0d class %0d: transmitter holds %0d credits, expected %0d",
+                           name, port, vn, cls, credit_pool[port][vn][cls], CREDIT_INIT + pool_extra[port][vn][cls]));
+        end
+
+    for (int port = 0; port < ports; port++) begin
+      // acknowledge and forwarded fields at rest
+      if (!tl_ack_valid[port] || tl_ack_seq[8*port +: 8] != ((next_serial[port] - 1) & 255))
+        fail($sformatf("%s: port %0d acknowledge valid %0d seq %0d, expected %0d",
+                       name, port, tl_ack_valid[port], tl_ack_seq[8*port +: 8], (next_serial[port] - 1) & 255));
+      for (int serial = phase_first_serial[port]; serial < next_serial[port]; serial++) begin
+        int index = serial % HIST;
+        if (serial >= next_serial[port] - HIST && hist_credit[port][index] != 0 && !hist_credited[port][index])
+          fail($sformatf("%s: port %0d seq %0d: header credit never forwarded", name, port, serial & 255));
+      end
+      if (ack_end_check && any_good_ack[port] && last_rmt_ack[port] != last_good_ack[port])
+        fail($sformatf("%s: port %0d last remote acknowledge forwarded %0d, last received %0d",
+                       name, port, last_rmt_ack[port], last_good_ack[port]));
+
+      // event counters
+      if (counters_exact) begin
+        read_reg(ADDR_FAIL + 4 * port, value);
+        if (value != exp_fail[port])
+          fail($sformatf("%s: FAIL_%s is %0d, expected %0d", name, port ? "B" : "A", value, exp_fail[port]));
+        read_reg(ADDR_CORR + 4 * port, value);
+        if (value != exp_corr[port])
+          fail($sformatf("%s: CORR_%s is %0d, expected %0d", name, port ? "B" : "A", value, exp_corr[port]));
+        read_reg(ADDR_REPLAY + 4 * port, value);
+        if (value != replay_seen[port])
+          fail($sformatf("%s: REPLAY_%s is %0d, but %0d requests were seen", name, port ? "B" : "A", value, replay_seen[port]));
+        read_reg(ADDR_DUP + 4 * port, value);
+        if (value > copies_total[port] - next_serial[port])
+          fail($sformatf("%s: DUP_%s is %0d, but only %0d copies were resent", name, port ? "B" : "A",
+                         value, copies_total[port] - next_serial[port]));
+      end
+      progress($sformatf("%s: port %0d delivered %0d flits; since link start %0d copies sent, %0d discarded in reset, %0d replay requests",
+                         name, port, bus_serial[port] - phase_first_serial[port],
+                         copies_total[port], discards_total[port], replay_seen[port]));
+      phase_first_serial[port] = next_serial[port];
+    end
+  endtask
+
+  // Sequencing service. Verilator expands a task at every call, so the long
+  // ones run in this one process and callers only post a request.
+  localparam int SVC_LINK_START = 1;
+  localparam int SVC_RESTART = 2;
+  localparam int SVC_WAIT_SENT = 3;
+  localparam int SVC_WAIT_DELIVERED = 4;
+  localparam int SVC_FINISH = 5;
+
+  int    service_kind;
+  int    service_posted = 0;
+  int    service_done = 0;
+  bit    service_mode;
+  int    service_value;
+  bit    service_flag;
+  int    service_port;
+  int    service_limit;
+  string service_name;
+
+  initial begin : service
+    forever begin
+      wait (service_posted != service_done);
+      case (service_kind)
+        SVC_LINK_START:     link_start_body(service_mode, service_value, service_flag);
+        SVC_RESTART:        restart_ports_body(service_mode);
+        SVC_WAIT_SENT:      wait_sent_body(service_port, service_value, service_limit);
+        SVC_WAIT_DELIVERED: wait_delivered_body(service_port, service_limit);
+        SVC_FINISH:         finish_phase_body(service_name);
+        default: ;
+      endcase
+      service_done = service_posted;
+    end
+  end
+
+  task automatic service_call(input int kind);
+    service_kind = kind;
+    service_posted++;
+    wait (service_done == service_posted);
+    #0.01;
+  endtask
+
+  task automatic link_start(input bit mode_x20, input int timeout, input bit full_reset);
+    service_mode = mode_x20;
+    service_value = timeout;
+    service_flag = full_reset;
+    service_call(SVC_LINK_START);
+  endtask
+
+  task automatic restart_ports(input bit mode_x20);
+    service_mode = mode_x20;
+    service_call(SVC_RESTART);
+  endtask
+
+  task automatic wait_sent(input int port, input int serial, input int limit);
+    service_port = port;
+    service_value = serial;
+    service_limit = limit;
+    service_call(SVC_WAIT_SENT);
+  endtask
+
+  task automatic wait_delivered(input int port, input int limit);
+    service_port = port;
+    service_limit = limit;
+    service_call(SVC_WAIT_DELIVERED);
+  endtask
+
+  task automatic finish_phase(input string name);
+    service_name = name;
+    service_call(SVC_FINISH);
+  endtask
+
+  function automatic void report_latency(string figure, real limit);
+    if (latency_count == 0) begin
+      fail($sformatf("no in-order flit was measured for %s", figure));
+      return;
+    end
+    progress($sformatf("pin-to-bus latency over %0d flits: max %0.2f cycles, limit %0.0f", latency_count, latency_max, limit));
+    $display("FIGURE %s %0.2f", figure, latency_max);
+    if (latency_max > limit)
+      fail($sformatf("pin-to-bus latency %0.2f cycles over the limit of %0.0f", latency_max, limit));
+  endfunction
+
+  // Check the bench's own coding against the model
+  task automatic self_check();
+    int bad = 0;
+
+    // loop bounds come from variables to keep the encoder from being unrolled
+    for (int i = 0; i < kat_flit_count; i++) begin
+      if (encode(kat_flit[2*i]) !== kat_flit[2*i+1]) begin
+        fail($sformatf("bench encoder differs from the model on known-answer flit %0d", i));
+        bad++;
+      end
+    end
+    for (int j = 0; j < kat_beat_count; j++) begin
+      int row = j % 8;
+      bit mode_x20 = (row < 4);
+      int half = (row >= 2 && row < 4);
+      int beat = mode_x20 ? row % 2 : row - 4;
+      if (flit_beat(kat_flit[2*(j/8)+1], mode_x20, half, beat) !== kat_beat[j])
+        bad++;
+    end
+    if (bad != 0)
+      fail($sformatf("bench lane mapping or encoder: %0d mismatches against the model", bad));
+
+    // index the error masks by kind and mode
+    for (int row = 0; row < 219; row++) begin
+      int kind = err_mask[row][647:644];
+      int modes = err_mask[row][643:640];
+      if (^err_mask[row] === 1'bx)
+        continue;
+      if (modes[0])
+        mask_index[kind][0].push_back(row);
+      if (modes[1])
+        mask_index[kind][1].push_back(row);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      for (int mode = 0; mode < 2; mode++)
+        if (mask_index[kind][mode].size() == 0)
+          fail($sformatf("no error masks of kind %0d for mode %0d in tests/cases/err_mask.hex", kind, mode));
+    progress($sformatf("bench coding matches the model; masks: %0d single byte, %0d x20 burst, %0d x10 burst, %0d uncorrectable",
+                       mask_index[0][0].size(), mask_index[1][0].size(), mask_index[1][1].size(), mask_index[2][0].size()));
+  endtask
+
+  // Tests
+
+  // x20 back-to-back, all slots valid, credit-limited
+  task automatic test_workload();
+    int window_start_serial;
+    int window_start_cycle;
+    int window_nulls;
+    int delivered;
+    real rate;
+    real threshold;
+    int nulls_before;
+    int null_serial;
+
+    link_start(1, 256, 1);
+    traffic(0, 1, 1000, 1, 0, 0, 0);
+    header_credit_permille = 500;
+    pl_return_permille = 1000;
+    ready_mode = READY_ALWAYS;
+    latency_on = 1;
+    progress("workload: x20 line rate, four valid slots per flit");
+
+    // settle, then start the window on the bus just after a null
+    wait_sent(0, 300, 4000);
+    nulls_before = nulls_sent[0];
+    while (nulls_sent[0] == nulls_before)
+      core_cycles(1);
+    null_serial = null_marks[0][$];
+    while (bus_serial[0] < null_serial + 2)
+      core_cycles(1);
+
+    // count flits delivered over 1000 core cycles
+    window_start_cycle = core_cycle;
+    window_start_serial = bus_serial[0];
+    core_cycles(1000);
+    delivered = bus_serial[0] - window_start_serial;
+    window_nulls = 0;
+    foreach (null_marks[0][i])
+      if (null_marks[0][i] > window_start_serial && null_marks[0][i] < bus_serial[0])
+        window_nulls++;
+    rate = delivered * 1000.0 / (core_cycle - window_start_cycle);
+    threshold = 500.0 - 1000.0 * window_nulls / (core_cycle - window_start_cycle);
+    progress($sformatf("workload: %0d flits in %0d cycles, %0d nulls sent in the window",
+                       delivered, core_cycle - window_start_cycle, window_nulls));
+    $display("FIGURE flits_per_kcycle %0d", delivered * 1000 / (core_cycle - window_start_cycle));
+    if (rate < threshold - 1.0)
+      fail($sformatf("throughput %0.1f flits per 1000 cycles, below %0.1f", rate, threshold));
+
+    // a longer stretch with the null cadence included
+    window_start_cycle = core_cycle;
+    window_start_serial = bus_serial[0];
+    core_cycles(2100);
+    progress($sformatf("workload: %0.1f flits per 1000 cycles over 2100 cycles with nulls every 512 flits",
+                       (bus_serial[0] - window_start_serial) * 1000.0 / (core_cycle - window_start_cycle)));
+    finish_phase("workload");
+    report_latency("latency_x20_cycles", LATENCY_LIMIT_X20);
+  endtask
+
+  // x10 on both ports, random slots and credit pacing
+  task automatic test_x10();
+    link_start(0, 256, 1);
+    traffic(0, 1, 1000, 1, 0, 0, 0);
+    traffic(1, 1, 1000, 1, 0, 0, 0);
+    latency_on = 1;
+    progress("x10: both ports at line rate");
+    wait_sent(0, 700, 6000);
+    wait_sent(1, 700, 200);
+    if (deliveries[0] == 0 || deliveries[1] == 0)
+      fail("x10: a port delivered nothing");
+    finish_phase("x10 line rate");
+    report_latency("latency_x10_cycles", LATENCY_LIMIT_X10);
+
+    // random descriptors, empty flits, slow protocol layer and ready
+    latency_on = 0;
+    progress("x10: random slots, nulls, credit pacing");
+    traffic(0, 1, 600, 0, 60, 0, 0);
+    traffic(1, 1, 600, 0, 60, 0, 0);
+    allow_empty[0] = 1;
+    allow_empty[1] = 1;
+    pl_return_permille = 400;
+    ready_mode = READY_RANDOM;
+    wait_sent(0, next_serial[0] + 500, 8000);
+    wait_sent(1, next_serial[1] + 300, 4000);
+    finish_phase("x10 random");
+  endtask
+
+  // Correctable errors in both modes, then uncorrectable ones
+  task automatic fec_phase(input bit mode_x20, input bit full_reset);
+    string mode_name = mode_x20 ? "x20" : "x10";
+    int ports = mode_x20 ? 1 : 2;
+    int replays_before [2];
+
+    link_start(mode_x20, 256, full_reset);
+    for (int port = 0; port < ports; port++)
+      traffic(port, 1, 900, 0, 20, 0, 0);
+    progress($sformatf("fec %s: single-byte corruption", mode_name));
+    for (int port = 0; port < ports; port++)
+      for (int i = 0; i < 60; i++) begin
+        new_error_queue[port].push_back(ERR_SINGLE);
+        new_error_queue[port].push_back(ERR_NONE);
+      end
+    wait_sent(0, 150, 4000);
+    progress($sformatf("fec %s: three-byte lane bursts", mode_name));
+    for (int port = 0; port < ports; port++)
+      for (int i = 0; i < 60; i++) begin
+        new_error_queue[port].push_back(ERR_BURST);
+        new_error_queue[port].push_back(ERR_NONE);
+        new_error_queue[port].push_back(ERR_BURST);
+      end
+    wait_sent(0, 350, 4000);
+    finish_phase($sformatf("fec %s corrected", mode_name));
+    for (int port = 0; port < ports; port++) begin
+      if (replay_seen[port] != 0)
+        fail($sformatf("fec %s: port %0d raised %0d replay requests for correctable errors",
+                       mode_name, port, replay_seen[port]));
+      if (exp_corr[port] < 100)
+        fail($sformatf("bench: only %0d corrected flits sent on port %0d", exp_corr[port], port));
+      replays_before[port] = replay_seen[port];
+    end
+
+    // uncorrectable flits with reorder behind them
+    progress($sformatf("fec %s: uncorrectable flits and replay", mode_name));
+    for (int port = 0; port < ports; port++)
+      traffic(port, 1, 900, 0, 20, 40, 1);
+    wait_sent(0, next_serial[0] + 300, 8000);
+    finish_phase($sformatf("fec %s uncorrectable", mode_name));
+    for (int port = 0; port < ports; port++)
+      if (replay_seen[port] == replays_before[port])
+        fail($sformatf("fec %s: port %0d raised no replay request", mode_name, port));
+  endtask
+
+  task automatic test_fec();
+    fec_phase(1, 1);
+    fec_phase(0, 0);
+  endtask
+
+  // Directed replay case, checked against the model's request list
+  task automatic check_requests(input int port, input int case_index, input int first_serial, input string name);
+    int expected [$];
+    int seen = replay_log_seq[port].size();
+    for (int i = 0; i < 4; i++)
+      if (link_case[4*case_index + i] != 8'hFF)
+        expected.push_back((first_serial + link_case[4*case_index + i]) & 255);
+    if (seen != expected.size()) begin
+      fail($sformatf("%s: %0d replay requests, the model expects %0d", name, seen, expected.size()));
+      foreach (replay_log_seq[port][i])
+        $display("  request %0d: seq %0d at core cycle %0d", i, replay_log_seq[port][i], replay_log_cycle[port][i]);
+    end
+    for (int i = 0; i < seen && i < expected.size(); i++)
+      if (replay_log_seq[port][i] != expected[i])
+        fail($sformatf("%s: request %0d for seq %0d, the model expects %0d", name, i, replay_log_seq[port][i], expected[i]));
+  endtask
+
+  task automatic clear_request_log(input int port);
+    replay_log_seq[port].delete();
+    replay_log_cycle[port].delete();
+  endtask
+
+  // Replay at line rate and during drains in x20, then in x10
+  task automatic test_replay();
+    int first;
+
+    link_start(1, 256, 1);
+
+    // replay at line rate, drains ending as new flits arrive
+    progress("replay: x20 line rate with uncorrectable flits (R1)");
+    traffic(0, 1, 1000, 0, 8, 35, 1);
+    wait_sent(0, 2500, 30000);
+    finish_phase("replay R1");
+
+    // a replayed flit carries the current, newer acknowledge
+    progress("replay: older acknowledge in the corrupted flit (R7)");
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    ack_step_one[0] = 1;
+    force_data[0] = 12;
+    new_error_queue[0] = '{ERR_FAIL, ERR_NONE, ERR_NONE, ERR_NONE, ERR_NONE, ERR_NONE};
+    tx_new_left[0] = 6;
+    wait_sent(0, next_serial[0] + 6, 400);
+    finish_phase("replay R7");
+
+    // the last flit fails while the drain runs
+    progress("replay: last flit corrupted during a drain");
+    link_start(1, 16'hFFFF, 0);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    core_cycles(40);
+    clear_request_log(0);
+    first = next_serial[0];
+    force_data[0] = 20;
+    for (int i = 0; i < 9; i++)
+      new_error_queue[0].push_back(i == 0 ? ERR_FAIL : ERR_NONE);
+    tx_new_left[0] = 9;
+    wait_sent(0, first + 9, 400);
+    tx_on[0] = 0;
+    for (int cycles = 0; hist_copies[0][first % HIST] < 2 && cycles < 400; cycles++)
+      core_cycles(1);
+    if (hist_copies[0][first % HIST] < 2)
+      fail("failure during a drain: the first flit was never replayed");
+    new_error_queue[0].push_back(ERR_FAIL);
+    tx_new_left[0] = 1;
+    tx_on[0] = 1;
+    wait_sent(0, first + 10, 100);
+    tx_on[0] = 0;
+    wait_delivered(0, 1500);
+    check_requests(0, 1, first, "failure during a drain");
+    finish_phase("replay corrupted during drain");
+
+    // bypass against a drain commit on the other port
+    progress("replay: x10 both ports with uncorrectable flits");
+    link_start(0, 256, 0);
+    traffic(0, 1, 1000, 0, 10, 40, 1);
+    traffic(1, 1, 1000, 0, 10, 40, 1);
+    wait_sent(0, 1200, 30000);
+    finish_phase("replay x10");
+  endtask
+
+  // Two failures then idle, and the timer repeat
+  task automatic test_r2();
+    int first;
+    int interval;
+
+    link_start(1, 16'hFFFF, 1);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    wait_sent(0, 40, 1000);
+    tx_on[0] = 0;
+    wait_delivered(0, 500);
+
+    // two failures, then idle
+    progress("r2: corrupt flits at E and E+5, replies held, then idle");
+    clear_request_log(0);
+    first = next_serial[0];
+    hold_replays[0] = 1;
+    force_data[0] = 8;
+    new_error_queue[0] = '{ERR_FAIL, ERR_NONE, ERR_NONE, ERR_NONE, ERR_NONE, ERR_FAIL};
+    tx_new_left[0] = 6;
+    tx_on[0] = 1;
+    wait_sent(0, first + 6, 200);
+    tx_on[0] = 0;
+    core_cycles(60);
+    hold_replays[0] = 0;
+    wait_delivered(0, 1500);
+    check_requests(0, 0, first, "R2");
+    finish_phase("r2");
+
+    // a failed replay leaves the timer to repeat the request
+    progress("r2: replay corrupted, timer repeat after 100 cycles");
+    link_start(1, 100, 0);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    wait_sent(0, 20, 1000);
+    tx_on[0] = 0;
+    wait_delivered(0, 500);
+    clear_request_log(0);
+    first = next_serial[0];
+    force_data[0] = 4;
+    new_error_queue[0] = '{ERR_FAIL, ERR_NONE, ERR_NONE};
+    replay_error_queue[0] = '{ERR_FAIL};
+    tx_new_left[0] = 3;
+    tx_on[0] = 1;
+    wait_sent(0, first + 3, 200);
+    tx_on[0] = 0;
+    wait_delivered(0, 1500);
+    check_requests(0, 2, first, "timer repeat");
+    if (replay_log_cycle[0].size() >= 2) begin
+      interval = replay_log_cycle[0][1] - replay_log_cycle[0][0];
+      progress($sformatf("r2: repeat came %0d cycles after the first request", interval));
+      if (interval < 98 || interval > 104)
+        fail($sformatf("timer repeat after %0d cycles, REPLAY_TIMEOUT is 100", interval));
+    end
+    finish_phase("r2 timer");
+  endtask
+
+  // Forwarded clocks off frequency, nulls at the widest spacing
+  task automatic test_ppm(input real ppm);
+    set_ppm(0, ppm);
+    set_ppm(1, ppm);
+    link_start(1, 256, 1);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    progress($sformatf("ppm %0.0f: x20 for 1600 flits, forwarded period %0.5f ns", ppm, fclk_period[0]));
+    wait_sent(0, 1600, 8000);
+    finish_phase($sformatf("ppm %0.0f x20", ppm));
+
+    // x10 halves off in opposite directions
+    set_ppm(1, -ppm);
+    link_start(0, 256, 0);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    traffic(1, 1, 1000, 0, 0, 0, 0);
+    progress($sformatf("ppm: x10 for 1300 flits per port, half A period %0.5f ns, half B %0.5f ns",
+                       fclk_period[0], fclk_period[1]));
+    wait_sent(0, 1300, 12000);
+    finish_phase("ppm x10");
+  endtask
+
+  // Half reset in mid-traffic
+  task automatic half_reset_case(input int half, input string name);
+    int other_before;
+    logic [31:0] status;
+    int port = port_of_half(half);
+
+    force_data[port] = 1000;
+    core_cycles(100 + $urandom_range(40));
+    other_before = deliveries[1 - half];
+    progress($sformatf("%s: reset of half %s", name, half ? "B" : "A"));
+    assert_half_reset(half);
+    core_cycles(10);
+    read_reg(ADDR_STATUS, status);
+    if (!status[4 + half])
+      fail($sformatf("%s: STATUS %02h does not show half %s in reset", name, status[7:0], half ? "B" : "A"));
+    core_cycles(20);
+    release_half(half, 1, 0.0);
+    wait_released(half);
+    progress($sformatf("%s: released, a flit starts on the third forwarded edge", name));
+    force_data[port] = 24;
+    since_null[port] = null_gap_max[port] - 30;
+    core_cycles(300);
+    if (!x20 && deliveries[1 - half] - other_before < 20)
+      fail($sformatf("%s: port %s delivered only %0d flits while the other half was in reset",
+                     name, half ? "A" : "B", deliveries[1 - half] - other_before));
+  endtask
+
+  task automatic test_reset_half();
+    counters_exact = 0;
+    ack_end_check = 0;
+
+    // x10, half A alone, port B keeps running
+    link_start(0, 256, 1);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    traffic(1, 1, 1000, 0, 0, 0, 0);
+    half_reset_case(0, "x10 rx_rst_a_n");
+    finish_phase("x10 rx_rst_a_n");
+
+    // x20, half B alone
+    link_start(1, 256, 0);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    half_reset_case(1, "x20 rx_rst_b_n");
+    finish_phase("x20 rx_rst_b_n");
+
+    // x20, both halves, released a cycle apart
+    progress("x20: both halves reset, released one cycle apart");
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    force_data[0] = 1000;
+    core_cycles(120);
+    assert_half_reset(0);
+    assert_half_reset(1);
+    core_cycles(30);
+    release_half(0, 1, 0.0);
+    wait_released(0);
+    release_half(1, 0, release_time[0] + 0.5 * core_period);
+    wait_released(1);
+    progress($sformatf("x20: halves released %0.3f ns apart", release_time[1] - release_time[0]));
+    force_data[0] = 24;
+    since_null[0] = null_gap_max[0] - 30;
+    core_cycles(300);
+    finish_phase("x20 staggered release");
+  endtask
+
+  // Core reset alone: link restart at sequence 0
+  task automatic core_reset_case(input bit next_x20);
+    int cycles;
+    logic [31:0] status;
+
+    core_cycles(150 + $urandom_range(50));
+    progress($sformatf("core reset in mid-traffic at seq %0d", next_serial[0] & 255));
+    latency_on = 0;
+    ready_mode = READY_LOW;
+    assert_core_reset();
+    core_cycles(2);
+    port_live[0] = 0;
+    port_live[1] = 0;
+    garbage_returns = 1;
+    core_cycles(4);
+    if (next_x20 != x20)
+      write_reg(ADDR_CTRL, {30'd0, next_x20, 1'b1});
+    core_cycles(10);
+    garbage_returns = 0;
+    core_cycles(1);
+
+    // returns sampled at the first two edges are in reset, the third is counted
+    directed_returns.push_back('{core_cycle + 2, 0, 0, 1, 4});
+    directed_returns.push_back('{core_cycle + 3, 1, 0, 1, 4});
+    directed_returns.push_back('{core_cycle + 4, 0, 0, 0, 2});
+    release_core_reset();
+    ready_mode = READY_RANDOM;
+
+    // the old stream goes on and must not appear
+    core_cycles(120);
+    read_reg(ADDR_STATUS, status);
+    if (status[1:0] != 2'b00)
+      fail($sformatf("after core reset: STATUS %02h shows a port running before its halves were reset", status[7:0]));
+    if (!status[6])
+      fail($sformatf("after core reset: STATUS %02h, link not started although CTRL.START is high", status[7:0]));
+    progress("core reset: halves reset, transmitter back to sequence 0");
+    restart_ports(next_x20);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    traffic(1, 1, 1000, 0, 10, 0, 0);
+    wait_sent(0, 300, 6000);
+    finish_phase("after core reset");
+  endtask
+
+  task automatic test_reset_core();
+    counters_exact = 0;
+    link_start(1, 256, 1);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    core_reset_case(1);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    core_reset_case(0);
+  endtask
+
+  // Configuration reset alone: the link runs on
+  task automatic test_reset_cfg();
+    int delivered_before;
+    int release_edge;
+
+    link_start(0, 16'h0123, 1);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    traffic(1, 1, 1000, 0, 10, 0, 0);
+    core_cycles(200);
+    delivered_before = deliveries[0] + deliveries[1];
+
+    // offer a write and a read through the reset
+    progress("cfg reset in mid-traffic, with AXI transfers offered");
+    @(posedge cfg_clk);
+    #0.05;
+    cfg_rst_n = 0;
+    axi_ready_forbidden = 1;
+    axi_post(1, 1, ADDR_TIMEOUT, ADDR_ID, 32'h0000_0456, 4'hF);
+    repeat (20) @(posedge cfg_clk);
+
+    // release just after an edge, so edges 1 to 3 after it must not accept
+    #0.05;
+    cfg_rst_n = 1;
+    release_edge = cfg_edge_count;
+    wait (cfg_edge_count == release_edge + 3);
+    #0.05;
+    axi_ready_forbidden = 0;
+    wait (axi_completed == axi_issued);
+    #0.01;
+    progress($sformatf("cfg reset: write accepted at cfg edge %0d after release, read at %0d",
+                       axi_write_edge - release_edge, axi_read_edge - release_edge));
+    if (axi_write_edge - release_edge != 4 || axi_read_edge - release_edge != 4)
+      fail($sformatf("AXI transfers offered through cfg reset accepted at edges %0d and %0d after release, expected 4, the first after the reset ends",
+                     axi_write_edge - release_edge, axi_read_edge - release_edge));
+    expect_okay("write after cfg reset", ADDR_TIMEOUT, axi_bresp);
+    expect_value("read after cfg reset", ADDR_ID, 32'h52584C4C, 32'hFFFFFFFF);
+    core_cycles(16);
+
+    // registers back to defaults, the core keeps what it sampled
+    check_reg(ADDR_CTRL, 32'h0, 32'h3, "CTRL after cfg reset");
+    check_reg(ADDR_TIMEOUT, 32'h456, 32'hFFFF, "REPLAY_TIMEOUT written after cfg reset");
+    check_reg(ADDR_ID, 32'h52584C4C, 32'hFFFFFFFF, "ID after cfg reset");
+    check_reg(ADDR_STATUS, 32'h4F, 32'hFF, "STATUS after cfg reset, x10 running");
+    if (deliveries[0] + deliveries[1] - delivered_before < 40)
+      fail("the link stalled across the cfg reset");
+    core_cycles(200);
+    finish_phase("cfg reset");
+  endtask
+
+  // Register access
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] unmapped [6] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'hFFC};
+    int switch_seen;
+    int result [$];
+
+    // reset values, before link start
+    power_up();
+    progress("regs: reset values");
+    check_reg(ADDR_ID, 32'h52584C4C, 32'hFFFFFFFF, "ID reset");
+    check_reg(ADDR_CTRL, 0, 32'h3, "CTRL reset");
+    check_reg(ADDR_TIMEOUT, 32'h100, 32'hFFFF, "REPLAY_TIMEOUT reset");
+    check_reg(ADDR_STATUS, 0, 32'hFF, "STATUS reset");
+    check_reg(ADDR_ERROR, 0, 32'h7, "ERROR reset");
+    for (int i = 0; i < 8; i++)
+      check_reg(ADDR_FAIL + 4 * i, 0, 32'hFFFFFFFF, "counter reset");
+
+    // unmapped addresses
+    progress("regs: SLVERR on unmapped addresses");
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, response);
+      if (response != 2'b10 || data != 0)
+        fail($sformatf("read of unmapped %03h: response %0d data %08h, expected SLVERR and 0", unmapped[i], response, data));
+      axi_write(unmapped[i], 32'hFFFFFFFF, 4'hF, response);
+      if (response != 2'b10)
+        fail($sformatf("write of unmapped %03h: response %0d, expected SLVERR", unmapped[i], response));
+    end
+    check_reg(ADDR_TIMEOUT, 32'h100, 32'hFFFF, "REPLAY_TIMEOUT after unmapped writes");
+
+    // read-write fields and byte strobes
+    progress("regs: RW, byte strobes, RO");
+    write_reg(ADDR_TIMEOUT, 32'h0000ABCD);
+    check_reg(ADDR_TIMEOUT, 32'hABCD, 32'hFFFF, "REPLAY_TIMEOUT RW");
+    axi_write(ADDR_TIMEOUT, 32'hFFFF1234, 4'b0001, response);
+    check_reg(ADDR_TIMEOUT, 32'hAB34, 32'hFFFF, "REPLAY_TIMEOUT byte 0 strobe");
+    write_reg(ADDR_CTRL, 32'h2);
+    check_reg(ADDR_CTRL, 32'h2, 32'h3, "CTRL RW");
+    write_reg(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      write_reg(ADDR_FAIL + 4 * i, 32'hDEADBEEF ^ i);
+      check_reg(ADDR_FAIL + 4 * i, 32'hDEADBEEF ^ i, 32'hFFFFFFFF, "counter RW");
+      axi_write(ADDR_FAIL + 4 * i, 32'h00550000, 4'b0100, response);
+      check_reg(ADDR_FAIL + 4 * i, (32'hDEADBEEF ^ i) & 32'hFF00FFFF | 32'h00550000, 32'hFFFFFFFF, "counter byte 2 strobe");
+      write_reg(ADDR_FAIL + 4 * i, 0);
+    end
+    write_reg(ADDR_ID, 0);
+    check_reg(ADDR_ID, 32'h52584C4C, 32'hFFFFFFFF, "ID after write");
+    write_reg(ADDR_STATUS, 32'hFF);
+    check_reg(ADDR_STATUS, 0, 32'hFF, "STATUS after write");
+
+    // write and read of one register accepted in one cycle
+    progress("regs: write and read of register 0x008 in one cycle");
+    write_and_read_together();
+
+    // start the link and check status
+    restart_link_regs();
+
+    // RW1C on ERROR
+    progress("regs: RW1C bits CRD_CLASS, CRD_OVF and ALIGN");
+    error_bits();
+
+    // software write against a hardware increment
+    progress("regs: CORR_A write against an increment");
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    tx_new_left[0] = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      write_reg(ADDR_CORR, 32'd5);
+      new_error_queue[0].push_back(ERR_SINGLE);
+      tx_new_left[0] = 1;
+      core_cycles(offset);
+      write_reg(ADDR_CORR, 32'd1000);
+      core_cycles(40);
+      read_reg(ADDR_CORR, data);
+      result.push_back(data);
+      if (data != 1000 && data != 1001)
+        fail($sformatf("CORR_A reads %0d after a write of 1000 near an increment, expected 1000 or 1001", data));
+    end
+    switch_seen = 0;
+    foreach (result[i]) begin
+      if (i > 0 && result[i] == 1001 && result[i-1] == 1000)
+        fail("CORR_A: a later write kept the increment while an earlier one lost it");
+      if (i > 0 && result[i] != result[i-1])
+        switch_seen++;
+    end
+    if (switch_seen == 0)
+      fail("bench: the write never crossed the increment, the sweep is too short");
+    finish_phase_quiet();
+
+    // credit counter cases
+    credit_cases();
+  endtask
+
+  task automatic finish_phase_quiet();
+    counters_exact = 0;
+    finish_phase("regs");
+    counters_exact = 1;
+  endtask
+
+  task automatic write_and_read_together();
+    logic [31:0] old_value;
+
+    read_reg(ADDR_TIMEOUT, old_value);
+    axi_transfer(1, 1, ADDR_TIMEOUT, ADDR_TIMEOUT, 32'h0000_0777, 4'hF);
+    if (axi_write_edge != axi_read_edge)
+      fail($sformatf("write and read of REPLAY_TIMEOUT offered together were accepted %0d cfg cycles apart, not in one cycle",
+                     axi_read_edge - axi_write_edge));
+    else if (axi_rdata[15:0] != old_value[15:0])
+      fail($sformatf("read accepted with a write returns %04h, expected the old value %04h", axi_rdata[15:0], old_value[15:0]));
+    check_reg(ADDR_TIMEOUT, 32'h777, 32'hFFFF, "REPLAY_TIMEOUT after the joint write");
+  endtask
+
+  task automatic restart_link_regs();
+    logic [31:0] data;
+    // the halves were reset before START here, so the port may run at once
+    restart_ports(1);
+    write_reg(ADDR_CTRL, 32'h3);
+    core_cycles(8);
+    traffic(0, 1, 1000, 0, 10, 30, 0);
+    wait_sent(0, 200, 3000);
+    check_reg(ADDR_STATUS, 32'hC5, 32'hFF, "STATUS x20 running");
+    random_error_fail[0] = 1;
+    wait_sent(0, 400, 4000);
+    finish_phase("regs traffic");
+  endtask
+
+  task automatic error_bits();
+    logic [31:0] data;
+
+    // class above 5 is ignored and flags CRD_CLASS
+    directed_returns.push_back('{core_cycle + 4, 0, 0, 0, 7});
+    core_cycles(12);
+    check_reg(ADDR_ERROR, 32'h1, 32'h7, "ERROR.CRD_CLASS set");
+    write_reg(ADDR_ERROR, 32'h1);
+    check_reg(ADDR_ERROR, 32'h0, 32'h7, "ERROR.CRD_CLASS cleared");
+
+    // clearing in the cycle it is set again leaves it set
+    for (int i = 0; i < 80; i++)
+      directed_returns.push_back('{core_cycle + 4 + i, 1, 0, 1, 6});
+    core_cycles(10);
+    write_reg(ADDR_ERROR, 32'h1);
+    core_cycles(2);
+    check_reg(ADDR_ERROR, 32'h1, 32'h1, "ERROR.CRD_CLASS cleared while being set");
+    core_cycles(80);
+    write_reg(ADDR_ERROR, 32'h1);
+    check_reg(ADDR_ERROR, 32'h0, 32'h1, "ERROR.CRD_CLASS cleared after");
+
+    // a counter at 255 holds and flags CRD_OVF
+    ready_mode = READY_LOW;
+    core_cycles(4);
+    for (int i = 0; i < 150; i++) begin
+      directed_returns.push_back('{core_cycle + 4 + i, 0, 0, 1, 5});
+      directed_returns.push_back('{core_cycle + 4 + i, 1, 0, 1, 5});
+    end
+    core_cycles(170);
+    check_reg(ADDR_ERROR, 32'h2, 32'h2, "ERROR.CRD_OVF set");
+    if (credit_model[0][1][5] != 255)
+      fail("bench: credit model not at 255");
+    pool_extra[0][1][5] -= 45;
+    ready_mode = READY_ALWAYS;
+    core_cycles(60);
+    write_reg(ADDR_ERROR, 32'h2);
+    check_reg(ADDR_ERROR, 32'h0, 32'h2, "ERROR.CRD_OVF cleared");
+
+    // x20 halves out of step flag ALIGN
+    ack_end_check = 0;
+    counters_exact = 0;
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    force_data[0] = 100;
+    core_cycles(60);
+    one_half_null = 1;
+    core_cycles(200);
+    check_reg(ADDR_ERROR, 32'h4, 32'h4, "ERROR.ALIGN set");
+    write_reg(ADDR_ERROR, 32'h4);
+    check_reg(ADDR_ERROR, 32'h0, 32'h4, "ERROR.ALIGN cleared");
+    finish_phase("regs align");
+    ack_end_check = 1;
+    counters_exact = 1;
+  endtask
+
+  // Credit counters meeting returns and takes
+  task automatic expect_offer(input int port, input int vn, input int cls, input int count, input string what);
+    int cycles = 0;
+    while (!tl_crd_valid && cycles < 20) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (!tl_crd_valid)
+      fail($sformatf("%s: no credit offer", what));
+    else if (tl_crd_port != port || tl_crd_vn != vn || tl_crd_class != cls || tl_crd_count != count)
+      fail($sformatf("%s: offer port %0d vn %0d class %0d count %0d, expected %0d %0d %0d %0d",
+                     what, tl_crd_port, tl_crd_vn, tl_crd_class, tl_crd_count, port, vn, cls, count));
+  endtask
+
+  task automatic credit_cases();
+    int take_cycle;
+    progress("credits: a return and a take on one counter in one cycle, two returns in one cycle");
+    ready_mode = READY_LOW;
+    core_cycles(8);
+
+    // make two returns in one cycle, then a third while the offer holds
+    directed_returns.push_back('{core_cycle + 2, 0, 0, 0, 3});
+    directed_returns.push_back('{core_cycle + 2, 1, 0, 0, 3});
+    directed_returns.push_back('{core_cycle + 6, 0, 0, 0, 3});
+    core_cycles(12);
+    expect_offer(0, 0, 3, 2, "two returns in one cycle");
+
+    // take the offer of 2 in the cycle that both lanes return to the counter
+    take_cycle = core_cycle + 3;
+    directed_returns.push_back('{take_cycle, 0, 0, 0, 3});
+    directed_returns.push_back('{take_cycle, 1, 0, 0, 3});
+    ready_once_cycle = take_cycle;
+    ready_mode = READY_ONCE;
+    core_cycles(8);
+    ready_mode = READY_LOW;
+    core_cycles(6);
+    expect_offer(0, 0, 3, 3, "after a take of 2 with two returns in its cycle");
+    ready_mode = READY_ALWAYS;
+
+    // two returns on one counter, other port and network
+    core_cycles(4);
+    directed_returns.push_back('{core_cycle + 2, 0, 1, 1, 2});
+    directed_returns.push_back('{core_cycle + 2, 1, 1, 1, 2});
+    ready_mode = READY_LOW;
+    core_cycles(8);
+    expect_offer(1, 1, 2, 2, "two returns in one cycle");
+    ready_mode = READY_ALWAYS;
+    core_cycles(8);
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++)
+          if (credit_model[port][vn][cls] != 0)
+            fail($sformatf("credits: port %0d vn %0d class %0d left at %0d", port, vn, cls, credit_model[port][vn][cls]));
+    pool_extra[1][1][2] = 0;
+    for (int vn = 0; vn < 2; vn++)
+      for (int cls = 0; cls < 6; cls++)
+        credit_pool[1][vn][cls] = CREDIT_INIT;
+  endtask
+
+  // Main sequence
+
+  initial begin : main
+    real ppm = 0.0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("ppm=%f", ppm));
+    $readmemh("tests/cases/kat_flit.hex", kat_flit);
+    $readmemh("tests/cases/kat_beat.hex", kat_beat);
+    $readmemh("tests/cases/err_mask.hex", err_mask);
+    $readmemh("tests/cases/link_case.hex", link_case);
+    kat_flit_count = 16;
+    kat_beat_count = 32;
+    clear_state();
+    for (int port = 0; port < 2; port++)
+      traffic(port, 0, 1000, 0, 0, 0, 0);
+
+    case (test_name)
+      "workload":   watchdog_ns = 12000.0;
+      "x10":        watchdog_ns = 25000.0;
+      "fec":        watchdog_ns = 30000.0;
+      "replay":     watchdog_ns = 60000.0;
+      "r2":         watchdog_ns = 15000.0;
+      "ppm":        watchdog_ns = 30000.0;
+      "reset_half": watchdog_ns = 20000.0;
+      "reset_core": watchdog_ns = 20000.0;
+      "reset_cfg":  watchdog_ns = 10000.0;
+      "regs":       watchdog_ns = 30000.0;
+      default: begin
+        $display("unknown test '%s'", test_name);
+        stop_run("BENCH FAIL");
+      end
+    endcase
+    progress($sformatf("test %s, core period %0.4f ns", test_name, core_period));
+    init_tables();
+    self_check();
+
+    case (test_name)
+      "workload":   test_workload();
+      "x10":        test_x10();
+      "fec":        test_fec();
+      "replay":     test_replay();
+      "r2":         test_r2();
+      "ppm":        test_ppm(ppm);
+      "reset_half": test_reset_half();
+      "reset_core": test_reset_core();
+      "reset_cfg":  test_reset_cfg();
+      "regs":       test_regs();
+      default: ;
+    endcase
+
+    core_cycles(20);
+    progress($sformatf("test %s done, %0d problems", test_name, errors));
+    stop_run(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+  end
+
+endmodule
