@@ -519,8 +519,10 @@ The return arbiter offers one non-zero counter at a time on ``tl_crd_*``,
 round robin over the 24 counters, with ``tl_crd_count`` the counter's value
 up to 15. The offer is held stable until ``tl_crd_ready``. In the cycle of the
 handshake the counter loses the count offered and gains that cycle's
-returns. Two returns on one counter in one cycle add two. Every counter
-update takes effect in the cycle after the return.
+returns. Two returns on one counter in one cycle add two. The returns are
+registered at the port, because the protocol layer's 400 ps leave too little
+of the cycle for the update, so a return reaches its counter at the second
+edge after it is offered. Every counter takes an update in every cycle.
 
 Message bus
 -----------

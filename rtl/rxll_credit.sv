@@ -36,6 +36,10 @@ module rxll_credit (
     return prefix;
   endfunction
 
+  logic [1:0]          return_valid;
+  logic [1:0]          return_port;
+  logic [1:0]          return_vn;
+  logic [5:0]          return_class;
   logic [7:0]          credit [COUNTERS];
   logic [3:0]          capped [COUNTERS];
   logic [COUNTERS-1:0] offered;
@@ -54,6 +58,23 @@ module rxll_credit (
   logic                next_vn;
   logic [2:0]          next_class;
   logic [3:0]          next_count;
+
+  // Register the returns at the port
+  // The protocol layer's 400 ps leaves too little of the cycle for the counter update, so each return
+  // reaches its counter one cycle after it arrives. A counter still takes an update in every cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      return_valid <= 2'b00;
+    end else begin
+      return_valid <= pl_crd_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_port <= pl_crd_port;
+    return_vn <= pl_crd_vn;
+    return_class <= pl_crd_class;
+  end
 
   assign handshake = tl_crd_valid && tl_crd_ready;
   assign load = !tl_crd_valid || tl_crd_ready;
@@ -79,7 +100,7 @@ module rxll_credit (
     always_comb begin
       gain = 2'd0;
       for (int lane = 0; lane < 2; lane++) begin
-        if (pl_crd_valid[lane] && pl_crd_port[lane] == PORT && pl_crd_vn[lane] == VN && pl_crd_class[3*lane +: 3] == MSG_CLASS) begin
+        if (return_valid[lane] && return_port[lane] == PORT && return_vn[lane] == VN && return_class[3*lane +: 3] == MSG_CLASS) begin
           gain = gain + 2'd1;
         end
       end
@@ -183,7 +204,7 @@ module rxll_credit (
 
   // Flag returns with a class above 5
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign bad_class[lane] = pl_crd_valid[lane] && pl_crd_class[3*lane +: 3] > 3'd5;
+    assign bad_class[lane] = return_valid[lane] && return_class[3*lane +: 3] > 3'd5;
   end
 
   // Collect overflows by port and network first, to keep the wide OR off the return path
