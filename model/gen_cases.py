@@ -17,6 +17,7 @@ KIND_BURST = 1
 KIND_FAIL = 2
 MODE_X20 = 1
 MODE_X10 = 2
+LINK_CASE_REQUESTS = 7
 
 
 def hex_word(value, bits):
@@ -82,12 +83,20 @@ def error_masks(rng):
 
 
 def link_cases():
-    """Expected replay requests of the directed cases, relative to their first number."""
-    cases = [model.case_r2(0), model.case_fail_in_drain(0), model.case_timer(0)]
+    """Per case, the requests that release the transmitter, then the expected
+    replay requests relative to the first number, padded with FF."""
+    cases = [
+        (0, model.case_r2(0)),
+        (0, model.case_fail_in_drain(0)),
+        (model.TIMER_LATE_AFTER, model.case_timer(0)),
+        (model.REPEAT_ANSWER_AFTER, model.case_repeat_keeps_fail(0)),
+        (0, model.case_old_ack(0)),
+    ]
     lines = []
-    for port in cases:
-        requests = port.requests[:4]
-        requests += [0xFF] * (4 - len(requests))
+    for gate, port in cases:
+        assert len(port.requests) <= LINK_CASE_REQUESTS, "too many requests in a link case"
+        requests = port.requests + [0xFF] * (LINK_CASE_REQUESTS - len(port.requests))
+        lines.append(hex_word(gate, 8))
         lines.extend(hex_word(seq, 8) for seq in requests)
     return lines
 

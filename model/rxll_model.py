@@ -286,35 +286,53 @@ class Port:
         head_missing = (self.expected % self.window) not in self.present
         if self.request is None:
             if head_missing and waiting:
-                self._raise()
+                self._raise(repeat=False)
         else:
             self.timer += 1
             if self.timer >= self.timeout_steps:
-                self._raise()
+                self._raise(repeat=True)
 
-    def _raise(self):
+    def _raise(self, repeat):
         self.request = self.expected
         self.timer = 0
         self.requests.append(self.expected)
-        if self.fails > 0:
+
+        # Take nothing on a repeat, so that a failure seen while the request
+        # is outstanding is still requested when the drain stops
+        if not repeat and self.fails > 0:
             self.fails -= 1
 
 
 class Transmitter:
-    """Sends a script of new flits, answers requests after a delay, then idles."""
+    """Sends a script of new flits, answers requests after a delay, then idles.
 
-    def __init__(self, script, answer_delay=3, hold_replays=False, replay_fails=()):
+    Replays can be held while new flits remain or until the port has raised a
+    number of requests, and the late flits are held back until the port has
+    raised late_after requests.
+    """
+
+    def __init__(self, script, answer_delay=3, hold_replays=False, replay_fails=(),
+                 answer_after=0, late=(), late_after=0):
         self.script = list(script)
         self.answer_delay = answer_delay
         self.hold_replays = hold_replays
         self.replay_fails = list(replay_fails)
+        self.answer_after = answer_after
+        self.late = list(late)
+        self.late_after = late_after
+        self.requests_seen = 0
         self.pending = []
         self.sent = set()
         self.ack = 255
 
     def next_send(self, step):
         self.ack = (self.ack + 1) & 0xFF
+        if self.late and self.requests_seen >= self.late_after:
+            self.script.extend(self.late)
+            self.late = []
         ready = [item for item in self.pending if item[0] <= step]
+        if self.requests_seen < self.answer_after:
+            ready = []
         if ready and not (self.hold_replays and self.script):
             item = ready[0]
             self.pending.remove(item)
@@ -335,15 +353,17 @@ class Transmitter:
         return (1 + seq % 15, seq % 6, (seq // 6) & 1)
 
     def request(self, step, seq):
+        self.requests_seen += 1
         if seq in self.sent:
             self.pending.append((step + self.answer_delay, seq))
 
 
 def run_link(script, window, steps=200, timeout_steps=1 << 20, answer_delay=3,
-             hold_replays=False, replay_fails=()):
+             hold_replays=False, replay_fails=(), answer_after=0, late=(), late_after=0):
     port = Port(window, timeout_steps)
     port.expected = script[0][0] if script else 0
-    transmitter = Transmitter(script, answer_delay, hold_replays, replay_fails)
+    transmitter = Transmitter(script, answer_delay, hold_replays, replay_fails,
+                              answer_after, late, late_after)
     pipeline = [None, None]
     for step in range(steps):
         sent = transmitter.next_send(step)
@@ -358,6 +378,15 @@ def run_link(script, window, steps=200, timeout_steps=1 << 20, answer_delay=3,
 
 # Directed link cases, relative to a start number
 
+# Requests seen before the timer case sends its next flit, and before the
+# repeat case answers any request
+TIMER_LATE_AFTER = 5
+REPEAT_ANSWER_AFTER = 2
+
+# Flits of the acknowledge case, the first one corrupted
+OLD_ACK_FLITS = 6
+
+
 def case_r2(start=40):
     script = [(start + i, i not in (0, 5)) for i in range(6)]
     return run_link(script, 128, hold_replays=True)
@@ -369,13 +398,21 @@ def case_fail_in_drain(start=10):
     return run_link(script, 128, hold_replays=True)
 
 
-def case_timer(start=20, timeout_steps=50):
+def case_timer(start=20, timeout_steps=50, late_after=TIMER_LATE_AFTER):
     script = [(start + i, i != 0) for i in range(3)]
-    return run_link(script, 128, timeout_steps=timeout_steps, replay_fails=[start])
+    late = [(start + 3, True)]
+    return run_link(script, 128, steps=400, timeout_steps=timeout_steps, replay_fails=[start],
+                    late=late, late_after=late_after)
+
+
+def case_repeat_keeps_fail(start=30, timeout_steps=50):
+    script = [(start, False), (start + 1, False)]
+    return run_link(script, 128, steps=300, timeout_steps=timeout_steps,
+                    answer_after=REPEAT_ANSWER_AFTER)
 
 
 def case_old_ack(start=10):
-    script = [(start + i, i != 0) for i in range(4)]
+    script = [(start + i, i != 0) for i in range(OLD_ACK_FLITS)]
     return run_link(script, 128)
 
 
@@ -486,16 +523,23 @@ def self_test(seed):
 
     print("self-test: timer repeat after a failed replay")
     port = case_timer(20, 50)
-    check(port.requests == [20, 20], "timer requests %s" % port.requests)
-    check(port.delivered == [20, 21, 22], "timer order")
+    check(port.requests == [20, 20, 23, 23, 23], "timer requests %s" % port.requests)
+    check(port.delivered == [20, 21, 22, 23], "timer order %s" % port.delivered)
+    check(port.request is None and port.fails == 0, "timer case left a request or a failure")
+
+    print("self-test: a repeat keeps the failure count (R2)")
+    port = case_repeat_keeps_fail(30, 50)
+    check(port.requests == [30, 30, 31], "repeat requests %s" % port.requests)
+    check(port.delivered == [30, 31], "repeat order %s" % port.delivered)
 
     print("self-test: replay carries the current acknowledge")
     port = case_old_ack(10)
     check(all(1 <= ((b - a) & 0xFF) <= 128 for a, b in zip(port.rmt_acks, port.rmt_acks[1:])),
           "forwarded acknowledge went back: %s" % port.rmt_acks)
-    check(port.delivered == [10, 11, 12, 13], "old ack order")
+    check(port.delivered == list(range(10, 10 + OLD_ACK_FLITS)), "old ack order")
+    check(port.requests == [10], "old ack requests %s" % port.requests)
     credits = sum(c[0] for c in port.rmt_credits)
-    check(credits == sum(1 + s % 15 for s in range(10, 14)), "header credits forwarded once")
+    check(credits == sum(1 + s % 15 for s in range(10, 10 + OLD_ACK_FLITS)), "header credits forwarded once")
 
     print("self-test: random reorder at line rate")
     for trial in range(50):

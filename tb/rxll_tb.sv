@@ -8,6 +8,9 @@ module rxll_tb;
   localparam int HIST = 512;
   localparam int TXN_RING = 8192;
   localparam int CREDIT_INIT = 32;
+  localparam int LINK_CASE_WORDS = 8;
+  localparam int LINK_CASES = 5;
+  localparam int SETTLE_CYCLES = 24;
   localparam real LATENCY_LIMIT_X20 = 17.0;
   localparam real LATENCY_LIMIT_X10 = 19.0;
 
@@ -30,6 +33,10 @@ module rxll_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_ONCE = 3;
+
+  localparam int DROP_NONE = 0;
+  localparam int DROP_TO_NULL = 1;
+  localparam int DROP_ALL = 2;
 
   // DUT ports
   logic         core_clk = 0;
@@ -113,7 +120,7 @@ module rxll_tb;
   flit_t        kat_flit [0:31];
   beat_word_t   kat_beat [0:31];
   logic [647:0] err_mask [0:218];
-  logic [7:0]   link_case [0:11];
+  logic [7:0]   link_case [0:LINK_CASES*LINK_CASE_WORDS-1];
   // Arrays of queues keep power-of-two sizes. Verilator drops the contents
   // of a queue pushed through an index it cannot prove in range.
   int           mask_index [4][2][$];
@@ -164,6 +171,9 @@ module rxll_tb;
   int         credit_pool [2][2][6];
   int         pool_extra [2][2][6];
   bit         one_half_null = 0;
+  bit         misaligned [2];
+  logic [1:0] cut_halves = 2'b00;
+  int         drop_mode [2];
   int         nulls_sent [2];
   int         null_marks [2][$];
   int         flits_sent [2];
@@ -184,6 +194,8 @@ module rxll_tb;
   int           hist_copies [2][HIST];
   int           hist_discards [2][HIST];
   int           hist_first_txn [2][HIST];
+  bit           hist_good_seen [2][HIST];
+  real          hist_settled_at [2][HIST];
 
   // Transmissions
   int         txn_count = 0;
@@ -203,6 +215,13 @@ module rxll_tb;
   int         replay_seen [2];
   int         replay_log_seq [2][$];
   int         replay_log_cycle [2][$];
+  int         replay_timeout_cycles = 256;
+  logic [7:0] ack_seq_before [2];
+  int         head_moved_cycle [2];
+  bit         request_open [2];
+  logic [7:0] request_seq [2];
+  int         request_cycle [2];
+  bit         stall_reported [2];
   int         last_delivery_cycle [2];
   bit         down_reported [2];
   int         deliveries [2];
@@ -219,9 +238,14 @@ module rxll_tb;
   int  ready_once_cycle = -1;
   bit  offer_held = 0;
   logic [8:0] offer_last;
+  int  credit_at_load [2][2][6];
+  bit  offer_loading = 0;
   int  return_pending_lane [2];
   bit  return_pending_valid [2];
   bit  return_pending_counted [2];
+  int  return_staged_lane [2];
+  bit  return_staged_counted [2];
+  bit  waited_past [24][24];
   bit  garbage_returns = 0;
 
   typedef struct {
@@ -257,6 +281,10 @@ module rxll_tb;
       return_pending_lane[i] = -1;
       return_pending_valid[i] = 0;
       return_pending_counted[i] = 0;
+      return_staged_lane[i] = -1;
+      return_staged_counted[i] = 0;
+      misaligned[i] = 0;
+      drop_mode[i] = DROP_NONE;
       last_good_ack[i] = 8'd255;
       reset_port_state(i);
     end
@@ -454,6 +482,8 @@ module rxll_tb;
     hist_copies[port][index] = 0;
     hist_discards[port][index] = 0;
     hist_first_txn[port][index] = -1;
+    hist_good_seen[port][index] = 0;
+    hist_settled_at[port][index] = -1.0;
     next_serial[port]++;
     if (tx_new_left[port] > 0)
       tx_new_left[port]--;
@@ -475,6 +505,9 @@ module rxll_tb;
       end
     end
     nulls_sent[port]++;
+    misaligned[port] = 0;
+    if (drop_mode[port] == DROP_TO_NULL)
+      drop_mode[port] = DROP_NONE;
     null_marks[port].push_back(next_serial[port]);
     if (null_marks[port].size() > 64)
       void'(null_marks[port].pop_front());
@@ -486,6 +519,7 @@ module rxll_tb;
     int txn = txn_count % TXN_RING;
     flit_t flit;
     beat_t item;
+    logic [1:0] cut;
 
     // current acknowledge, written on every send
     if (ack_step_one[port])
@@ -525,22 +559,34 @@ module rxll_tb;
     else if (error_kind != ERR_NONE)
       exp_corr[port]++;
 
-    // map onto the lanes
+    // map onto the lanes, a cut flit with valid low after beat 0
     item.txn = txn;
+    cut = x20 ? cut_halves : {1'b0, cut_halves[port]};
     for (int beat = 0; beat < beats_per_flit(); beat++) begin
       for (int half = 0; half < half_count(); half++) begin
         item.beat = beat;
-        item.valid = !(one_half_null && half == 0);
+        item.valid = !(one_half_null && half == 0) && !(beat > 0 && cut[half]);
         item.data = flit_beat(flit, x20, half, beat);
         half_queue[x20 ? half : port].push_back(item);
       end
     end
-    if (one_half_null) begin
-      one_half_null = 0;
+
+    // Mark the flits that the read side drops. After a flit that only one
+    // half of x20 carries whole it hunts for a first flit on both halves, so
+    // every flit up to the next null is lost as well.
+    if (one_half_null || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
       txn_discard[txn] = 1;
       hist_discards[port][index]++;
+    end
+    if (one_half_null || (x20 && cut != 2'b00 && cut != 2'b11)) begin
+      misaligned[port] = 1;
       since_null[port] = null_gap_max[port] - 6;
     end
+    one_half_null = 0;
+    if (x20)
+      cut_halves = 2'b00;
+    else
+      cut_halves[port] = 1'b0;
     flits_sent[port]++;
   endfunction
 
@@ -610,6 +656,13 @@ module rxll_tb;
     if (!txn_discard[txn] && txn_error[txn] != ERR_FAIL) begin
       last_good_ack[port] = txn_ack[txn];
       any_good_ack[port] = 1;
+    end
+
+    // note good copies, and when one must have reached the port state
+    if (!txn_discard[txn] && txn_error[txn] != ERR_FAIL && hist_serial[port][index] == txn_serial[txn]) begin
+      hist_good_seen[port][index] = 1;
+      if (hist_settled_at[port][index] < 0.0)
+        hist_settled_at[port][index] = $realtime + SETTLE_CYCLES * core_period;
     end
   endfunction
 
@@ -828,14 +881,41 @@ module rxll_tb;
     end
   endfunction
 
+  // A copy that passed and arrived SETTLE_CYCLES ago has been parked or delivered
+  function automatic bit has_settled(int port, int serial);
+    int index = serial % HIST;
+    return hist_serial[port][index] == serial && hist_settled_at[port][index] >= 0.0 &&
+           $realtime >= hist_settled_at[port][index];
+  endfunction
+
+  // Require a request for a hole at E below a parked flit
+  function automatic void check_hole(int port);
+    int head = ack_serial[port] + 1;
+    if (head >= next_serial[port] || hist_good_seen[port][head % HIST])
+      return;
+    for (int serial = head + 1; serial < next_serial[port]; serial++) begin
+      if (has_settled(port, serial)) begin
+        fail($sformatf("port %0d: no replay request for seq %0d although seq %0d is parked",
+                       port, head & 255, serial & 255));
+        stall_reported[port] = 1;
+        return;
+      end
+    end
+  endfunction
+
   // Acknowledge, replay and forwarded remote fields
   function automatic void monitor_link_outputs();
     if (core_cycle < 3)
-      return;    for (int port = 0; port < 2; port++) begin
+      return;
+    for (int port = 0; port < 2; port++) begin
       bit down = quiet_required || core_cycle >= core_quiet_from || (x20 && port == 1);
       logic [7:0] seq;
+      logic [7:0] ack_before = ack_seq_before[port];
+      int head_before = ack_serial[port] + 1;
       int serial;
       int delta;
+
+      ack_seq_before[port] = tl_ack_seq[8*port +: 8];
 
       if (down && (tl_ack_valid[port] || tl_replay_valid[port] || tl_rmt_ack_valid[port] || tl_rmt_crd_valid[port])) begin
         if (!down_reported[port])
@@ -870,18 +950,43 @@ module rxll_tb;
                          port, (bus_serial[port] - 1) & 255, seq));
       end
 
-      // replay request for E
+      // replay request for E as it stood before this edge
       if (tl_replay_valid[port]) begin
         seq = tl_replay_seq[8*port +: 8];
         replay_seen[port]++;
         replay_log_seq[port].push_back(seq);
         replay_log_cycle[port].push_back(core_cycle);
-        delta = (seq - bus_serial[port]) & 255;
-        if (delta > 4)
-          fail($sformatf("port %0d: replay request for seq %0d, but the bus waits for seq %0d",
-                         port, seq, bus_serial[port] & 255));
+        if (seq != 8'(ack_before + 1))
+          fail($sformatf("port %0d: replay request for seq %0d, but E was %0d", port, seq, 8'(ack_before + 1)));
+        else if (has_settled(port, head_before))
+          fail($sformatf("port %0d: replay request for seq %0d, which arrived good more than %0d cycles ago",
+                         port, seq, SETTLE_CYCLES));
+        if (request_open[port] && request_seq[port] == seq && core_cycle - request_cycle[port] != replay_timeout_cycles)
+          fail($sformatf("port %0d: request for seq %0d repeated after %0d cycles, REPLAY_TIMEOUT is %0d",
+                         port, seq, core_cycle - request_cycle[port], replay_timeout_cycles));
+        request_open[port] = 1;
+        request_seq[port] = seq;
+        request_cycle[port] = core_cycle;
         replay_queue[port].push_back(seq);
       end
+
+      // close the request when E advances
+      if (tl_ack_seq[8*port +: 8] != ack_before) begin
+        request_open[port] = 0;
+        head_moved_cycle[port] = core_cycle;
+        stall_reported[port] = 0;
+      end
+
+      // repeat of an open request
+      if (request_open[port] && core_cycle - request_cycle[port] > replay_timeout_cycles) begin
+        fail($sformatf("port %0d: request for seq %0d not repeated within %0d cycles",
+                       port, request_seq[port], replay_timeout_cycles));
+        request_cycle[port] = core_cycle;
+      end
+
+      // request for a hole at E
+      if (!request_open[port] && !stall_reported[port] && core_cycle - head_moved_cycle[port] > SETTLE_CYCLES)
+        check_hole(port);
 
       // newer remote acknowledge only
       if (tl_rmt_ack_valid[port]) begin
@@ -938,6 +1043,15 @@ module rxll_tb;
     if (dut_live && tl_crd_valid) begin
       if (tl_crd_count == 0 || tl_crd_class > 5)
         fail($sformatf("credit offer with class %0d count %0d", tl_crd_class, tl_crd_count));
+
+      // a new offer carries its counter as it stood at the loading edge
+      if (offer_loading && tl_crd_class <= 5) begin
+        int held = credit_at_load[tl_crd_port][tl_crd_vn][tl_crd_class];
+        if (held == 0 || tl_crd_count != ((held > 15) ? 15 : held))
+          fail($sformatf("new credit offer port %0d vn %0d class %0d count %0d, but the counter held %0d",
+                         tl_crd_port, tl_crd_vn, tl_crd_class, tl_crd_count, held));
+        check_round_robin(tl_crd_port * 12 + tl_crd_vn * 6 + tl_crd_class);
+      end
       if (offer_held && offer !== offer_last)
         fail($sformatf("credit offer changed before ready: %h to %h", offer_last, offer));
       if (tl_crd_ready && tl_crd_class <= 5) begin
@@ -958,20 +1072,33 @@ module rxll_tb;
       offer_held = 0;
     end
 
-    // returns sampled at this edge
+    // returns registered at the last edge reach their counters at this one
     for (int lane = 0; lane < 2; lane++) begin
-      if (return_pending_valid[lane] && return_pending_counted[lane] && dut_live) begin
-        int code = return_pending_lane[lane];
+      if (return_staged_counted[lane] && dut_live) begin
+        int code = return_staged_lane[lane];
         returns[code / 12][(code / 6) % 2][code % 6]++;
       end
+      return_staged_counted[lane] = return_pending_valid[lane] && return_pending_counted[lane] && dut_live;
+      return_staged_lane[lane] = return_pending_lane[lane];
     end
+
+    // keep the counters that a load at this edge sees
+    offer_loading = dut_live && (!tl_crd_valid || tl_crd_ready);
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++)
+          credit_at_load[port][vn][cls] = credit_model[port][vn][cls];
     for (int port = 0; port < 2; port++)
       for (int vn = 0; vn < 2; vn++)
         for (int cls = 0; cls < 6; cls++) begin
           int value = credit_model[port][vn][cls] + returns[port][vn][cls];
           if (take_count > 0 && port == take_port && vn == take_vn && cls == take_cls)
             value -= take_count;
-          credit_model[port][vn][cls] = (value > 255) ? 255 : value;
+          if (value > 255) begin
+            pool_extra[port][vn][cls] -= value - 255;
+            value = 255;
+          end
+          credit_model[port][vn][cls] = value;
         end
 
     // ready for the next edge
@@ -981,6 +1108,22 @@ module rxll_tb;
       READY_ONCE:   tl_crd_ready <= (core_cycle + 1 == ready_once_cycle);
       default:      tl_crd_ready <= 0;
     endcase
+  endfunction
+
+  // Round robin, so no counter gets a second offer while another waits
+  function automatic void check_round_robin(int chosen);
+    for (int code = 0; code < 24; code++) begin
+      if (code == chosen || credit_at_load[code / 12][(code / 6) % 2][code % 6] == 0) begin
+        for (int other = 0; other < 24; other++)
+          waited_past[code][other] = 0;
+      end else if (waited_past[code][chosen]) begin
+        fail($sformatf("credit counter %0d offered twice while counter %0d held %0d", chosen, code,
+                       credit_at_load[code / 12][(code / 6) % 2][code % 6]));
+        waited_past[code][chosen] = 0;
+      end else begin
+        waited_past[code][chosen] = 1;
+      end
+    end
   endfunction
 
   // Credit returns of the protocol layer, two lanes
@@ -1241,6 +1384,12 @@ module rxll_tb;
     replay_seen[port] = 0;
     replay_log_seq[port].delete();
     replay_log_cycle[port].delete();
+    ack_seq_before[port] = 8'd255;
+    head_moved_cycle[port] = core_cycle;
+    request_open[port] = 0;
+    stall_reported[port] = 0;
+    misaligned[port] = 0;
+    drop_mode[port] = DROP_NONE;
     for (int v = 0; v < 256; v++)
       ack_sent[port][v] = 0;
     for (int i = 0; i < HIST; i++) begin
@@ -1251,6 +1400,8 @@ module rxll_tb;
       hist_copies[port][i] = 0;
       hist_discards[port][i] = 0;
       hist_first_txn[port][i] = -1;
+      hist_good_seen[port][i] = 0;
+      hist_settled_at[port][i] = -1.0;
     end
     for (int vn = 0; vn < 2; vn++)
       for (int cls = 0; cls < 6; cls++) begin
@@ -1262,6 +1413,12 @@ module rxll_tb;
 
   function automatic void clear_credit_model();
     pl_fifo.delete();
+    offer_loading = 0;
+    for (int lane = 0; lane < 2; lane++)
+      return_staged_counted[lane] = 0;
+    for (int code = 0; code < 24; code++)
+      for (int other = 0; other < 24; other++)
+        waited_past[code][other] = 0;
     for (int port = 0; port < 2; port++)
       for (int vn = 0; vn < 2; vn++)
         for (int cls = 0; cls < 6; cls++) begin
@@ -1271,6 +1428,7 @@ module rxll_tb;
   endfunction
 
   task automatic assert_half_reset(input int half);
+    int port = port_of_half(half);
     if (half == 0)
       rx_rst_a_n = 0;
     else
@@ -1278,6 +1436,11 @@ module rxll_tb;
     window_on[half] = 1;
     released[half] = 0;
     release_request[half] = 0;
+
+    // forget copies that may still be in flight, because the flush drops them
+    for (int i = 0; i < HIST; i++)
+      if (hist_settled_at[port][i] > $realtime)
+        hist_settled_at[port][i] = -1.0;
   endtask
 
   task automatic release_half(input int half, input bit aligned, input real not_before);
@@ -1346,6 +1509,7 @@ module rxll_tb;
 
     // configure, then start
     write_reg(ADDR_TIMEOUT, timeout);
+    replay_timeout_cycles = (timeout == 0) ? 1 : timeout;
     write_reg(ADDR_CTRL, {30'd0, mode_x20, 1'b1});
     core_cycles(8);
     restart_ports_body(mode_x20);
@@ -1443,6 +1607,8 @@ module rxll_tb;
     int cycles;
     bit settled;
     logic [31:0] value;
+    int read_start;
+    int seen_before;
     int ports = x20 ? 1 : 2;
 
     for (int port = 0; port < ports; port++)
@@ -1501,9 +1667,17 @@ module rxll_tb;
         read_reg(ADDR_CORR + 4 * port, value);
         if (value != exp_corr[port])
           fail($sformatf("%s: CORR_%s is %0d, expected %0d", name, port ? "B" : "A", value, exp_corr[port]));
+        // An open request can repeat during the read, so then either count is right
+        read_start = core_cycle;
+        seen_before = replay_seen[port];
         read_reg(ADDR_REPLAY + 4 * port, value);
-        if (value != replay_seen[port])
+        if (replay_log_cycle[port].size() > 0 && replay_log_cycle[port][$] >= read_start - 2) begin
+          if (value + 1 < seen_before || value > replay_seen[port])
+            fail($sformatf("%s: REPLAY_%s is %0d, but %0d to %0d requests were seen", name, port ? "B" : "A",
+                           value, seen_before, replay_seen[port]));
+        end else if (value != replay_seen[port]) begin
           fail($sformatf("%s: REPLAY_%s is %0d, but %0d requests were seen", name, port ? "B" : "A", value, replay_seen[port]));
+        end
         read_reg(ADDR_DUP + 4 * port, value);
         if (value > copies_total[port] - next_serial[port])
           fail($sformatf("%s: DUP_%s is %0d, but only %0d copies were resent", name, port ? "B" : "A",
@@ -1721,6 +1895,55 @@ module rxll_tb;
     wait_sent(0, next_serial[0] + 500, 8000);
     wait_sent(1, next_serial[1] + 300, 4000);
     finish_phase("x10 random");
+
+    // flits cut after their first beat, on each half in turn
+    progress("x10: flits cut short after their first beat");
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    traffic(1, 1, 1000, 0, 10, 0, 0);
+    for (int i = 0; i < 6; i++) begin
+      core_cycles(40);
+      cut_halves[i % 2] = 1'b1;
+    end
+    wait_sent(0, next_serial[0] + 100, 4000);
+    finish_phase("x10 cut flits");
+
+    power_up_order_x10();
+  endtask
+
+  // Halves released before link start, with flits already on the pins.
+  // Everything up to the first null after START is dropped and replayed.
+  task automatic power_up_order_x10();
+    logic [31:0] status;
+
+    progress("x10: halves released before link start, traffic already running");
+    write_reg(ADDR_CTRL, 0);
+    assert_core_reset();
+    core_cycles(12);
+    release_core_reset();
+    core_cycles(8);
+    restart_ports(0);
+    for (int port = 0; port < 2; port++) begin
+      drop_mode[port] = DROP_ALL;
+      traffic(port, 1, 1000, 0, 0, 0, 0);
+      force_data[port] = 1000;
+    end
+    core_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if ((status & 32'h43) != 0)
+      fail($sformatf("x10 before START: STATUS %02h shows a port running or the link started", status[7:0]));
+
+    // start, then keep flits coming past the moment the core sees START
+    write_reg(ADDR_CTRL, 32'h1);
+    core_cycles(8);
+    for (int port = 0; port < 2; port++) begin
+      drop_mode[port] = DROP_TO_NULL;
+      force_data[port] = 12;
+      since_null[port] = null_gap_max[port] - 12;
+    end
+    check_reg(ADDR_STATUS, 32'h43, 32'hC3, "STATUS after START in power-up order");
+    wait_sent(0, next_serial[0] + 200, 6000);
+    wait_sent(1, next_serial[1] + 100, 2000);
+    finish_phase("x10 power-up order");
   endtask
 
   // Correctable errors in both modes, then uncorrectable ones
@@ -1774,12 +1997,16 @@ module rxll_tb;
   endtask
 
   // Directed replay case, checked against the model's request list
+  function automatic int case_gate(int case_index);
+    return link_case[LINK_CASE_WORDS*case_index];
+  endfunction
+
   task automatic check_requests(input int port, input int case_index, input int first_serial, input string name);
     int expected [$];
     int seen = replay_log_seq[port].size();
-    for (int i = 0; i < 4; i++)
-      if (link_case[4*case_index + i] != 8'hFF)
-        expected.push_back((first_serial + link_case[4*case_index + i]) & 255);
+    for (int i = 1; i < LINK_CASE_WORDS; i++)
+      if (link_case[LINK_CASE_WORDS*case_index + i] != 8'hFF)
+        expected.push_back((first_serial + link_case[LINK_CASE_WORDS*case_index + i]) & 255);
     if (seen != expected.size()) begin
       fail($sformatf("%s: %0d replay requests, the model expects %0d", name, seen, expected.size()));
       foreach (replay_log_seq[port][i])
@@ -1795,6 +2022,17 @@ module rxll_tb;
     replay_log_cycle[port].delete();
   endtask
 
+  task automatic wait_requests(input int port, input int count, input int limit);
+    int cycles = 0;
+    while (replay_log_seq[port].size() < count && cycles < limit) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (replay_log_seq[port].size() < count)
+      fail($sformatf("port %0d: %0d replay requests after %0d cycles, waiting for %0d",
+                     port, replay_log_seq[port].size(), limit, count));
+  endtask
+
   // Replay at line rate and during drains in x20, then in x10
   task automatic test_replay();
     int first;
@@ -1807,14 +2045,23 @@ module rxll_tb;
     wait_sent(0, 2500, 30000);
     finish_phase("replay R1");
 
-    // a replayed flit carries the current, newer acknowledge
+    // Restart the link first, because failed duplicates of R1 can leave a
+    // count that asks for flits not yet sent.
     progress("replay: older acknowledge in the corrupted flit (R7)");
+    link_start(1, 256, 0);
     traffic(0, 1, 1000, 0, 0, 0, 0);
+    core_cycles(40);
+    clear_request_log(0);
+    first = next_serial[0];
     ack_step_one[0] = 1;
     force_data[0] = 12;
     new_error_queue[0] = '{ERR_FAIL, ERR_NONE, ERR_NONE, ERR_NONE, ERR_NONE, ERR_NONE};
     tx_new_left[0] = 6;
-    wait_sent(0, next_serial[0] + 6, 400);
+    wait_sent(0, first + 6, 400);
+    tx_on[0] = 0;
+    wait_delivered(0, 1500);
+    core_cycles(40);
+    check_requests(0, 4, first, "R7");
     finish_phase("replay R7");
 
     // the last flit fails while the drain runs
@@ -1855,7 +2102,6 @@ module rxll_tb;
   // Two failures then idle, and the timer repeat
   task automatic test_r2();
     int first;
-    int interval;
 
     link_start(1, 16'hFFFF, 1);
     traffic(0, 1, 1000, 0, 0, 0, 0);
@@ -1880,8 +2126,9 @@ module rxll_tb;
     check_requests(0, 0, first, "R2");
     finish_phase("r2");
 
-    // a failed replay leaves the timer to repeat the request
-    progress("r2: replay corrupted, timer repeat after 100 cycles");
+    // a failed replay leaves the timer to repeat, and the failure is then
+    // requested at the next number, which is sent only after two repeats
+    progress("r2: replay corrupted, timer repeat every 100 cycles");
     link_start(1, 100, 0);
     traffic(0, 1, 1000, 0, 0, 0, 0);
     wait_sent(0, 20, 1000);
@@ -1896,15 +2143,64 @@ module rxll_tb;
     tx_on[0] = 1;
     wait_sent(0, first + 3, 200);
     tx_on[0] = 0;
+    wait_requests(0, case_gate(2), 1000);
+    progress($sformatf("r2: %0d requests, the last for seq %0d, which is sent now",
+                       replay_log_seq[0].size(), replay_log_seq[0][$]));
+    force_data[0] = 1;
+    tx_new_left[0] = 1;
+    tx_on[0] = 1;
+    wait_sent(0, first + 4, 200);
+    tx_on[0] = 0;
     wait_delivered(0, 1500);
+    core_cycles(replay_timeout_cycles + 20);
     check_requests(0, 2, first, "timer repeat");
-    if (replay_log_cycle[0].size() >= 2) begin
-      interval = replay_log_cycle[0][1] - replay_log_cycle[0][0];
-      progress($sformatf("r2: repeat came %0d cycles after the first request", interval));
-      if (interval < 98 || interval > 104)
-        fail($sformatf("timer repeat after %0d cycles, REPLAY_TIMEOUT is 100", interval));
-    end
+    for (int i = 1; i < replay_log_cycle[0].size(); i++)
+      progress($sformatf("r2: request %0d for seq %0d came %0d cycles after the one before", i,
+                         replay_log_seq[0][i], replay_log_cycle[0][i] - replay_log_cycle[0][i-1]));
     finish_phase("r2 timer");
+
+    // a second failure while the request is open, and a repeat before any answer
+    progress("r2: two failures, replies held until the repeat");
+    clear_request_log(0);
+    first = next_serial[0];
+    hold_replays[0] = 1;
+    force_data[0] = 3;
+    new_error_queue[0] = '{ERR_FAIL, ERR_FAIL};
+    tx_new_left[0] = 2;
+    tx_on[0] = 1;
+    wait_sent(0, first + 2, 200);
+    tx_on[0] = 0;
+    wait_requests(0, case_gate(3), 1000);
+    hold_replays[0] = 0;
+    wait_delivered(0, 1500);
+    core_cycles(replay_timeout_cycles + 20);
+    check_requests(0, 3, first, "repeat keeps the failure");
+    finish_phase("r2 repeat");
+
+    // a timeout of 0 acts as 1, so the request repeats every cycle
+    progress("r2: REPLAY_TIMEOUT 0, the request repeats every cycle");
+    link_start(1, 0, 0);
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    wait_sent(0, 10, 1000);
+    tx_on[0] = 0;
+    wait_delivered(0, 500);
+    clear_request_log(0);
+    first = next_serial[0];
+    force_data[0] = 3;
+    new_error_queue[0] = '{ERR_FAIL, ERR_NONE};
+    tx_new_left[0] = 2;
+    tx_on[0] = 1;
+    wait_sent(0, first + 2, 200);
+    tx_on[0] = 0;
+    wait_delivered(0, 500);
+    core_cycles(20);
+    progress($sformatf("r2: %0d requests for seq %0d", replay_log_seq[0].size(), first & 255));
+    if (replay_log_seq[0].size() < 4)
+      fail($sformatf("timeout 0: %0d requests, the request was not repeated every cycle", replay_log_seq[0].size()));
+    foreach (replay_log_seq[0][i])
+      if (replay_log_seq[0][i] != (first & 255))
+        fail($sformatf("timeout 0: request %0d for seq %0d, expected %0d", i, replay_log_seq[0][i], first & 255));
+    finish_phase("r2 timeout 0");
   endtask
 
   // Forwarded clocks off frequency, nulls at the widest spacing
@@ -2041,6 +2337,27 @@ module rxll_tb;
     core_reset_case(1);
     traffic(0, 1, 1000, 0, 10, 0, 0);
     core_reset_case(0);
+
+    // With test_mode high the raw pin resets the core, so it runs from the
+    // first edge after the release and returns sampled there are counted.
+    progress("core reset with test_mode high, returns at the first edge after release");
+    ready_mode = READY_LOW;
+    test_mode = 1;
+    assert_core_reset();
+    port_live[0] = 0;
+    port_live[1] = 0;
+    core_cycles(8);
+    directed_returns.push_back('{core_cycle + 2, 0, 0, 1, 4});
+    directed_returns.push_back('{core_cycle + 2, 1, 0, 1, 4});
+    core_live_edge = core_cycle + 2;
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 1;
+    core_cycles(10);
+    expect_offer(0, 1, 4, 2, "returns at the first edge after a release in test_mode");
+    test_mode = 0;
+    ready_mode = READY_ALWAYS;
+    core_cycles(10);
   endtask
 
   // Configuration reset alone: the link runs on
@@ -2148,6 +2465,10 @@ module rxll_tb;
     progress("regs: write and read of register 0x008 in one cycle");
     write_and_read_together();
 
+    // a second transfer waits for the response of the first
+    progress("regs: second write and read offered while the first response is held");
+    axi_outstanding();
+
     // start the link and check status
     restart_link_regs();
 
@@ -2205,10 +2526,112 @@ module rxll_tb;
     check_reg(ADDR_TIMEOUT, 32'h777, 32'hFFFF, "REPLAY_TIMEOUT after the joint write");
   endtask
 
+  // Drive the pins directly, with B and R ready held low, while the engine
+  // idles. Each step looks just after a cfg edge, so a handshake seen there
+  // is taken at the next edge.
+  task automatic axi_outstanding();
+    logic [1:0] responses [$];
+    logic [31:0] data [$];
+    logic [1:0] response_next;
+    logic [31:0] data_next;
+    bit fire_next;
+    bit answer_next;
+    int accepted [2];
+    int answered;
+    int cycle;
+
+    // two writes, the second to an unmapped address
+    accepted = '{-1, -1};
+    answered = -1;
+    fire_next = 0;
+    answer_next = 0;
+    cycle = 0;
+    @(posedge cfg_clk);
+    #0.05;
+    s_axi_bready = 0;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_awaddr = ADDR_TIMEOUT;
+    s_axi_wdata = 32'h0000_0321;
+    s_axi_wstrb = 4'hF;
+    while (responses.size() < 2 && cycle < 60) begin
+      @(posedge cfg_clk);
+      #0.05;
+      cycle++;
+      if (answer_next) begin
+        responses.push_back(response_next);
+        if (answered < 0)
+          answered = cycle;
+      end
+      if (fire_next && accepted[0] < 0) begin
+        accepted[0] = cycle;
+        s_axi_awaddr = 12'h014;
+        s_axi_wdata = 32'hFFFF_FFFF;
+      end else if (fire_next) begin
+        accepted[1] = cycle;
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+      if (accepted[0] >= 0 && cycle >= accepted[0] + 4)
+        s_axi_bready = 1;
+      fire_next = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      answer_next = s_axi_bvalid && s_axi_bready;
+      response_next = s_axi_bresp;
+    end
+    if (responses.size() != 2 || responses[0] != 2'b00 || responses[1] != 2'b10)
+      fail($sformatf("writes offered back to back: %0d responses (%p), expected OKAY then SLVERR", responses.size(), responses));
+    else if (accepted[1] <= answered)
+      fail($sformatf("second write accepted at cfg cycle %0d, before the first response was taken at %0d", accepted[1], answered));
+
+    // two reads, the second to an unmapped address
+    responses.delete();
+    accepted = '{-1, -1};
+    answered = -1;
+    fire_next = 0;
+    answer_next = 0;
+    cycle = 0;
+    s_axi_rready = 0;
+    s_axi_arvalid = 1;
+    s_axi_araddr = ADDR_TIMEOUT;
+    while (data.size() < 2 && cycle < 60) begin
+      @(posedge cfg_clk);
+      #0.05;
+      cycle++;
+      if (answer_next) begin
+        data.push_back(data_next);
+        responses.push_back(response_next);
+        if (answered < 0)
+          answered = cycle;
+      end
+      if (fire_next && accepted[0] < 0) begin
+        accepted[0] = cycle;
+        s_axi_araddr = 12'h018;
+      end else if (fire_next) begin
+        accepted[1] = cycle;
+        s_axi_arvalid = 0;
+      end
+      if (accepted[0] >= 0 && cycle >= accepted[0] + 4)
+        s_axi_rready = 1;
+      fire_next = s_axi_arvalid && s_axi_arready;
+      answer_next = s_axi_rvalid && s_axi_rready;
+      response_next = s_axi_rresp;
+      data_next = s_axi_rdata;
+    end
+    if (data.size() != 2 || data[0] != 32'h321 || responses[0] != 2'b00 || data[1] != 0 || responses[1] != 2'b10)
+      fail($sformatf("reads offered back to back: data %p responses %p, expected 321 OKAY then 0 SLVERR", data, responses));
+    else if (accepted[1] <= answered)
+      fail($sformatf("second read accepted at cfg cycle %0d, before the first response was taken at %0d", accepted[1], answered));
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    #0.01;
+  endtask
+
   task automatic restart_link_regs();
     logic [31:0] data;
     // the halves were reset before START here, so the port may run at once
     restart_ports(1);
+    read_reg(ADDR_TIMEOUT, data);
+    replay_timeout_cycles = (data[15:0] == 0) ? 1 : data[15:0];
     write_reg(ADDR_CTRL, 32'h3);
     core_cycles(8);
     traffic(0, 1, 1000, 0, 10, 30, 0);
@@ -2251,7 +2674,6 @@ module rxll_tb;
     check_reg(ADDR_ERROR, 32'h2, 32'h2, "ERROR.CRD_OVF set");
     if (credit_model[0][1][5] != 255)
       fail("bench: credit model not at 255");
-    pool_extra[0][1][5] -= 45;
     ready_mode = READY_ALWAYS;
     core_cycles(60);
     write_reg(ADDR_ERROR, 32'h2);
@@ -2268,6 +2690,17 @@ module rxll_tb;
     check_reg(ADDR_ERROR, 32'h4, 32'h4, "ERROR.ALIGN set");
     write_reg(ADDR_ERROR, 32'h4);
     check_reg(ADDR_ERROR, 32'h0, 32'h4, "ERROR.ALIGN cleared");
+
+    // flits cut after beat 0, on both halves and then on half A alone
+    progress("regs: flits cut short on both halves, then on half A alone");
+    force_data[0] = 100;
+    core_cycles(20);
+    cut_halves = 2'b11;
+    core_cycles(100);
+    check_reg(ADDR_ERROR, 32'h0, 32'h4, "ERROR.ALIGN after a flit cut on both halves");
+    force_data[0] = 100;
+    cut_halves = 2'b01;
+    core_cycles(200);
     finish_phase("regs align");
     ack_end_check = 1;
     counters_exact = 1;
@@ -2287,6 +2720,32 @@ module rxll_tb;
                      what, tl_crd_port, tl_crd_vn, tl_crd_class, tl_crd_count, port, vn, cls, count));
   endtask
 
+  // Fill one counter past 255 behind an offer of 1, take that offer as two
+  // returns land, then drain it
+  task automatic saturate_counter(input int code);
+    int port = code / 12;
+    int vn = (code / 6) % 2;
+    int cls = code % 6;
+    int take_cycle;
+
+    ready_mode = READY_LOW;
+    directed_returns.push_back('{core_cycle + 2, 0, port, vn, cls});
+    for (int i = 0; i < 130; i++) begin
+      directed_returns.push_back('{core_cycle + 6 + i, 0, port, vn, cls});
+      directed_returns.push_back('{core_cycle + 6 + i, 1, port, vn, cls});
+    end
+    take_cycle = core_cycle + 6 + 130;
+    ready_once_cycle = take_cycle;
+    ready_mode = READY_ONCE;
+    core_cycles(140);
+    ready_mode = READY_LOW;
+    expect_offer(port, vn, cls, 15, "after a take of 1 from a full counter as two returns land");
+    if (credit_model[port][vn][cls] != 255)
+      fail($sformatf("bench: counter %0d model at %0d, not 255", code, credit_model[port][vn][cls]));
+    ready_mode = READY_ALWAYS;
+    core_cycles(45);
+  endtask
+
   task automatic credit_cases();
     int take_cycle;
     progress("credits: a return and a take on one counter in one cycle, two returns in one cycle");
@@ -2300,7 +2759,21 @@ module rxll_tb;
     core_cycles(12);
     expect_offer(0, 0, 3, 2, "two returns in one cycle");
 
-    // take the offer of 2 in the cycle that both lanes return to the counter
+    // Sample two returns one edge before the take, because the port register
+    // delays them by a cycle and they then reach the counter with the take.
+    take_cycle = core_cycle + 3;
+    directed_returns.push_back('{take_cycle - 1, 0, 0, 0, 3});
+    directed_returns.push_back('{take_cycle - 1, 1, 0, 0, 3});
+    ready_once_cycle = take_cycle;
+    ready_mode = READY_ONCE;
+    core_cycles(8);
+    ready_mode = READY_LOW;
+    core_cycles(6);
+    expect_offer(0, 0, 3, 3, "after a take of 2 as two returns reach the counter");
+
+    // take 3 with two returns sampled at the take edge, after one more return
+    directed_returns.push_back('{core_cycle + 2, 0, 0, 0, 3});
+    core_cycles(6);
     take_cycle = core_cycle + 3;
     directed_returns.push_back('{take_cycle, 0, 0, 0, 3});
     directed_returns.push_back('{take_cycle, 1, 0, 0, 3});
@@ -2309,7 +2782,7 @@ module rxll_tb;
     core_cycles(8);
     ready_mode = READY_LOW;
     core_cycles(6);
-    expect_offer(0, 0, 3, 3, "after a take of 2 with two returns in its cycle");
+    expect_offer(0, 0, 3, 1, "after a take of 3 with two returns sampled at the take edge");
     ready_mode = READY_ALWAYS;
 
     // two returns on one counter, other port and network
@@ -2326,10 +2799,24 @@ module rxll_tb;
         for (int cls = 0; cls < 6; cls++)
           if (credit_model[port][vn][cls] != 0)
             fail($sformatf("credits: port %0d vn %0d class %0d left at %0d", port, vn, cls, credit_model[port][vn][cls]));
-    pool_extra[1][1][2] = 0;
+
+    // every counter to 255 and back
+    progress("credits: each counter saturates at 255 and drains");
+    for (int code = 0; code < 24; code++)
+      saturate_counter(code);
+    check_reg(ADDR_ERROR, 32'h2, 32'h2, "ERROR.CRD_OVF after the saturation sweep");
+    write_reg(ADDR_ERROR, 32'h2);
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++)
+          if (credit_model[port][vn][cls] != 0)
+            fail($sformatf("credits: port %0d vn %0d class %0d left at %0d after the sweep", port, vn, cls, credit_model[port][vn][cls]));
+
     for (int vn = 0; vn < 2; vn++)
-      for (int cls = 0; cls < 6; cls++)
+      for (int cls = 0; cls < 6; cls++) begin
+        pool_extra[1][vn][cls] = 0;
         credit_pool[1][vn][cls] = CREDIT_INIT;
+      end
   endtask
 
   // Main sequence
