@@ -1,0 +1,174 @@
+Checks beyond sign-off
+======================
+
+Sign-off does not check unknowns after reset, scan shifting, or the clock-tree
+and lane targets of the specification. The project's own scripts cover these.
+Each one prints its progress, ends with a PASS or FAIL line, and exits with
+status 1 when it fails or cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+   * - Reset X check
+     - ``make xcheck``
+   * - Scan shift
+     - ``make scan`` (``tests/scan/run.sh [DATABASE]``)
+   * - Clock trees, lanes, cells
+     - ``make measure`` (``scripts/measure/measure.py``)
+   * - Floorplan and scan targets of the placed design
+     - ``scripts/check_floorplan.py``, run by ``make test``
+
+Reset X check
+-------------
+
+The testbench in ``tests/xcheck`` runs the RTL in Icarus Verilog 13 with
+four-state values, so every flop and SRAM word starts unknown. It drives its
+own traffic: PHY beats with a correct CRC and FEC, one flit in 16 corrupted so
+that flits are replayed, parked and drained, credit returns on both lanes, and
+AXI4-Lite reads throughout. You can run another seed with
+``make xcheck SEED=n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Reset
+     - Mode
+   * - 1
+     - power-up, with ``cfg_rst_n``, ``core_rst_n``, ``rx_rst_a_n`` and
+       ``rx_rst_b_n`` released in turn
+     - x20
+   * - 2
+     - ``rx_rst_a_n`` alone, in mid-traffic
+     - x20
+   * - 3
+     - ``rx_rst_b_n`` alone, in mid-traffic
+     - x20
+   * - 4
+     - ``cfg_rst_n`` alone, in mid-traffic, with a read offered as it ends
+     - x20
+   * - 5
+     - ``core_rst_n`` alone, in mid-traffic, after which the ports stay down
+     - none
+   * - 6
+     - both halves retrained after a new link start
+     - x10
+
+Checks start six core cycles after the power-up release and then run in every
+cycle to the end, through each later reset. Core outputs are sampled on the
+falling edge of ``core_clk`` and AXI4-Lite outputs on the falling edge of
+``cfg_clk``. A phase also fails when, after its reset, no credit offer was
+taken, no read completed, or a port that should be running delivered nothing.
+
+The interface defines some outputs only while their valid is high, so these
+are checked only then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - ``pl_msg_valid``, ``tl_ack_valid``, ``tl_replay_valid``,
+       ``tl_rmt_ack_valid``, ``tl_rmt_crd_valid``, ``tl_crd_valid``,
+       ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``, ``scan_out``
+     - every cycle
+   * - ``pl_msg_port``, ``pl_msg_slot_valid``
+     - while ``pl_msg_valid`` is high
+   * - ``pl_msg_class`` and ``pl_msg_vn`` of slot ``i``
+     - while ``pl_msg_valid`` and ``pl_msg_slot_valid[i]`` are high
+   * - ``tl_ack_seq``, ``tl_replay_seq``, ``tl_rmt_ack_seq``,
+       ``tl_rmt_crd_vn``, ``tl_rmt_crd_class``, ``tl_rmt_crd_count`` of a port
+     - while that port's valid is high
+   * - ``tl_crd_port``, ``tl_crd_vn``, ``tl_crd_class``, ``tl_crd_count``
+     - while ``tl_crd_valid`` is high
+   * - ``s_axi_bresp``
+     - while ``s_axi_bvalid`` is high
+   * - ``s_axi_rdata``, ``s_axi_rresp``
+     - while ``s_axi_rvalid`` is high
+   * - ``pl_msg_data``
+     - never, because it is data
+
+Note that an unknown value in an ``if`` condition takes the else branch in
+simulation. An unknown that ordinary traffic clears before the checks start is
+therefore not reported.
+
+Scan shift check
+----------------
+
+``tests/scan/run.sh`` writes the netlist of a stitched database. Unless you
+name a database, it takes the most advanced of the final, routed, clock-tree
+and placed ones. The script traces each chain from ``scan_in[i]`` through
+buffers, inverters and the SI and QN pins of the scan flops to
+``scan_out[i]``. The trace fails when a chain breaks, fans out, loops or ends
+on another chain's output, when a chain holds a flop on a clock other than the
+one that the interface gives it, when a scan flop is on no chain, and when a
+flop without an asynchronous reset is not a scan flop.
+
+The script then simulates the netlist in Icarus with ``scan_en`` and
+``test_mode`` high. The combinational cells come from the kit's Liberty, and
+the script writes the flop and clock-gate models. The SRAMs and
+``ICGx1_ASAP7_75t_R`` use ``rtl/model``. Each clock domain shifts in turn at
+200 MHz with the other clocks held low, for twice its longest chain plus
+eight cycles. ``scan_out`` must equal the random pattern put in, delayed by
+the chain length and inverted when the chain holds an odd count of
+inversions. Every ``SDFHx1`` inverts, because the cell has only QN.
+
+Note that the flop models change their outputs 10 ps after the clock edge.
+The clock tree has no delay in this simulation, and a flop behind more
+buffers would otherwise take the new value of the flop before it.
+
+Clock tree and lane figures
+---------------------------
+
+``scripts/measure/measure.py`` runs one OpenROAD session for each corner. SS
+and FF each read the RVT, LVT and SLVT libraries and the SRAM views. The
+session reads ``constraints/rxll_func.sdc`` with the tree built. It uses
+sign-off's extracted parasitics when the database is ``build/rxll/final.odb``
+and the SPEF is newer than that database. Otherwise it estimates parasitics
+from placement. A database whose clock ports still drive more than 32 pins
+has no tree and fails.
+
+A clock arrival is the midpoint of the early and late arrival of the rising
+edge at a register or SRAM clock pin. Since the SDC derates both by 5%, this
+is the underated arrival. It counts from the clock edge at the driver that the
+SDC puts on the clock pin, so it includes that driver's delay into the pin
+(about 11 to 13 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - ``core_clk`` insertion, largest and mean over register and SRAM pins
+     - 350 ps
+   * - ``core_clk`` skew, SRAM pins included
+     - 80 ps
+   * - SRAM clock pin ahead of the ``core_clk`` mean
+     - 30 ps
+   * - forwarded-clock insertion at the 161 capture flops of a half
+     - 120 ps
+   * - arrival spread within a lane's 16 capture flops, and across a half
+     - 20 ps, 50 ps
+   * - ``cfg_clk`` mean insertion from the ``core_clk`` mean
+     - 40 ps
+   * - setup and hold slack from each lane's ``phy_`` pins to its capture
+       flops, at SS and FF
+     - 0 ps
+   * - SLVT logic cells as a share of all logic cells
+     - 32%
+
+The lane table is written to ``build/measure/lanes.csv`` and ``lanes.rst``,
+with a row for each valid flop besides the 20 lanes. The SLVT share leaves out
+tap, filler and decap cells and the SRAMs. Utilization is reported and not
+judged here. The placed figure counts the standard cells, taps and macros of
+the placed database over the core area. The starting figure is the
+synthesized cell area plus 6,400 um2 over the core area.
+
+Each check was seen to fail once on a bad input: the X check on a copy of the
+RTL with the reset of the presence bitmap removed (``tl_replay_valid[0]``
+unknown from 62 ns), the scan check on a netlist copy with one SI pin cut
+(chain 16 broken after 470 flops), and the clock script on a database without
+a clock tree.

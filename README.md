@@ -1,0 +1,55 @@
+# RXLL
+
+RXLL is the receive link layer of a 20-lane cache-coherent socket link, built
+as one flat hard block in ASAP7 at a 1.125 GHz core clock. It takes two
+ten-lane PHY halves on their own forwarded clocks, forms one x20 port or two
+x10 ports, corrects and checks 80-byte flits (three interleaved Reed-Solomon
+fields and a CRC-32), restores their order after a selective replay through a
+reorder window in six SRAM macros, and hands two 16-byte message slots per
+cycle to the protocol layer. Credits, acknowledges and replay requests go to
+the transmit link layer, and the block is configured over AXI4-Lite.
+
+![RXLL layout](runs/rxll_layout.png)
+
+**Status: not signed off.** The table below gives each target against the
+latest measured figure, with the commit and run behind it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload`, commit 492336e |
+| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | bench, commit 492336e |
+| Bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 492336e |
+| Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | `signoff run --only coverage,mutants`, commit 492336e |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | same run |
+| Placed instances | about 50,000 | 52,908 | placement, commit f64e780 |
+| Starting utilization | 52% | 52.4% | floorplan, commit f64e780 |
+| Setup and hold, both modes, SS and FF | met | not yet measured on a routed database | |
+| core_clk insertion / skew | 350 / 80 ps | not yet measured | |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | not yet measured | |
+| SLVT share | at most 32% of cells | not yet measured | |
+| Static IR drop per rail | at most 2.5% | not yet measured | |
+
+## What you need
+
+| Tool | Used for |
+|---|---|
+| `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
+| OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | synthesis (Yosys with `read_slang`), floorplan, placement, clock trees, routing, GDS |
+| Verilator 5, Icarus Verilog 13 | bench (through `signoff`), reset X check, scan shift simulation |
+| Python 3 | reference model, case generator, report scripts |
+| rumur (Debian package) | the Murphi models, outside CI |
+
+## How you use it
+
+| Command | Does |
+|---|---|
+| `make test` | what CI runs: `signoff` lock, design, bench and mutants, synthesis through global placement with its checks, and `signoff run --early` |
+| `make model` | the two Murphi models of the replay rules |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff` and the project's own scripts |
+
+The block is one flat level, so no flat timing across a hierarchy is
+reported. The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
+floorplan derivation in `doc/floorplan.rst`. Runs and their records are in
+`runs/`.
