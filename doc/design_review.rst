@@ -40,7 +40,7 @@ First review
      - Failures are counted in ``fails``. A request is raised whenever none is
        outstanding, ``E`` is a hole, and flits are parked or ``fails`` is
        above zero.
-     - ``replay_messages.m``; bench run ``test=replay``
+     - ``replay_messages.m``; bench run ``test=r2``
    * - R3
      - Facing ``u_pay0`` and ``u_pay1`` across one 20 um channel puts 1,042
        pins into about 877 usable tracks.
@@ -57,7 +57,7 @@ First review
      - A write side hunts for a null after its reset and marks the first
        flit after every null. In x20 the core flushes both read sides and
        starts only on a read in which both halves show that mark.
-     - bench run ``test=resets``
+     - bench run ``test=reset_half``
    * - R5
      - A core reset alone in mid-traffic sets ``E`` to 0 while the remote is
        at 172.
@@ -65,7 +65,7 @@ First review
      - A core reset is a link restart. The port stays down until the link is
        started and its halves have been reset after it, and the remote starts
        at 0.
-     - bench run ``test=resets``
+     - bench run ``test=reset_core``
    * - R6
      - Latency was counted from the last beat's read, and with both x10 ports
        finishing together port B overwrote its waiting flit register.
@@ -99,7 +99,8 @@ First review
      - x10 at ``EB_DEPTH`` 6 needs more than six entries.
      - medium
      - The specification derives the least depth (10).
-     - bench run ``test=ppm``
+     - bench runs ``test=ppm +ppm=300`` and ``test=ppm +ppm=-300`` at ten
+       entries
    * - R11
      - The outline was sized from area after scan and repair, giving 42 to
        46% at the start.
@@ -149,7 +150,7 @@ Second review
      - The first flit after each null carries its own mark. Both halves must
        show it in the same read, and a lone mark is discarded after four
        cycles.
-     - bench run ``test=resets``
+     - bench run ``test=reset_half`` (halves released about a cycle apart)
    * - S5
      - One credit return per flit cannot sustain four messages per flit.
      - medium
