@@ -291,10 +291,11 @@ numbers count from the edge that loads a flit's last beat.
      - six syndrome bytes and the raw CRC of bytes 0 to 69
    * - 2
      - L
-     - error position and value of each interleave
+     - error position and value of each interleave, and the XOR of the raw CRC
+       and the received CRC field
    * - 3
      - C
-     - corrected flit, and the CRC correction term from the corrected bytes
+     - corrected flit, the type and correction check, and the CRC residue
    * - 4
      - K
      - verdict, sequence check, port state update, delivery or park decision
@@ -304,6 +305,11 @@ numbers count from the edge that loads a flit's last beat.
    * - 6, 7
      - M
      - slots 0 and 1, then slots 2 and 3, on the message bus flops
+
+The CRC is linear, so the corrected flit passes its CRC check when the stage
+L value, the CRC of the error bytes and the errors in the CRC field add up to
+zero. Stage C registers that 32-bit residue, and stage K only tests it for
+zero.
 
 In-order latency runs from the edge that reads a flit's first beat to the
 edge that puts its last two slots on the bus: 8 cycles in x20 and 10 in x10,
@@ -523,6 +529,14 @@ returns. Two returns on one counter in one cycle add two. The returns are
 registered at the port, because the protocol layer's 400 ps leave too little
 of the cycle for the update, so a return reaches its counter at the second
 edge after it is offered. Every counter takes an update in every cycle.
+
+``tl_crd_ready`` arrives late, so it only sets a handshake flop and the load
+of the next offer. In the offer's cycle the block computes what the counter
+keeps after a take, and the counter loads that value, with the next cycle's
+returns, one edge after the handshake. Until then the arbiter reads the
+computed value, so the offers at the port are the same as with an immediate
+update. An overflow of the counter on offer sets ``ERROR.CRD_OVF`` one cycle
+later than other overflows.
 
 Message bus
 -----------

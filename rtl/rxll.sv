@@ -115,9 +115,8 @@ module rxll #(
   logic         c_valid;
   logic         c_port;
   logic [639:0] c_flit;
-  logic         c_uncorrectable;
+  logic         c_pass;
   logic         c_corrected;
-  logic [31:0]  c_crc;
   logic         park_valid;
   logic [6:0]   park_index;
   logic         drain_valid;
@@ -271,9 +270,8 @@ module rxll #(
     .c_valid         (c_valid),
     .c_port          (c_port),
     .c_flit          (c_flit),
-    .c_uncorrectable (c_uncorrectable),
-    .c_corrected     (c_corrected),
-    .c_crc           (c_crc)
+    .c_pass          (c_pass),
+    .c_corrected     (c_corrected)
   );
 
   // Sequence check
@@ -286,9 +284,8 @@ module rxll #(
     .c_valid          (c_valid),
     .c_port           (c_port),
     .c_flit           (c_flit),
-    .c_uncorrectable  (c_uncorrectable),
+    .c_pass           (c_pass),
     .c_corrected      (c_corrected),
-    .c_crc            (c_crc),
     .park_valid       (park_valid),
     .park_index       (park_index),
     .drain_valid      (drain_valid),

@@ -2,11 +2,11 @@
 
 module rxll_crc (
   input  logic         clk,
-  input  logic         l_valid,
   input  logic [559:0] a_data,
-  input  logic [69:0]  l_err_pos,
+  input  logic [31:0]  s_check,
+  input  logic [73:0]  l_err_pos,
   input  logic [23:0]  l_err_val,
-  output logic [31:0]  c_crc
+  output logic [31:0]  c_residue
 );
 
   localparam int DATA_BITS = 560;
@@ -46,14 +46,14 @@ module rxll_crc (
   localparam logic [32*DATA_BITS-1:0] MATRIX = crc_matrix();
   localparam logic [31:0] CONSTANT = crc_constant();
 
-  logic [DATA_BITS-1:0] error;
-  logic [31:0]          raw_crc;
-  logic [31:0]          correction;
-  logic [31:0]          s_crc;
-  logic [31:0]          l_crc;
+  logic [591:0] error;
+  logic [31:0]  raw_crc;
+  logic [31:0]  correction;
+  logic [31:0]  s_crc;
+  logic [31:0]  l_residue;
 
-  // Spread each interleave's error value over its bytes
-  for (genvar j = 0; j < 70; j++) begin : error_byte
+  // Spread each interleave's error value over its bytes, CRC field included
+  for (genvar j = 0; j < 74; j++) begin : error_byte
     assign error[8*j +: 8] = {8{l_err_pos[j]}} & l_err_val[8*(j%3) +: 8];
   end
 
@@ -62,19 +62,20 @@ module rxll_crc (
     localparam logic [DATA_BITS-1:0] ROW = MATRIX[DATA_BITS*i +: DATA_BITS];
 
     assign raw_crc[i] = ^(a_data & ROW) ^ CONSTANT[i];
-    assign correction[i] = ^(error & ROW);
+    assign correction[i] = ^(error[DATA_BITS-1:0] & ROW);
   end
 
-  // Carry the raw CRC to stage C
+  // Fold the received check field into the raw CRC
+  // The CRC is linear, so the corrected flit passes when the residue is zero after the CRC of
+  // the error bytes and the error in the check field are added in stage C.
   always_ff @(posedge clk) begin
     s_crc <= raw_crc;
-    l_crc <= s_crc;
+    l_residue <= s_crc ^ s_check;
   end
 
+  // Register the residue without an enable, to keep a mux off the correction tree
   always_ff @(posedge clk) begin
-    if (l_valid) begin
-      c_crc <= l_crc ^ correction;
-    end
+    c_residue <= l_residue ^ correction ^ error[591:560];
   end
 
 endmodule

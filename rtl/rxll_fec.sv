@@ -13,9 +13,8 @@ module rxll_fec (
   output logic         c_valid,
   output logic         c_port,
   output logic [639:0] c_flit,
-  output logic         c_uncorrectable,
-  output logic         c_corrected,
-  output logic [31:0]  c_crc
+  output logic         c_pass,
+  output logic         c_corrected
 );
 
   localparam int FLIT_BYTES = 80;
@@ -77,6 +76,9 @@ module rxll_fec (
   logic [79:0]      l_err_pos;
   logic [2:0][7:0]  l_err_val;
   logic             l_uncorrectable;
+  logic [3:0]       flit_type;
+  logic             c_header_ok;
+  logic [31:0]      c_residue;
 
   // Form the syndromes
   for (genvar k = 0; k < 3; k++) begin : syndrome
@@ -152,20 +154,37 @@ module rxll_fec (
     l_err_val <= s_syndrome0;
   end
 
+  // Check the corrected CRC
+  rxll_crc u_crc (
+    .clk       (core_clk),
+    .a_data    (asm_flit[559:0]),
+    .s_check   (s_flit[591:560]),
+    .l_err_pos (l_err_pos[73:0]),
+    .l_err_val (l_err_val),
+    .c_residue (c_residue)
+  );
+
+  // Correct the type field
+  assign flit_type = l_flit[3:0] ^ ({4{l_err_pos[0]}} & l_err_val[0][3:0]);
+
   // Stage C
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       c_valid <= 1'b0;
       c_port <= 1'b0;
-      c_uncorrectable <= 1'b0;
+      c_header_ok <= 1'b0;
       c_corrected <= 1'b0;
     end else begin
       c_valid <= l_valid;
       c_port <= l_port;
-      c_uncorrectable <= l_uncorrectable;
+      c_header_ok <= l_valid && !l_uncorrectable && flit_type == 4'd1;
       c_corrected <= l_valid && l_err_pos != 80'd0;
     end
   end
+
+  // Pass the flit when the CRC residue is zero
+  // The zero test stays after the stage C flops, because the correction tree fills that stage.
+  assign c_pass = c_header_ok && c_residue == 32'd0;
 
   // Correct the flagged bytes. The flit is held until the next one, because
   // the window and the bypass register take it in stage D.
@@ -176,14 +195,5 @@ module rxll_fec (
       end
     end
   end
-
-  rxll_crc u_crc (
-    .clk       (core_clk),
-    .l_valid   (l_valid),
-    .a_data    (asm_flit[559:0]),
-    .l_err_pos (l_err_pos[69:0]),
-    .l_err_val (l_err_val),
-    .c_crc     (c_crc)
-  );
 
 endmodule

@@ -11,9 +11,8 @@ module rxll_seq_check (
   input  logic         c_valid,
   input  logic         c_port,
   input  logic [639:0] c_flit,
-  input  logic         c_uncorrectable,
+  input  logic         c_pass,
   input  logic         c_corrected,
-  input  logic [31:0]  c_crc,
 
   // stage D control to the window and the message bus
   output logic         park_valid,
@@ -57,10 +56,8 @@ module rxll_seq_check (
   // header fields
   logic [7:0] flit_seq;
   logic [7:0] flit_ack;
-  logic       flit_pass;
   assign flit_seq = c_flit[11:4];
   assign flit_ack = c_flit[19:12];
-  assign flit_pass = !c_uncorrectable && c_crc == c_flit[591:560] && c_flit[3:0] == 4'd1;
 
   // active ports, port B only in x10
   logic [1:0] port_on;
@@ -150,11 +147,11 @@ module rxll_seq_check (
   assign zero_after = lead_drain ? zero_next : zero_now;
   assign inside_after = lead_drain ? inside_next : inside_now;
   assign present_after = flit_present && !(lead_drain && flit_at_head);
-  assign accept = k_valid && flit_pass && inside_after && !present_after;
+  assign accept = k_valid && c_pass && inside_after && !present_after;
   assign bypass = accept && zero_after && !bus_busy && !lead_drain;
   assign park = accept && !bypass;
-  assign duplicate = k_valid && flit_pass && !accept;
-  assign failed = k_valid && !flit_pass;
+  assign duplicate = k_valid && c_pass && !accept;
+  assign failed = k_valid && !c_pass;
 
   assign other_drain = head_present[!lead] && !bus_busy && !lead_drain && !bypass;
   assign drain[0] = lead ? other_drain : lead_drain;
@@ -221,7 +218,7 @@ module rxll_seq_check (
       again[p] = req[p] && timer[p] == timeout_last;
       take[p] = raise[p] && fails[p] != 8'd0;
       fail_here[p] = failed && c_port == p[0];
-      forward_ack[p] = k_valid && flit_pass && ack_newer && c_port == p[0];
+      forward_ack[p] = k_valid && c_pass && ack_newer && c_port == p[0];
       accept_here[p] = accept && c_port == p[0];
     end
   end
@@ -352,7 +349,7 @@ module rxll_seq_check (
       ev_dup <= 2'b00;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        ev_corr[p] <= k_valid && flit_pass && c_corrected && c_port == p[0];
+        ev_corr[p] <= k_valid && c_pass && c_corrected && c_port == p[0];
         ev_dup[p] <= duplicate && c_port == p[0];
       end
       ev_fail <= fail_here;
