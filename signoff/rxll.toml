@@ -35,6 +35,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL ties scan_out low"
 
+# Scan ports: a 400 ps budget on the chain's clock in func, where the tester does not use them,
+# and 1 ns of the 5 ns shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"

@@ -1,0 +1,86 @@
+# RXLL build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/rxll
+NUM_CORES ?= 8
+SIGNOFF_ONLY ?= lock,design,bench,mutants
+CHECKED ?= $(BUILD)/gplaced.odb
+
+# The platform rewrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
+
+.PHONY: all synth floorplan gplace place cts route final ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
+
+all: final
+
+# Flow stages, each rerun when the content of its inputs changes
+synth:
+	@mkdir -p $(BUILD)
+	@$(STAGE) synth
+
+floorplan: synth
+	@$(STAGE) floorplan
+
+gplace: floorplan
+	@$(STAGE) gplace
+
+place: gplace
+	@$(STAGE) place
+
+cts: place
+	@$(STAGE) cts
+
+route: cts
+	@$(STAGE) route
+
+final: route
+	@$(STAGE) final
+
+# CI flow: synthesis through global placement, with its checks
+ci-flow: gplace
+
+check-flow: ci-flow
+	CHECK_ODB=$$(readlink -f $(CHECKED)) CHECK_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_func
+	CHECK_ODB=$$(readlink -f $(CHECKED)) CHECK_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_shift
+	CHECK_ODB=$$(readlink -f $(CHECKED)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement
+	CHECK_ODB=$$(readlink -f $(CHECKED)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+# Congestion of the placed design and its picture
+congestion: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	python3 scripts/layout_image.py $(BUILD)/reports/asap7/rxll/base/3_place_boxes.tsv \
+		$(BUILD)/reports/asap7/rxll/base/3_place.guide $(BUILD)/place.png
+
+test:
+	signoff run signoff/rxll.toml --only $(SIGNOFF_ONLY)
+	$(MAKE) check-flow
+	signoff run signoff/rxll.toml --early $(CHECKED)
+
+# Sign-off, then the checks that signoff does not make
+signoff: final
+	signoff run signoff/rxll.toml -j $(NUM_CORES)
+	$(MAKE) own-checks
+
+own-checks: xcheck scan measure
+
+# Murphi models of the replay rules, outside CI
+include model/murphi/model.mk
+
+xcheck:
+	$(MAKE) -C tests/xcheck xcheck
+
+scan: final
+	bash tests/scan/run.sh $(BUILD)/final.odb
+
+measure: final
+	python3 scripts/measure/measure.py --odb $(BUILD)/final.odb
+
+clean:
+	rm -rf $(BUILD)

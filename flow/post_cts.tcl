@@ -1,0 +1,102 @@
+# RXLL clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+# Build the forwarded-clock trees
+source $::env(RXLL_ROOT)/flow/capture_tree.tcl
+
+# Find the register leaves of the core tree
+# The walk follows buffers only, so no SRAM lands behind a clock gate. The builder's dummy loads
+# are buffers without an output net.
+set leaves {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend nets $output
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+puts "Found [llength $leaves] register leaves on the core_clk tree"
+
+# Hang each SRAM on a buffer of its own beside the nearest leaf
+# The new buffer is driven from the net one level above that leaf and has the leaf's master, so the
+# SRAM is clocked a little ahead of the registers, which gives its inputs hold margin. It starts
+# 2.5 um out from the pin, past the macro's keep-out, and is legalized from there.
+set offset [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set box [$inst getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set name [string map {\\ ""} [$inst getName]]
+    regsub {\.u_ram$} $name "" name
+    set net [odb::dbNet_create $block sram_clock_[lindex [split $name .] end]]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_[lindex [split $name .] end]]
+    set input [[$best findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$pin_x + $side * $offset}] [expr {$pin_y - $offset}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Hung %s on %s beside %s, %.1f um away" [$inst getName] [$net getName] [$best getName] \
+      [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# Legalize the new clock buffers
+detailed_placement
+
+# Balance cfg_clk to the core tree
+source $::env(RXLL_ROOT)/flow/cfg_balance.tcl
+detailed_placement
+
+# Read the constraints against the built tree
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(RXLL_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
+  puts [format "Clock %s: mean arrival %.1f ps slow, %.1f ps fast" $clock \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+
+# Repair hold with margin, then setup
+repair_timing_helper -hold
+repair_timing_helper -setup
+detailed_placement
+global_connect
+
+# Report the repaired timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Flow stage runner
+set -euo pipefail
+
+# Bash reads a script as it runs, so the whole body is one block to keep an edit
+# made during a long stage from breaking the run.
+{
+stage=$1
+order=(synth floorplan gplace place cts route final)
+build=${BUILD:?}
+stamps=$build/stamps
+results=$build/results/asap7/rxll/base
+
+# Inputs, configuration section, ORFS steps and result of each stage
+declare -A inputs=(
+  [synth]="rtl/*.sv constraints/rxll_func.sdc flow/rxll_flow.sdc"
+  [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl"
+  [gplace]="flow/scan_stitch.tcl"
+  [place]="flow/detail_place.tcl"
+  [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/cfg_balance.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [route]="flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [final]=""
+)
+declare -A section=(
+  [synth]=Synthesis [floorplan]=Floorplan [gplace]=Placement [place]=Placement
+  [cts]="Clock tree" [route]=Routing [final]=Final
+)
+declare -A steps=(
+  [synth]="do-yosys-canonicalize do-yosys do-1_synth"
+  [floorplan]="do-floorplan"
+  [gplace]="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+  [place]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+  [cts]="do-cts"
+  [route]="do-route"
+  [final]="do-finish do-gds"
+)
+declare -A link=(
+  [synth]="1_2_yosys.v:synth.v" [gplace]="3_3_place_gp.odb:gplaced.odb" [place]="3_place.odb:placed.odb" [final]="6_final.odb:final.odb 6_final.gds:final.gds"
+)
+declare -A result=(
+  [synth]=1_synth.odb [floorplan]=2_floorplan.odb [gplace]=3_3_place_gp.odb
+  [place]=3_place.odb [cts]=4_cts.odb [route]=5_route.odb [final]=6_final.gds
+)
+
+# Hash the previous stamp, the stage's files and its part of config.mk
+previous=""
+for name in "${order[@]}"; do
+  [ "$name" = "$stage" ] && break
+  previous=$name
+done
+settings() {
+  awk -v want="$1" '/^# (Design|Corners|Synthesis|Floorplan|Placement|Clock tree|Routing|Final)$/ {
+    heading = substr($0, 3); keep = (heading == "Design" || heading == "Corners" || heading == want)
+  } keep' flow/config.mk
+}
+hash=$(
+  {
+    [ -n "$previous" ] && cat "$stamps/$previous"
+    echo "${steps[$stage]}"
+    for file in ${inputs[$stage]}; do
+      sha256sum "$file"
+    done
+    settings "${section[$stage]}"
+  } | sha256sum | cut -d' ' -f1
+)
+
+if [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$hash" ] && [ -f "$results/${result[$stage]}" ]; then
+  echo "== $stage is up to date"
+  exit 0
+fi
+
+# Drop the stamps of this stage and every later one, then run it
+later=0
+for name in "${order[@]}"; do
+  [ "$name" = "$stage" ] && later=1
+  [ $later = 1 ] && rm -f "$stamps/$name"
+done
+mkdir -p "$stamps"
+echo "== Running $stage"
+start=$(date +%s)
+eval "${ORFS:?} ${steps[$stage]}"
+echo "$hash" > "$stamps/$stage"
+for pair in ${link[$stage]:-}; do
+  ln -sfn "results/asap7/rxll/base/${pair%%:*}" "$build/${pair##*:}"
+done
+echo "== Finished $stage in $(( $(date +%s) - start )) s"
+exit
+}
