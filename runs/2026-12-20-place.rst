@@ -1,7 +1,7 @@
 First placement of the full RTL
 ===============================
 
-This run took the full RTL through synthesis, floorplan, global and detailed
+This run, on the RTL between commits f64e780 and 950b347, took the full RTL through synthesis, floorplan, global and detailed
 placement on 8 threads, then routed a copy of the placed database globally to
 confirm the SRAM pin channels (design review R3). It was run as::
 
@@ -119,3 +119,35 @@ checks, but failed ``sdc`` because ``signoff/rxll.toml`` gives no budget for
 ``scan_in`` and ``scan_out``. The channel figures count route guides, not
 routed wires. The ``shift`` check times clock gates as enabled, because
 OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1.
+
+Placement of commit 950b347
+---------------------------
+
+Commit 950b347 registers the credit take and moves the CRC compare of stage
+K into stages L and C. The same flow in ``build/run2`` then placed the design
+with no setup violation at SS in ``func`` (ideal clocks, placement
+parasitics, OpenSTA on ``3_5_place_dp.odb``)::
+
+    tns max 0.00
+    wns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Placed instances
+   * - between f64e780 and 950b347
+     - -53.7
+     - -91.8
+     - 55,553
+   * - 950b347
+     - 0.0
+     - 0.0
+     - 54,104 (2,863 taps, 9,269 flops)
+
+With the scan-port budgets added to ``signoff/rxll.toml``, ``signoff run
+--early`` on the globally placed database of this run passed lock,
+placement, exceptions, constrained and sdc (SIGNOFF PARTIAL, 40,184 timed
+endpoints, 15 exceptions).

@@ -9,7 +9,7 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL layout](runs/rxll_layout.png)
+![RXLL placed layout](runs/2026-12-20-place.png)
 
 **Status: not signed off.** The table below gives each target against the
 latest measured figure, with the commit and run behind it.
@@ -18,11 +18,13 @@ latest measured figure, with the commit and run behind it.
 |---|---|---|---|
 | Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload`, commit 492336e |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | bench, commit 492336e |
-| Bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 492336e |
-| Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | `signoff run --only coverage,mutants`, commit 492336e |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | same run |
-| Placed instances | about 50,000 | 52,908 | placement, commit f64e780 |
-| Starting utilization | 52% | 52.4% | floorplan, commit f64e780 |
+| Bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 950b347 |
+| Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | `signoff run --only coverage,mutants`, commit 950b347 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only coverage,mutants`, commit 950b347 |
+| Placed instances | about 50,000 | 54,104 (2,863 of them taps) | placement `run2`, commit 950b347 |
+| Starting utilization | 52% | 52.8% (core 225.936 x 112.32 um, 25,377 um2) | floorplan, `runs/2026-12-20-place.rst` |
+| Placed setup at SS, func (ideal clocks) | WNS no worse than -44 ps | 0 ps | placement `run2`, commit 950b347 |
+| Global-route overflow at placement | 0 | 0 | `runs/2026-12-20-place.rst` |
 | Setup and hold, both modes, SS and FF | met | not yet measured on a routed database | |
 | core_clk insertion / skew | 350 / 80 ps | not yet measured | |
 | Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | not yet measured | |
