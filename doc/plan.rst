@@ -268,8 +268,11 @@ the writer adds one beat per cycle, so at most seven beats stand behind it,
 and the entry being written makes eight. Between nulls the writer can gain
 600 ppm of 2,048 beats (x10), 1.23 beats. The least working depth is
 therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less
-(three edges, one cycle of phase, 0.61 beats). ``EB_DEPTH`` is 10 or 12, chosen
-from the placed instance count.
+(three edges, one cycle of phase, 0.61 beats). ``EB_DEPTH`` is 10. The
+requirements accept 6 to 12 and let the placed instance count choose, but the
+placement at 10 entries already holds 54,104 instances (2,863 of them taps),
+so 12 entries, which add about 650 flops and their read multiplexers, would
+only move it further from the planned 50,000.
 
 Pipeline
 --------
