@@ -48,7 +48,9 @@ First review
      - Each pin edge gets its own space: ``u_pay0`` and ``u_pay1`` mirrored
        (pins east), ``u_pay2`` and ``u_pay3`` not, tag macros in the central
        gap.
-     - global-route congestion map of the placed design (``runs/``)
+     - global-route congestion map of the placed design
+       (``runs/2026-12-20-place.rst``): 57% of the raw tracks in each pin
+       channel, no overflow
    * - R4
      - x20 traffic and ``rx_rst_b_n`` pulses. Half B restarts its beat count
        on the remote's beat 1, so every flit pairs the wrong bytes and the
@@ -93,8 +95,9 @@ First review
      - medium
      - SRAM clock pins count inside the 80 ps, at most 30 ps early, with hold
        buffers allowed for.
-     - clock-tree skew script on the routed database; fast-corner hold in
-       sign-off
+     - ``scripts/measure/measure.py`` and ``runs/run2_clock_trees.rst``: at
+       the tree step 56 ps of skew with the SRAM pins at most 22 ps early;
+       the routed figures and fast-corner hold in sign-off are still open
    * - R10
      - x10 at ``EB_DEPTH`` 6 needs more than six entries.
      - medium
@@ -106,7 +109,7 @@ First review
        46% at the start.
      - low
      - The core is (synthesized area + 6,400 um2) / 0.52.
-     - floorplan check in CI
+     - ``scripts/check_floorplan.py`` in CI: 52.8% starting utilization
 
 Second review
 -------------
