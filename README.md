@@ -16,8 +16,8 @@ latest measured figure, with the commit and run behind it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload`, commit 492336e |
-| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | bench, commit 492336e |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload`, commit 950b347 |
+| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | bench, commit 950b347 |
 | Bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 950b347 |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | `signoff run --only coverage,mutants`, commit 950b347 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only coverage,mutants`, commit 950b347 |
@@ -25,11 +25,19 @@ latest measured figure, with the commit and run behind it.
 | Starting utilization | 52% | 52.8% (core 225.936 x 112.32 um, 25,377 um2) | floorplan, `runs/2026-12-20-place.rst` |
 | Placed setup at SS, func (ideal clocks) | WNS no worse than -44 ps | 0 ps | placement `run2`, commit 950b347 |
 | Global-route overflow at placement | 0 | 0 | `runs/2026-12-20-place.rst` |
-| Setup and hold, both modes, SS and FF | met | not yet measured on a routed database | |
-| core_clk insertion / skew | 350 / 80 ps | not yet measured | |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | not yet measured | |
-| SLVT share | at most 32% of cells | not yet measured | |
+| Setup and hold after global route, func, SS and FF (estimated parasitics) | met | setup +0.6 ps, hold +3.7 ps | `run2` global route, commit 950b347, `runs/runs.csv` |
+| Setup and hold, both modes, SS and FF, sign-off | met | not yet measured: detailed routing had not finished | |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 310 / 56 ps at SS, SRAM pins at most 22 ps early (tree step, estimated) | `runs/run2_clock_trees.rst` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 101 / 0.4 / 6 ps at SS (tree step, estimated) | `runs/run2_clock_trees.rst` |
+| cfg_clk mean against core_clk mean | within 40 ps | -3 ps at SS (tree step, estimated) | `runs/run2_clock_trees.rst` |
+| SLVT share | at most 32% of cells | 15.7% of placed instances (8,493 of 54,104) | placement `run2`, commit 950b347 |
 | Static IR drop per rail | at most 2.5% | not yet measured | |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not run on a routed database yet; the early run passes | `signoff run --early`, commit 950b347 |
+
+The clock-tree figures come from the tree-step database with parasitics
+estimated from placement, and every SRAM figure rests on the typical-only
+fakeram views, derated by 10%, so all of them are estimates until the routed
+database is extracted. Open items are listed in `signoff/pending`.
 
 ## What you need
 
