@@ -62,6 +62,9 @@ set_input_delay -clock rx_fclk_b -max 470 [get_ports {phy_b_data[*] phy_b_valid}
 set_input_delay -clock rx_fclk_b -min 160 [get_ports {phy_b_data[*] phy_b_valid}]
 
 # Scan chains
+# Scan ports are timed for shift only, and nothing reads scan_out in functional use. The SDFH
+# scan-input checks do not depend on scan_en, though, so the ports keep a budget in this mode too,
+# the protocol layer's 0 and 400 ps against the chain's clock.
 set chain_clocks [concat [lrepeat 16 core_clk] rx_fclk_a rx_fclk_a rx_fclk_b rx_fclk_b cfg_clk]
 for {set chain 0} {$chain < 21} {incr chain} {
   set clock [lindex $chain_clocks $chain]

@@ -8,9 +8,10 @@ set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 
 # Create a placed clock buffer and its output net
+# The net must not share the buffer's name, or a SPEF reader takes its nodes for the buffer's pins.
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input

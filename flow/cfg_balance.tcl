@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set stage_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port [$block findBTerm cfg_clk]
 set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
-set core_lx [[$block getCoreArea] xMin]
+set stage_x [expr {[[$block getCoreArea] xMin] + 2 * [$block getDbUnitsPerMicron]}]
 
 # Measure both trees at the slow corner
 set_propagated_clock [all_clocks]
@@ -28,7 +28,7 @@ while {$core_mean - $cfg_mean > $stage_delay / 2} {
   for {set count 0} {$count < $batch} {incr count} {
     incr stage
     set root [$port getNet]
-    set net [odb::dbNet_create $block cfg_clk_delay_$stage]
+    set net [odb::dbNet_create $block clknet_cfg_clk_delay_$stage]
     $net setSigType CLOCK
     foreach iterm [$root getITerms] {
       $iterm disconnect
@@ -37,7 +37,7 @@ while {$core_mean - $cfg_mean > $stage_delay / 2} {
     set inst [odb::dbInst_create $block $stage_master cfg_clk_delay_$stage]
     [$inst findITerm A] connect $root
     [$inst findITerm Y] connect $net
-    $inst setLocation [expr {$core_lx + 2000}] [expr {int($port_y)}]
+    $inst setLocation $stage_x [expr {int($port_y)}]
     $inst setPlacementStatus PLACED
   }
   estimate_parasitics -placement

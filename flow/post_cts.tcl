@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
     set name [string map {\\ ""} [$inst getName]]
     regsub {\.u_ram$} $name "" name
-    set net [odb::dbNet_create $block sram_clock_[lindex [split $name .] end]]
+    set net [odb::dbNet_create $block clknet_sram_clock_[lindex [split $name .] end]]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_[lindex [split $name .] end]]
     set input [[$best findITerm A] getNet]

@@ -2,3 +2,6 @@ run,commit/state,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,co
 run1,492336e + uncommitted flow,4_1_cts (stopped),-136.0,-2661,-230.2,0 (placed),,25377,stock tree step; RSZ-0060 after 11436 hold buffers; port budgets read before the tree
 place1,between f64e780 and 950b347,3_place,-53.7,-91.8,,0,,25377,first placement of the full RTL; 55553 instances
 run2-place,950b347,3_place,0.0,0.0,,,,25377,54104 placed instances; early sign-off partial pass
+run2-cts,950b347 + flow hooks,4_cts,4.5,0,4.9,,,25377,project trees; 4227 hold buffers; core skew 56 ps SS est.
+run2-grt,950b347 + flow hooks,5_1_grt,0.6,0,3.7,0,,25377,overflow cleared in 21 extra iterations; 889 more hold buffers
+run2-final,950b347 + flow hooks,6_final (GDS),-47.5,-352,-6.3,0,0,25377,router and antenna clean; core_clk 373 ps / 126 ps skew over limit; 162 clock nets renamed clknet_* before the final stage

@@ -6,9 +6,9 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/rxll/synth.v"
-odb = "build/rxll/final.odb"
-gds = "build/rxll/final.gds"
+synth = "build/rxll/results/asap7/rxll/base/1_2_yosys.v"
+odb = "build/rxll/results/asap7/rxll/base/6_final.odb"
+gds = "build/rxll/results/asap7/rxll/base/6_final.gds"
 
 # SRAMs, with models of their own because the kit ships empty stubs
 [[macro]]
