@@ -116,8 +116,11 @@ session and had not finished. Its timing reports, read while it ran, give:
 The worst setup path runs from an elastic-buffer mark flop of half B through
 the x20 read decision and the 640-bit load enable of the flit register, which
 the datapath review had flagged as a weakness. The hold misses are on AXI
-inputs with a 0 ps minimum budget. The flow's own final report agreed on
-setup (WNS -47.5 ps, TNS -352 ps).
+inputs with a 0 ps minimum budget. The flow's own final report, with the
+flow's SPEF, gives the same setup WNS (-47.5 ps, TNS -352 ps, 35 endpoints)
+but places it in the CRC residue cone of stage C, and a hold miss of -6.3 ps
+at FF from the capture flops of half B to its storage flops. Both cones need
+work in the next round.
 
 Not checked
 -----------
