@@ -88,42 +88,49 @@ nets were not held to M5 and above, so the estimate was optimistic. The next
 run must route the core tree on M5 to M7 with a non-default rule and balance
 its gated branches before the tree is judged again.
 
-Sign-off timing
----------------
+Sign-off run
+------------
 
-The full ``signoff run`` was started on the final database at the end of the
-session and had not finished. Its timing reports, read while it ran, give:
+``signoff run signoff/rxll.toml -j 8`` on the final database finished just
+before the end of the session with SIGNOFF FAIL. Every check whose only
+failing item was a stale pending row ("nothing fails under the pending row")
+passed on the design, and those rows were removed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
-     - Setup WNS (ps)
-     - Hold WNS (ps)
-   * - func, SS
-     - -47.5 (5 endpoints, ``u_eb_b`` to ``u_flit_assembly.flit_a``)
-     - met
-   * - func, FF
-     - met
-     - -1.2 (``s_axi_wdata`` into ``u_regs``, about 10 endpoints)
-   * - shift, SS
-     - met
-     - met
-   * - shift, FF
-     - met
-     - -1.2
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench, coverage, mutants, gatesim (11 runs on the
+       synthesized and the final netlist, four starts each), size, equiv,
+       placement, macros, grid, routing, antenna, power (68.5 mW), drc, lvs,
+       corners, parasitics, sdc, constrained, exceptions, goals
+   * - open
+     - rtl, structure, crossings, ir, slack, clocks, electrical, record
 
-The worst setup path runs from an elastic-buffer mark flop of half B through
-the x20 read decision and the 640-bit load enable of the flit register, which
-the datapath review had flagged as a weakness. The hold misses are on AXI
-inputs with a 0 ps minimum budget. The flow's own final report, with the
-flow's SPEF, gives the same setup WNS (-47.5 ps, TNS -352 ps, 35 endpoints)
-but places it in the CRC residue cone of stage C, and a hold miss of -6.3 ps
-at FF from the capture flops of half B to its storage flops. Both cones need
-work in the next round.
+The open items, as the run printed them::
+
+    rtl         5 of 391 outputs differ from the RTL: tl_ack_valid[0], tl_crd_count[0..3]
+                217 of 9223 registers' next states differ from the RTL: u_credit.credit[1][0] ...
+    structure   2 constant outputs not listed under [[allow]]: s_axi_bresp[0], s_axi_rresp[0]
+    crossings   core_rst_n, rx_rst_a_n, rx_rst_b_n, cfg_rst_n: matches no crossing that an earlier entry has not taken
+    ir          drop/VDD 2.7166 % (at most 2.5), 19 mV at u_window.u_tag0.u_ram
+    slack       setup/func/SS -0.047518 ns, u_fec.l_err_val[6] to u_fec.u_crc.c_residue[31]; 35 endpoints
+                hold/func/FF -0.004219 ns, u_capture_b.lane[9].data_q[7] to u_eb_b.entry[5].data[151]; 35 endpoints
+    clocks      port_skew/func/SS/rx_fclk_a 0.049346 ns (at most 0.04443); rx_fclk_b 0.08184 ns
+                slew/func/TT 165.05 ps (at most 60) at u_rx_b_rst_sync.sync_stage[1]/CLK
+    electrical  slew/func/SS 119 pins over, worst 0.3837 ns (at most 0.32)
+
+The worst setup path is the CRC residue cone of stage C, and the worst hold
+path runs from the capture flops of half B to its storage flops, whose branch
+is later than the capture branch at the fast corner. The ``rtl`` check finds
+the credit counters and ``tl_crd_count`` differing from the RTL over random
+cycles, although ``equiv`` proves the final netlist equal to the synthesized
+one and every bench run passes on both netlists. That was not diagnosed.
 
 Not checked
 -----------
 
-The sign-off verdicts of every other check, static IR drop, power, DRC and
-LVS were not read, because the run had not finished. No ECO was run.
+No ECO was run, and the scan shift simulation was not run on the final
+netlist.

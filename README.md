@@ -26,15 +26,16 @@ latest measured figure, with the commit and run behind it.
 | Placed setup at SS, func (ideal clocks) | WNS no worse than -44 ps | 0 ps | placement `run2`, commit 950b347 |
 | Global-route overflow at placement | 0 | 0 | `runs/2026-12-20-place.rst` |
 | Setup and hold after global route, func, SS and FF (estimated parasitics) | met | setup +0.6 ps, hold +3.7 ps | `run2` global route, commit 950b347, `runs/runs.csv` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup -47.5 ps (5 endpoints); func and shift FF hold -1.2 ps (AXI inputs); the rest met | partial `signoff run` on `run2` final database, commit 950b347, `runs/run2_route.rst` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup -47.5 ps (35 endpoints, CRC residue cone); func and shift FF hold -4.2 ps (35 endpoints, half B capture to storage); the rest met | `signoff run` on `run2`, commit 950b347, `runs/run2_route.rst` |
 | Detailed routing | no violation | 0 after 7 iterations, antennas 0 | `run2`, `runs/run2_route.rst` |
 | core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 373 / 126 ps at SS, 236 / 95 ps at FF; SRAM pins at most 27 ps early (routed) | `run2`, `runs/run2_route.rst` |
 | Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 99 / 1.7 / 7.5 ps at SS (routed) | `run2`, `runs/run2_route.rst` |
 | cfg_clk mean against core_clk mean | within 40 ps | -5.7 ps at SS, -2.8 ps at FF (routed) | `run2`, `runs/run2_route.rst` |
 | Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 331 ps, hold at least 58 ps, spread at most 1.8 ps | `runs/run2_lanes.csv` |
 | SLVT share | at most 32% of cells | 15.0% of logic cells (routed) | `run2`, `runs/run2_route.rst` |
-| Static IR drop per rail | at most 2.5% | not yet measured | |
-| Sign-off (`signoff run`) | SIGNOFF PASS | the whole run had not finished at the end of the session; the early run passes | `run2` |
+| Static IR drop per rail | at most 2.5% | 2.72% on VDD (19 mV at u_tag0) | `signoff run` on `run2` |
+| Power, workload | reported | 68.5 mW | `signoff run` on `run2` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (gatesim, equiv, routing, drc, lvs among them); rtl, structure, crossings, ir, slack, clocks, electrical and record are open | `signoff run` on `run2`, commit 950b347, `runs/run2_route.rst` |
 
 The routed clock figures use the sign-off run's extracted parasitics. Every
 SRAM figure rests on the typical-only fakeram views, derated by 10%, so those
