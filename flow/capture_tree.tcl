@@ -156,7 +156,8 @@ foreach half {a b} {
   }
 
   # Give the other registers leaves of their own
-  set other_leaves [clock_leaves storage_${half}_leaf $lane_master $storage $others 16]
+  # They are scattered from the pins to the storage, so a leaf takes four of them at most.
+  set other_leaves [clock_leaves storage_${half}_leaf $leaf_master $storage $others 4]
   odb::dbNet_destroy $held
   puts "Built the rx_fclk_$half tree: 10 lane buffers (valid on [$nearest getName]),\
     [llength $gates] gates with $leaves leaves, [llength $others] other registers on $other_leaves leaves"

@@ -57,4 +57,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(RXLL_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXLL_ROOT)/flow/global_route.tcl

@@ -18,7 +18,7 @@ declare -A inputs=(
   [gplace]="flow/scan_stitch.tcl"
   [place]="flow/detail_place.tcl"
   [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/cfg_balance.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
-  [route]="flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [route]="flow/pre_global_route.tcl flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [final]=""
 )
 declare -A section=(
