@@ -50,6 +50,51 @@ proc clock_leaves {prefix master input pins size} {
   return $count
 }
 
+# Split clock pins into clusters of at most size pins within reach um of the cluster's first
+# pin, taken in order of x, each on a leaf buffer at its centre
+proc clock_clusters {prefix master input pins size reach} {
+  set reach [expr {int($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set sorted {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend sorted [list $x $y $pin]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set clusters {}
+  while {[llength $sorted]} {
+    set first [lindex $sorted 0]
+    set members {}
+    set rest {}
+    foreach member $sorted {
+      set distance [expr {abs([lindex $member 0] - [lindex $first 0]) + abs([lindex $member 1] - [lindex $first 1])}]
+      if {[llength $members] < $size && $distance <= $reach} {
+        lappend members $member
+      } else {
+        lappend rest $member
+      }
+    }
+    lappend clusters $members
+    set sorted $rest
+  }
+  set group 0
+  foreach members $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set net [clock_buffer ${prefix}_$group $master $input \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach member $members {
+      [lindex $member 2] disconnect
+      [lindex $member 2] connect $net
+    }
+    incr group
+  }
+  return $group
+}
+
 foreach half {a b} {
   set port [$block findBTerm rx_fclk_$half]
   set root [$port getNet]
@@ -156,8 +201,10 @@ foreach half {a b} {
   }
 
   # Give the other registers leaves of their own
-  # They are scattered from the pins to the storage, so a leaf takes four of them at most.
-  set other_leaves [clock_leaves storage_${half}_leaf $leaf_master $storage $others 4]
+  # They are scattered from the pins to the storage, so a leaf takes at most four of them that lie
+  # within 20 um of each other. Columns of four in x alone put a leaf between the reset synchronizer
+  # at the pins and registers up at the storage, with 165 ps of clock slew at TT in run2.
+  set other_leaves [clock_clusters storage_${half}_leaf $leaf_master $storage $others 4 20.0]
   odb::dbNet_destroy $held
   puts "Built the rx_fclk_$half tree: 10 lane buffers (valid on [$nearest getName]),\
     [llength $gates] gates with $leaves leaves, [llength $others] other registers on $other_leaves leaves"

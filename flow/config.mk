@@ -45,8 +45,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(RXLL_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RXLL_ROOT)/flow/detail_place.tcl
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Margins over what repair would otherwise stop at. run2 came out 48 ps short of setup and 9 ps
+# short of hold at sign-off against its global-route figures, and 119 pins over the slew limit.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -40,7 +40,7 @@ module rxll_credit (
   logic [1:0]          return_port;
   logic [1:0]          return_vn;
   logic [5:0]          return_class;
-  logic [7:0]          credit [COUNTERS];
+  logic [COUNTERS-1:0][7:0] credit;
   logic [3:0]          capped [COUNTERS];
   logic [COUNTERS-1:0] offered;
   logic [COUNTERS-1:0] later;

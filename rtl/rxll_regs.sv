@@ -89,7 +89,7 @@ module rxll_regs (
   logic [5:0]  status;
   logic [2:0]  error;
   logic [2:0]  error_clear;
-  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0] count_event;
   logic [31:0] read_value;
 

@@ -42,13 +42,13 @@ module rxll_seq_check (
 );
 
   // port state
-  logic [7:0]   expected [2];
+  logic [1:0][7:0]  expected;
   logic [127:0] present;
   logic [1:0]   head_present_q;
   logic [1:0]   req;
-  logic [15:0]  timer [2];
-  logic [7:0]   fails [2];
-  logic [7:0]   last_rmt_ack [2];
+  logic [1:0][15:0] timer;
+  logic [1:0][7:0]  fails;
+  logic [1:0][7:0]  last_rmt_ack;
   logic         bus_busy;
   logic         drain_turn;
   logic [15:0]  timeout_last;

@@ -49,11 +49,24 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The capture flops of each half sit on a short tree of their own, one leaf buffer per lane, so
+# that the PHY pins are timed against them. The elastic-buffer storage of the same clock hangs on a
+# second, deeper branch behind its clock gates, which sets the clock's mean arrival.
+[[timing.offset]]
+name = ["u_capture_a.*", "u_capture_b.*"]
+reason = "capture flops clocked apart from the storage branch for the PHY pin timing, on the designed capture tree"
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
 
 # Clock-domain crossings
 [[crossing]]
@@ -82,8 +95,4 @@ from = ["core_rst_n", "rx_rst_a_n", "rx_rst_b_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_a_n", "rx_rst_b_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the reset pins are held still while the chains shift"
+# In shift the reset pins are held inactive by case analysis, so they cross into no domain there.
