@@ -2355,7 +2355,54 @@ module rxll_tb;
     core_rst_n = 1;
     core_cycles(10);
     expect_offer(0, 1, 4, 2, "returns at the first edge after a release in test_mode");
+    ready_mode = READY_ALWAYS;
+    core_cycles(10);
+    core_reset_at_take();
     test_mode = 0;
+  endtask
+
+  // The raw pin in test_mode allows a core reset of a single edge. Put that
+  // edge on the take of an offer, so the counter still holds credits beyond
+  // the count taken, and check that it comes out of the reset empty.
+  task automatic core_reset_at_take();
+    int take_edge;
+
+    progress("core reset of one edge in test_mode, at the edge of a take");
+    ready_mode = READY_LOW;
+
+    // hold an offer of 2 while 18 more credits arrive behind it
+    for (int i = 0; i < 10; i++) begin
+      directed_returns.push_back('{core_cycle + 2 + i, 0, 1, 0, 3});
+      directed_returns.push_back('{core_cycle + 2 + i, 1, 1, 0, 3});
+    end
+    core_cycles(16);
+    expect_offer(1, 0, 3, 2, "two returns in one cycle, more held behind the offer");
+    if (credit_model[1][0][3] != 20)
+      fail($sformatf("bench: counter 15 model at %0d, not 20", credit_model[1][0][3]));
+
+    // take the offer at the only edge that samples the reset
+    take_edge = core_cycle + 2;
+    ready_once_cycle = take_edge;
+    ready_mode = READY_ONCE;
+    core_cycles(1);
+    assert_core_reset();
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 1;
+    core_live_edge = take_edge + 1;
+    ready_mode = READY_LOW;
+
+    // check that only a new return is offered
+    core_cycles(12);
+    if (tl_crd_valid)
+      fail($sformatf("credit offer port %0d vn %0d class %0d count %0d after a one-edge core reset at a take",
+                     tl_crd_port, tl_crd_vn, tl_crd_class, tl_crd_count));
+    directed_returns.push_back('{core_cycle + 2, 0, 1, 0, 3});
+    core_cycles(8);
+    expect_offer(1, 0, 3, 1, "one return after a one-edge core reset at a take");
+
+    // drop the 20 cleared credits from the bench's account
+    pool_extra[1][0][3] -= 20;
     ready_mode = READY_ALWAYS;
     core_cycles(10);
   endtask
@@ -2746,6 +2793,27 @@ module rxll_tb;
     core_cycles(45);
   endtask
 
+  // Fill counter 22 to a value behind a held offer of counter 1, then let
+  // both drain. The monitor checks every offer against the counter, capped
+  // at 15, both for the first offer of counter 22 and for those after takes.
+  task automatic offer_value(input int value);
+    ready_mode = READY_LOW;
+    directed_returns.push_back('{core_cycle + 2, 0, 0, 0, 1});
+    for (int i = 0; i < (value + 1) / 2; i++) begin
+      directed_returns.push_back('{core_cycle + 4 + i, 0, 1, 1, 4});
+      if (2 * i + 1 < value)
+        directed_returns.push_back('{core_cycle + 4 + i, 1, 1, 1, 4});
+    end
+    core_cycles(8 + (value + 1) / 2);
+    expect_offer(0, 0, 1, 1, $sformatf("held offer while counter 22 fills to %0d", value));
+    if (credit_model[1][1][4] != value)
+      fail($sformatf("bench: counter 22 model at %0d, not %0d", credit_model[1][1][4], value));
+
+    // drain both counters
+    ready_mode = READY_ALWAYS;
+    core_cycles(16);
+  endtask
+
   task automatic credit_cases();
     int take_cycle;
     progress("credits: a return and a take on one counter in one cycle, two returns in one cycle");
@@ -2799,6 +2867,16 @@ module rxll_tb;
         for (int cls = 0; cls < 6; cls++)
           if (credit_model[port][vn][cls] != 0)
             fail($sformatf("credits: port %0d vn %0d class %0d left at %0d", port, vn, cls, credit_model[port][vn][cls]));
+
+    // offer every value from 1 to 31, and what is left after each take
+    progress("credits: counts offered for counter values 1 to 31");
+    for (int value = 1; value <= 31; value++)
+      offer_value(value);
+    for (int port = 0; port < 2; port++)
+      for (int vn = 0; vn < 2; vn++)
+        for (int cls = 0; cls < 6; cls++)
+          if (credit_model[port][vn][cls] != 0)
+            fail($sformatf("credits: port %0d vn %0d class %0d left at %0d after the count sweep", port, vn, cls, credit_model[port][vn][cls]));
 
     // every counter to 255 and back
     progress("credits: each counter saturates at 255 and drains");
