@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/rxll
 NUM_CORES ?= 8
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CHECKED ?= $(BUILD)/gplaced.odb
 
 # The platform rewrites DONT_USE_CELLS, so it is given on the command line.
@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route final ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
+.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
 
 all: final
 
@@ -40,7 +40,11 @@ cts: place
 route: cts
 	@$(STAGE) route
 
-final: route
+# Timing ECO on the routed database, which keeps it as it is when timing is met
+eco: route
+	@$(STAGE) eco
+
+final: eco
 	@$(STAGE) final
 
 # CI flow: synthesis through global placement, with its checks
@@ -63,10 +67,20 @@ test:
 	$(MAKE) check-flow
 	signoff run signoff/rxll.toml --early $(CHECKED)
 
+# Hand-off views, each corner's timing model in a session of its own
+VIEWS = $(BUILD)/views
+views: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/rxll.gds
+	cp constraints/rxll_func.sdc constraints/rxll_shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
 # Sign-off, then the checks that signoff does not make
+# The own checks and views run whatever the verdict, and the target fails if either failed.
 signoff: final
-	signoff run signoff/rxll.toml -j $(NUM_CORES)
-	$(MAKE) own-checks
+	status=0; signoff run signoff/rxll.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks views || status=1; exit $$status
 
 own-checks: xcheck scan measure
 

@@ -651,7 +651,7 @@ and register their ports near the edge.
 Floorplan
 ---------
 
-The block is a rectangle of about 2:1, sized at RTL freeze for 52% starting
+The block is a rectangle of about 2:1, sized for 52% starting
 utilization. Starting utilization counts the synthesized cells, before scan
 and repair, and the six macros:
 
@@ -681,6 +681,10 @@ macros on M5 to M7, since the macros block only M1 to M4.
    * - south, about 20 um
      - capture flops above their pins, lane by lane, half A in the west and
        half B in the east, each half's elastic buffer just north of it
+
+The outline is fixed at RTL freeze: a core of 225.936 x 112.32 um
+(25,377 um2) inside a die of 230.256 x 116.64 um (26,857 um2). The frozen
+RTL starts at 52.9% (the floorplan step's effective utilization).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -732,8 +736,19 @@ SRAM input are allowed for in its channel.
 
 Each forwarded clock has a short tree of its own for its 161 capture flops,
 with a spine along the south band and one leaf buffer per lane. The
-elastic-buffer storage hangs on a second branch.
+elastic-buffer storage hangs on a second, deeper branch behind its clock
+gates, so the capture flops are clocked ahead of the clock's mean arrival.
+The PHY pins are timed against the capture flops, and the sign-off
+configuration lists them as registers clocked apart for pin timing.
 
 ``cfg_clk`` paths to and from ``core_clk`` are synchronous, so the
 ``cfg_clk`` tree must end within 40 ps of the core tree's mean insertion, or
 the hold checks between the two fail by the difference.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 27a0b29, whose synthesized netlist passes the
+``rtl`` and ``crossings`` checks. After freeze an RTL change needs a reason
+from a report, a review finding or a failing test, and the outline given
+under Floorplan stays as it is.

@@ -6,7 +6,7 @@ set -euo pipefail
 # made during a long stage from breaking the run.
 {
 stage=$1
-order=(synth floorplan gplace place cts route final)
+order=(synth floorplan gplace place cts route eco final)
 build=${BUILD:?}
 stamps=$build/stamps
 results=$build/results/asap7/rxll/base
@@ -19,11 +19,12 @@ declare -A inputs=(
   [place]="flow/detail_place.tcl"
   [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/cfg_balance.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [route]="flow/pre_global_route.tcl flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [eco]="flow/eco.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [final]=""
 )
 declare -A section=(
   [synth]=Synthesis [floorplan]=Floorplan [gplace]=Placement [place]=Placement
-  [cts]="Clock tree" [route]=Routing [final]=Final
+  [cts]="Clock tree" [route]=Routing [eco]=Routing [final]=Final
 )
 declare -A steps=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
@@ -32,6 +33,7 @@ declare -A steps=(
   [place]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
   [cts]="do-cts"
   [route]="do-route"
+  [eco]="run RUN_SCRIPT=\$RXLL_ROOT/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
   [final]="do-finish do-gds"
 )
 declare -A link=(
@@ -39,7 +41,7 @@ declare -A link=(
 )
 declare -A result=(
   [synth]=1_synth.odb [floorplan]=2_floorplan.odb [gplace]=3_3_place_gp.odb
-  [place]=3_place.odb [cts]=4_cts.odb [route]=5_route.odb [final]=6_final.gds
+  [place]=3_place.odb [cts]=4_cts.odb [route]=5_route.odb [eco]=5_route.odb [final]=6_final.gds
 )
 
 # Hash the previous stamp, the stage's files and its part of config.mk

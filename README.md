@@ -57,8 +57,14 @@ are estimates. Open items are listed in `signoff/pending`.
 |---|---|
 | `make test` | what CI runs: `signoff` lock, design, bench and mutants, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | the two Murphi models of the replay rules |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff` and the project's own scripts |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
+| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, without port drivers), and the SDC files |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff`, the project's own scripts and the views |
+
+The `eco` stage extracts the routed database, and when setup, hold or slew
+misses it repairs them on the extracted wires, legalizes only new and resized
+cells, and routes again only the nets whose pins changed. A database that
+meets timing passes through unchanged.
 
 The block is one flat level, so no flat timing across a hierarchy is
 reported. The specification is `doc/plan.rst`, the ports and registers are in
