@@ -172,3 +172,29 @@ RTL with the reset of the presence bitmap removed (``tl_replay_valid[0]``
 unknown from 62 ns), the scan check on a netlist copy with one SI pin cut
 (chain 16 broken after 470 flops), and the clock script on a database without
 a clock tree.
+
+Mutant survivors
+----------------
+
+The mutant check of ``signoff`` (commit 5eeacd8 and later) catches 28 of 30
+drawn mutants and 19 of 20 control mutants. Three survive, all in
+``rtl/rxll_seq_check.sv``. Each was run through all 11 bench runs on a copy
+of the RTL, and no input that the specification allows shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no bench can see it
+   * - 24, line 127, ``flit_set`` stuck at 0 in ``flit_present``
+     - The term matters only for a flit in stage K in the cycle right after a
+       park. The pipeline takes one flit every two core cycles, so stage K
+       never holds flits in two cycles in a row.
+   * - 31, line 306, ``!take[p]`` stuck at 1, in port B's copy
+     - Port B runs only in x10, where every stage K cycle and every commit
+       fall on the same cycle parity and a request takes its count on the
+       other parity. The same fault on port A is caught by the last phase of
+       ``test=r2``, which lines a failure up with a take.
+   * - 99, line 180, ``drain_turn`` stuck at 0
+     - The order of the two ports' drains in one cycle is free in the
+       specification (Drain), so either order is correct.

@@ -386,6 +386,10 @@ REPEAT_ANSWER_AFTER = 2
 # Flits of the acknowledge case, the first one corrupted
 OLD_ACK_FLITS = 6
 
+# Flits parked behind the first failure, and the failing flits sent after them
+LONG_DRAIN_PARKED = 100
+LONG_DRAIN_TAIL = 12
+
 
 def case_r2(start=40):
     script = [(start + i, i not in (0, 5)) for i in range(6)]
@@ -414,6 +418,13 @@ def case_repeat_keeps_fail(start=30, timeout_steps=50):
 def case_old_ack(start=10):
     script = [(start + i, i != 0) for i in range(OLD_ACK_FLITS)]
     return run_link(script, 128)
+
+
+def case_long_drain(start=10):
+    parked = LONG_DRAIN_PARKED
+    script = [(start + i, i not in (0, parked + 1)) for i in range(parked + 4)]
+    late = [(start + parked + 4 + i, False) for i in range(LONG_DRAIN_TAIL)]
+    return run_link(script, 128, steps=800, hold_replays=True, late=late, late_after=1)
 
 
 # Self-test
@@ -540,6 +551,14 @@ def self_test(seed):
     check(port.requests == [10], "old ack requests %s" % port.requests)
     credits = sum(c[0] for c in port.rmt_credits)
     check(credits == sum(1 + s % 15 for s in range(10, 10 + OLD_ACK_FLITS)), "header credits forwarded once")
+
+    print("self-test: one request for each failed flit behind a long drain")
+    port = case_long_drain(10)
+    tail_first = 10 + LONG_DRAIN_PARKED + 4
+    expected = [10, 10 + LONG_DRAIN_PARKED + 1] + list(range(tail_first, tail_first + LONG_DRAIN_TAIL))
+    check(port.requests == expected, "long drain requests %s" % port.requests)
+    check(port.delivered == list(range(10, tail_first + LONG_DRAIN_TAIL)), "long drain order")
+    check(port.request is None and port.fails == 0, "long drain left a request or a failure")
 
     print("self-test: random reorder at line rate")
     for trial in range(50):

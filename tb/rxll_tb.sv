@@ -171,6 +171,7 @@ module rxll_tb;
   int         credit_pool [2][2][6];
   int         pool_extra [2][2][6];
   bit         one_half_null = 0;
+  int         slip_beats = 0;
   bit         misaligned [2];
   logic [1:0] cut_halves = 2'b00;
   int         drop_mode [2];
@@ -504,6 +505,19 @@ module rxll_tb;
         half_queue[port].push_back(item);
       end
     end
+
+    // extra valid-low beats, asked for only while the halves are in reset
+    item.beat = 0;
+    for (int extra = 0; extra < slip_beats; extra++) begin
+      if (x20) begin
+        half_queue[0].push_back(item);
+        half_queue[1].push_back(item);
+      end else begin
+        half_queue[port].push_back(item);
+      end
+    end
+    slip_beats = 0;
+
     nulls_sent[port]++;
     misaligned[port] = 0;
     if (drop_mode[port] == DROP_TO_NULL)
@@ -2201,6 +2215,99 @@ module rxll_tb;
       if (replay_log_seq[0][i] != (first & 255))
         fail($sformatf("timeout 0: request %0d for seq %0d, expected %0d", i, replay_log_seq[0][i], first & 255));
     finish_phase("r2 timeout 0");
+
+    fail_at_take();
+  endtask
+
+  task automatic wait_acknowledged(input int serial, input int limit);
+    int cycles = 0;
+    while (ack_serial[0] < serial && cycles < limit) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (ack_serial[0] < serial)
+      fail($sformatf("acknowledge stuck at seq %0d, waiting for %0d", ack_serial[0] & 255, serial & 255));
+  endtask
+
+  // Retrain both halves with one extra beat on the pins during a long drain.
+  // Every later flit then reaches stage K between two drain commits, so a
+  // failed flit can arrive in the cycle in which the drain has stopped at a
+  // hole and the new request takes an earlier failure. Every failed flit here
+  // is a hole of its own and no copy fails twice, so each must be requested
+  // exactly once, with no request left over for a number not yet sent.
+  task automatic fail_at_take();
+    localparam int PARKED = 100;
+    localparam int TAIL = 12;
+    localparam int LEAD = 13;
+    int first;
+    int hole;
+    int tail_first;
+    int expected [$];
+
+    progress("r2: a failure in the cycle a request takes one, after a retrain that moves the flits by one beat");
+    link_start(1, 16'hFFFF, 0);
+    traffic(0, 1, 200, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    wait_sent(0, 10, 1000);
+    tx_on[0] = 0;
+    wait_delivered(0, 500);
+    clear_request_log(0);
+
+    // fail the first and the one after the parked run, replies held
+    first = next_serial[0];
+    hole = first + PARKED + 1;
+    hold_replays[0] = 1;
+    for (int i = 0; i < PARKED + 4; i++)
+      new_error_queue[0].push_back((i == 0 || i == PARKED + 1) ? ERR_FAIL : ERR_NONE);
+    force_data[0] = PARKED + 6;
+    tx_new_left[0] = PARKED + 4;
+    tx_on[0] = 1;
+    wait_sent(0, first + PARKED + 4, 1000);
+    tx_on[0] = 0;
+    core_cycles(40);
+
+    // answer the first request, and retrain both halves once it has bypassed
+    hold_replays[0] = 0;
+    wait_acknowledged(first, 200);
+    assert_half_reset(0);
+    assert_half_reset(1);
+    slip_beats = 1;
+    core_cycles(30);
+    release_half(0, 0, 0.0);
+    release_half(1, 0, 0.0);
+    wait_released(0);
+    wait_released(1);
+
+    // send failing flits across the end of the drain at the hole
+    wait_acknowledged(hole - 1 - LEAD, 400);
+    progress($sformatf("r2: drain at seq %0d, %0d failing flits follow", ack_serial[0] & 255, TAIL));
+    tail_first = next_serial[0];
+    for (int i = 0; i < TAIL; i++)
+      new_error_queue[0].push_back(ERR_FAIL);
+    force_data[0] = TAIL + 2;
+    tx_new_left[0] = TAIL;
+    tx_on[0] = 1;
+    wait_sent(0, tail_first + TAIL, 200);
+    tx_on[0] = 0;
+    wait_delivered(0, 3000);
+    core_cycles(100);
+
+    // one request for each failed flit, in order
+    expected.push_back(first & 255);
+    expected.push_back(hole & 255);
+    for (int i = 0; i < TAIL; i++)
+      expected.push_back((tail_first + i) & 255);
+    if (replay_log_seq[0].size() != expected.size())
+      fail($sformatf("failure at a take: %0d replay requests for %0d failed flits",
+                     replay_log_seq[0].size(), expected.size()));
+    foreach (replay_log_seq[0][i]) begin
+      if (i >= expected.size())
+        fail($sformatf("failure at a take: request %0d for seq %0d, after every failed flit was requested",
+                       i, replay_log_seq[0][i]));
+      else if (replay_log_seq[0][i] != expected[i])
+        fail($sformatf("failure at a take: request %0d for seq %0d, expected %0d", i, replay_log_seq[0][i], expected[i]));
+    end
+    finish_phase("r2 failure at a take");
   endtask
 
   // Forwarded clocks off frequency, nulls at the widest spacing
