@@ -179,7 +179,8 @@ Mutant survivors
 The mutant check of ``signoff`` (commit 5eeacd8 and later) catches 28 of 30
 drawn mutants and 19 of 20 control mutants. Three survive, all in
 ``rtl/rxll_seq_check.sv``. Each was run through all 11 bench runs on a copy
-of the RTL, and no input that the specification allows shows it.
+of the RTL and passed. The table gives the reason, argued from the
+specification and not proved, why no bench can show it.
 
 .. list-table::
    :header-rows: 1
