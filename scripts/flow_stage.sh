@@ -33,7 +33,7 @@ declare -A steps=(
   [place]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
   [cts]="do-cts"
   [route]="do-route"
-  [eco]="run RUN_SCRIPT=\$RXLL_ROOT/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+  [eco]="run RUN_SCRIPT=\$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
   [final]="do-finish do-gds"
 )
 declare -A link=(
