@@ -45,10 +45,11 @@ lassign [report_eco_slack before] setup hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Keep the routed database when it already meets setup
-if {$setup >= 0.0} {
-  puts "ECO: setup met, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Write no swap when timing is met
+set swaps $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+if {$setup >= 0.0 && $hold >= 2.0} {
+  puts "ECO: timing met, no cell is swapped"
+  close [open $swaps w]
   exit
 }
 
@@ -73,6 +74,40 @@ foreach inst [$block getInsts] {
 # buffers rerouted every net of the block here, with a million markers in its first pass.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 5
 
+# Slow down the cells of each hold miss
+# Each cell on the path, the launching register included, moves to the next slower Vt while the
+# fast corner misses hold by less than 2 ps and the slow corner keeps its setup. The misses are
+# gathered first, because a swap invalidates the paths found.
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set misses {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -slack_max 2] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lappend misses [list [get_full_name [get_property $path endpoint]] $cells]
+}
+puts "ECO: [llength $misses] endpoints within 2 ps of a hold miss"
+foreach miss $misses {
+  lassign $miss endpoint cells
+  foreach name $cells {
+    if {[get_property [get_pins $endpoint] slack_min] >= 2.0} break
+    set inst [get_cells $name]
+    set cell [get_property $inst ref_name]
+    set next [string map $slower $cell]
+    if {$next eq $cell || [get_lib_cells */$next] eq ""} continue
+    replace_cell $inst [lindex [get_lib_cells */$next] 0]
+    if {[sta::worst_slack -max -corner slow] < 0.0} {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      continue
+    }
+    puts "ECO: $name $cell to $next for hold at $endpoint"
+  }
+}
+
 # Check that only masters of the same outline changed
 set swapped 0
 foreach inst [$block getInsts] {
@@ -96,7 +131,16 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts "ECO: $swapped cells swapped to another threshold voltage"
 
-# Report the result
+# Report the result and list the swaps
+# The swaps are applied again to the routed database in a session without the global router,
+# which here took the wires of every swapped cell's nets with it (63 nets open in run3).
 report_eco_slack after
 report_checks -path_delay max -group_path_count 5 -format end
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set file [open $swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
+    puts $file "[$inst getName] $master"
+  }
+}
+close $file
