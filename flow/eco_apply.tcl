@@ -36,6 +36,11 @@ if {$unrouted} {
   error "ECO: $unrouted nets lost their wires"
 }
 
+# Write the database ahead of extraction
+# Extraction rewrites the wires it reads, and a database written after it showed 36,747 spacing
+# markers in one 24 x 11 um window of M2 to M6 where the routed one had 20.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Report timing on the extracted wires
 set ::clock_tree_built 1
 source $::env(RXLL_FLOW_SDC)
@@ -49,4 +54,3 @@ foreach corner {slow fast} {
   puts [format "ECO applied: %s setup %.1f ps, hold %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
