@@ -162,7 +162,7 @@ Power grid
      - mesh
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - straps, which are the block's supply pins
 
 The vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um, because the default

@@ -5,3 +5,7 @@ run2-place,950b347,3_place,0.0,0.0,,,,25377,54104 placed instances; early sign-o
 run2-cts,950b347 + flow hooks,4_cts,4.5,0,4.9,,,25377,project trees; 4227 hold buffers; core skew 56 ps SS est.
 run2-grt,950b347 + flow hooks,5_1_grt,0.6,0,3.7,0,,25377,overflow cleared in 21 extra iterations; 889 more hold buffers
 run2-final,950b347 + flow hooks,6_final (GDS),-47.5,-352,-6.3,0,0,25377,router and antenna clean; core_clk 373 ps / 126 ps skew over limit; 162 clock nets renamed clknet_* before the final stage
+run3-cts,27a0b29 (flow aab159b),4_cts,20.2,0,11.8,,,25377,hold margin 12 ps: 7008 hold buffers for 7277 endpoints; other forwarded registers clustered within 20 um
+run3-grt,27a0b29 (flow aab159b),5_1_grt,20.2,0,-3.2,0,,25377,clock nets on M5 to M7; 155 slew and 1159 hold buffers in repair
+run3-route,27a0b29 (flow aab159b),5_route,-31.8,-87.1,0.1,0,0,25377,own extraction; detailed route 7 iterations to 0 violations; CRC residue cone misses setup again
+run3-eco,27a0b29 (flow baea6cf),6_final (GDS),6.5,0,2.0,0,,25377,33 Vt swaps applied with odb alone; sign-off slack met in both modes; see runs/run3.rst
