@@ -72,6 +72,7 @@ VIEWS = $(BUILD)/views
 views: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow RXLL_VIEWS=$(CURDIR)/$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	python3 scripts/check_views.py --fast $(VIEWS)/rxll_fast.lib --slow $(VIEWS)/rxll_slow.lib
 	cp $(BUILD)/final.gds $(VIEWS)/rxll.gds
 	cp constraints/rxll_func.sdc constraints/rxll_shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)

@@ -19,6 +19,8 @@ status 1 when it fails or cannot run.
      - ``make measure`` (``scripts/measure/measure.py``)
    * - Floorplan and scan targets of the placed design
      - ``scripts/check_floorplan.py``, run by ``make test``
+   * - Hand-off timing models of the two corners
+     - ``scripts/check_views.py``, run by ``make views``
 
 Reset X check
 -------------
@@ -172,6 +174,27 @@ RTL with the reset of the presence bitmap removed (``tl_replay_valid[0]``
 unknown from 62 ns), the scan check on a netlist copy with one SI pin cut
 (chain 16 broken after 470 flops), and the clock script on a database without
 a clock tree.
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` writes each corner's timing model in an OpenROAD session
+of its own, with only that corner's libraries loaded, so the fast model cannot
+take the slow corner's delays. It loads the routed database with no
+constraints, since the flow's ``6_final.sdc`` holds the port driving cells,
+and then reads ``constraints/rxll_func.sdc`` without its ``set_driving_cell``
+line. A driving cell on the clock ports would be counted into every arc of the
+model. ``set_drive 0`` after the SDC does not remove it: in a one-flop test,
+the model kept the driving cell's 2.5 ps with and without it. On run5's
+database, the core_clk clock-tree arcs of the models fell from 224.4 to
+212.3 ps (fast, largest) and from 335.9 to 301.7 ps (slow, largest) once the
+driving cells were gone.
+
+``scripts/check_views.py`` then reads both models. It fails when a model cannot
+be parsed, lacks clock-to-output, setup, hold or clock-tree arcs, when the two
+models hold different arcs, or when any clock-to-output or clock-tree delay of
+the fast model is not below the slow model's. It was seen to fail with the
+slow model given as both (836 arcs not faster).
 
 Mutant survivors
 ----------------
