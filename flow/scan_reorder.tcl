@@ -10,7 +10,10 @@
 #
 # A flop fed from another clock domain (a synchronizer's first stage) stays
 # just ahead of the flop that follows it in the stitched chain, as it was
-# stitched, and no chain ends on such a flop.
+# stitched. The chain's last flop stays last, since repair can buffer its
+# output for scan_out and for functional loads on one net; the first version
+# moved that path to another flop and broke the function (run7). The script
+# fails unless every pin other than SI keeps its net.
 
 namespace eval scan_reorder {
   variable block
@@ -112,23 +115,6 @@ namespace eval scan_reorder {
     return $found
   }
 
-  # The pin on a net that leads on to the scan output port
-  proc exit_pin {net} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set out [[output_pin $inst] getNet]
-        if {$out ne "NULL"} {
-          foreach item [reach $out 16] {
-            if {[lindex $item 0] eq "port"} { return $iterm }
-          }
-        }
-      }
-    }
-    error "net [$net getName] does not lead to a scan output"
-  }
-
   # The flops of a chain in order, with the net that the first flop's SI pin is on
   proc trace {chain} {
     variable block
@@ -169,6 +155,8 @@ namespace eval scan_reorder {
       if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} return
       set input [input_net $driver]
       puts "Scan reorder: removed [$driver getName], which drove nothing"
+      variable swept
+      lappend swept [$driver getName]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
       set net $input
@@ -210,9 +198,54 @@ namespace eval scan_reorder {
     return [expr {$total / double([$block getDbUnitsPerMicron])}]
   }
 
+  # Every signal pin's net, but for scan inputs: {instance {pin net ...} ...}
+  proc connections {} {
+    variable block
+    set result {}
+    foreach inst [$block getInsts] {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+      }
+      dict set result [$inst getName] $pins
+    }
+    return $result
+  }
+
+  # Fail unless only scan inputs changed, and only the swept buffers are gone
+  proc check_connections {before} {
+    variable swept
+    set after [connections]
+    set changed 0
+    dict for {name pins} $before {
+      if {![dict exists $after $name]} {
+        if {$name ni $swept} {
+          puts "Scan reorder: $name is gone"
+          incr changed
+        }
+        continue
+      }
+      if {[dict get $after $name] ne $pins} {
+        puts "Scan reorder: $name changed a pin other than SI: $pins -> [dict get $after $name]"
+        incr changed
+      }
+    }
+    if {[dict size $after] != [dict size $before] - [llength $swept]} {
+      puts "Scan reorder: [dict size $after] instances for [dict size $before] less [llength $swept] swept"
+      incr changed
+    }
+    if {$changed} { error "scan reorder changed the design beyond its scan inputs ($changed cells)" }
+    puts "Scan reorder: every pin but SI kept its net on [dict size $after] instances"
+  }
+
   proc run {chains} {
     variable block
+    variable swept
     set block [ord::get_db_block]
+    set swept {}
+    set connected [connections]
     set total_before 0
     set total_after 0
     set total_length_before 0.0
@@ -236,6 +269,12 @@ namespace eval scan_reorder {
           lappend units [list $flop]
         }
       }
+
+      # The last unit stays last: the path from its flop to scan_out can share
+      # buffers with functional loads (repair buffers one net for both), so that
+      # path is never moved to another flop.
+      set last_unit [lindex $units end]
+      set units [lrange $units 0 end-1]
 
       # Group by leaf, then walk: from where the chain stands, on to the nearest
       # flop of a group not yet visited, and through that group nearest first
@@ -278,10 +317,7 @@ namespace eval scan_reorder {
           lassign [[lindex $unit end] getLocation] at_x at_y
         }
       }
-      # No chain ends on a synchronizer's first stage
-      for {set turn 0} {$turn < [llength $ordered] && [fed_from_async [lindex $ordered end] $port]} {incr turn} {
-        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
-      }
+      lappend ordered {*}$last_unit
       if {[llength $ordered] != [llength $flops]} {
         error "chain $chain: reorder gave [llength $ordered] flops for [llength $flops]"
       }
@@ -290,20 +326,20 @@ namespace eval scan_reorder {
       # flop the output of the one before, and the path to scan_out follows the last.
       set before [hops $flops]
       set after [hops $ordered]
-      set tail [exit_pin [[[lindex $flops end] findITerm QN] getNet]]
+      if {[lindex $ordered end] ne [lindex $flops end]} {
+        error "chain $chain: the last flop moved"
+      }
       set old_nets {}
       foreach flop $ordered {
         set si [$flop findITerm SI]
         lappend old_nets [$si getNet]
         $si disconnect
       }
-      $tail disconnect
       set net $head
       foreach flop $ordered {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
       }
-      $tail connect $net
       foreach old $old_nets { sweep $old }
       lassign [trace $chain] check_head check_flops
       if {$check_flops ne $ordered} { error "chain $chain: restitched chain does not trace as ordered" }
@@ -318,5 +354,6 @@ namespace eval scan_reorder {
     }
     puts [format "Scan reorder: leaf changes along all chains %d -> %d, hop length %.0f -> %.0f um" \
       $total_before $total_after $total_length_before $total_length_after]
+    check_connections $connected
   }
 }
