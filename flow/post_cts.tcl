@@ -93,17 +93,6 @@ detailed_placement
 source $::env(RXLL_ROOT)/flow/cfg_balance.tcl
 detailed_placement
 
-# Regroup each scan chain by clock leaf, now that the leaves are final, so that shift
-# hops between leaves, and the hold buffers they need, are few
-source $::env(RXLL_ROOT)/flow/scan_reorder.tcl
-set scan_chains {}
-for {set chain 0} {$chain < 16} {incr chain} { lappend scan_chains $chain core_clk }
-lappend scan_chains 16 rx_fclk_a 17 rx_fclk_a 18 rx_fclk_b 19 rx_fclk_b 20 cfg_clk
-if {[catch {scan_reorder::run $scan_chains} message]} {
-  puts $::errorInfo
-  error "scan reorder: $message"
-}
-
 # Read the constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
