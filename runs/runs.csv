@@ -17,3 +17,9 @@ run5-cts,27a0b29 (flow 93c5b3c),4_cts,,,,,,25377,leaves split at the widest gap;
 run5-grt,27a0b29 (flow 93c5b3c),5_1_grt,22.1,,11.8,0,,25377,global route 833 s
 run5-route,27a0b29 (flow 93c5b3c),5_route,-23.9,,-10.2,0,0,25377,own extraction; detailed route 5 iterations to 0; routed core skew 111.7 ps SS
 run5-eco,27a0b29 (flow 93c5b3c),6_final (GDS),4.7,0,2.3,0,0,25377,306 clock Vt swaps (skew 64.0 ps) + 85 data-path swaps + one slew buffer rerouted; SIGNOFF PASS (28 checks); see runs/run5.rst
+run6,97ec952 (clean checkout; flow as 93c5b3c),6_final (GDS),4.7,0,2.3,0,0,25377,make signoff from an empty build folder; every database through the tree step and every sign-off figure equal to run5's; SIGNOFF PASS (29 checks with record compared); see runs/run6.rst
+gate-order-cts,f93a965 + scan_stitch by clock gate (not kept),4_cts,20.0,,5.3,,,25377,chains stitched by clock gate at global placement; 5073 hold buffers
+run7-cts,27a0b29 (flow 7bd489c),4_cts,19.1,,11.5,,,25377,scan chains regrouped by clock leaf after the tree; 4506 hold buffers (first-visit order: 4195)
+run7-grt,27a0b29 (flow 7bd489c),5_1_grt,7.4,,12.0,0,,25377,global route 920 s; 301 hold buffers
+run7-route,27a0b29 (flow 7bd489c),5_route,-28.1,,3.8,0,0,25377,own extraction; detailed route 8 iterations to 0; routed core skew 86.8 ps SS
+run7-eco,27a0b29 (flow 64a986a),6_final (GDS),5.5,0,5.3,0,0,25377,224 clock Vt swaps (skew 43.6 ps); hold target 5 ps; 58090 placed cells; SIGNOFF FAIL: equiv/rtl/gatesim (reorder moved shared scan-out buffers); see runs/run7.rst

@@ -11,11 +11,16 @@ the transmit link layer, and the block is configured over AXI4-Lite.
 
 ![RXLL routed layout](runs/run5_routed.png)
 
-**Status: signed off (SIGNOFF PASS on run5).** The RTL is frozen (commit 27a0b29), and the
+**Status: signed off (SIGNOFF PASS on run6, `make signoff` from a clean
+checkout of commit 97ec952).** The RTL is frozen (commit 27a0b29), and the
 outline is fixed at a core of 225.936 x 112.32 um (25,377 um2) in a die of
 230.256 x 116.64 um (26,857 um2). The table below gives each target against
-the latest measured figure, with the commit and run behind it. Run5 (flow at
-commit 93c5b3c) is recorded in `runs/run5.rst`, run4 in `runs/run4.rst`.
+the latest measured figure, with the commit and run behind it. Run6 rebuilt
+every database through the clock-tree stage bit for bit and every sign-off
+figure of run5 (flow at commit 93c5b3c), so each run5 figure below is run6's
+too. The runs are recorded in `runs/run6.rst`, `runs/run5.rst` and
+`runs/run4.rst`; run7 (`runs/run7.rst`), which tried a scan-chain reorder,
+failed sign-off and is not behind any figure here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +29,7 @@ commit 93c5b3c) is recorded in `runs/run5.rst`, run4 in `runs/run4.rst`.
 | Bench runs | all pass | all, on the RTL and both netlists (gatesim) | same |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 62,772 logic cells in the final database (51,815 placed before the trees); the hold margin of 12 ps added 8,914 hold buffers at the tree step, 4,908 of them on scan inputs | run5, `runs/run5.rst` (open: `instance_count`) |
+| Placed instances | about 50,000 | 62,772 logic cells in the final database (51,815 placed before the trees); the hold margin of 12 ps added 8,914 hold buffers at the tree step, 4,908 of them on scan inputs. Run7's scan reorder by clock leaf gave 58,090 but broke the function (sign-off FAIL), and its fix has not been run through | run5 and run6, `runs/run5.rst`; run7, `runs/run7.rst` (open: `instance_count`) |
 | Starting utilization | 52% | 52.9% (56.5% placed) | run5, `scripts/measure/measure.py` |
 | Setup and hold, both modes, SS and FF, sign-off | met | met: func SS setup +4.7 ps, FF hold +2.3 ps; shift SS setup +147 ps | `signoff run` on run5 |
 | Detailed routing, DRC, LVS | no violation | router 0 after 5 iterations, and 0 after the ECO's reroute of one split net; sign-off routing, drc and lvs pass | `signoff run` on run5 |
@@ -39,7 +44,7 @@ commit 93c5b3c) is recorded in `runs/run5.rst`, run4 in `runs/run4.rst`.
 | Power, workload | reported | 68.9 mW at TT | `signoff run` on run5 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` on run5 |
 | Reset X check | no unknown control output | passes | `make own-checks` on run5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, the rest not applicable | `signoff run --record` on run5, `runs/run5_signoff.txt`, `runs/signoff.csv` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `record` included (figures within 2% of run5's `runs/signoff.csv`), the rest not applicable | `make signoff` from a clean checkout of 97ec952 (run6), `runs/run6_signoff.txt`; run5's `--record` run wrote `runs/signoff.csv` |
 
 The core tree is balanced in two places: after the tree builder on
 estimated wires (`flow/core_balance.tcl`), which the routed wires largely
@@ -48,10 +53,18 @@ voltage (`flow/eco_clock.tcl`), which took run5's routed tree from 111.7 ps
 to 64.0 ps of skew. The routed clock figures use the sign-off run's extracted
 parasitics. Every SRAM figure rests on the typical-only fakeram views,
 derated by 10%, so those are estimates. Open items are listed in
-`signoff/pending`. `make signoff` has not yet been run end to end from a
-clean checkout: run5's stages ran in a build folder whose synthesis and
-placement stages came from run3's, each stage judged up to date by the
-content stamps of its inputs.
+`signoff/pending`. `make signoff` ran end to end from a clean checkout of
+97ec952 in 219 minutes on 8 threads (run6), 51 of them paused while another
+run's detailed route held the memory.
+
+Known weaknesses: sign-off hold at FF is +2.3 ps, on a capture-to-storage
+path of elastic buffer B, whose storage flops are clocked 37 ps after its
+capture flops on average at FF (estimated wires). A block's hold has read 4
+to 6 ps worse in flat timing at a top than alone; run7's ECO reached +5.3 ps
+with a 5 ps target, but that run failed for another reason, so the target is
+not in the flow. `flow/scan_reorder.tcl`, fixed after run7, is in the
+repository but no stage sources it (commit 0d2d27a has the flow with it in
+place).
 
 ## What you need
 
@@ -70,7 +83,7 @@ content stamps of its inputs.
 | `make test` | what CI runs: `signoff` lock, design, bench, coverage and mutants, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | the two Murphi models of the replay rules |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, without port drivers), and the SDC files |
+| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), and the SDC files; `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff`, the project's own scripts and the views |
 
 The `eco` stage extracts the routed database and changes only threshold
