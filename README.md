@@ -57,9 +57,9 @@ derated by 10%, so those are estimates. Open items are listed in
 97ec952 in 219 minutes on 8 threads (run6), 51 of them paused while another
 run's detailed route held the memory.
 
-Known weaknesses: sign-off hold at FF is +2.3 ps, on a capture-to-storage
-path of elastic buffer B, whose storage flops are clocked 37 ps after its
-capture flops on average at FF (estimated wires). A block's hold has read 4
+Known weaknesses: sign-off hold at FF is +2.3 ps, from
+`u_window.hold_slots[429]` into the SRAM `u_window.u_pay3`, whose view is
+typical only (run6's `timing/func/FF/hold.rpt`). A block's hold has read 4
 to 6 ps worse in flat timing at a top than alone; run7's ECO reached +5.3 ps
 with a 5 ps target, but that run failed for another reason, so the target is
 not in the flow. `flow/scan_reorder.tcl`, fixed after run7, is in the
