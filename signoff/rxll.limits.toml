@@ -79,3 +79,9 @@ output_ns = [0.0, 0.800]
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 500
+
+# Outline fixed at RTL freeze: a 230.256 x 116.64 um die around a 225.936 x 112.32 um core,
+# the 2:1 rectangle of 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26858
