@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
+.PHONY: all synth floorplan gplace place cts route eco final views update-views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
 
 all: final
 
@@ -68,20 +68,38 @@ test:
 	signoff run signoff/rxll.toml --early $(CHECKED)
 
 # Hand-off views, each corner's timing model in a session of its own
+# Every view is written before the checks, and the checks all run before the target fails.
 VIEWS = $(BUILD)/views
+STA ?= sta
 views: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow RXLL_VIEWS=$(CURDIR)/$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast RXLL_VIEWS=$(CURDIR)/$(VIEWS)
-	python3 scripts/check_views.py --fast $(VIEWS)/rxll_fast.lib --slow $(VIEWS)/rxll_slow.lib
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_func CORNERS=slow RXLL_MODE=func RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift CORNERS=slow RXLL_MODE=shift RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	PIN_ODB=$$(readlink -f $(BUILD)/final.odb) PIN_CSV=$(CURDIR)/$(VIEWS)/rxll_pins.csv \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/pin_order.tcl RUN_LOG_NAME_STEM=views_pins
 	cp $(BUILD)/final.gds $(VIEWS)/rxll.gds
-	cp constraints/rxll_func.sdc constraints/rxll_shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
+	status=0; \
+	python3 scripts/check_views.py --fast $(VIEWS)/rxll_fast.lib --slow $(VIEWS)/rxll_slow.lib || status=1; \
+	for mode in func shift; do \
+	  CHECK_SDC=$(VIEWS)/rxll_$$mode.sdc CHECK_NETLIST=$(VIEWS)/rxll.v PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(STA) -no_splash -threads $(NUM_CORES) -exit scripts/check_sdc.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Committed text views, renewed from the last make views
+COMMITTED_VIEWS = rxll.lef rxll_slow.lib rxll_fast.lib rxll_func.sdc rxll_shift.sdc rxll_pins.csv
+update-views:
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # Sign-off, then the checks that signoff does not make
-# The own checks and views run whatever the verdict, and the target fails if either failed.
+# The views come first, since sign-off compares the committed ones with them. The own checks run
+# whatever the verdict, and the target fails if any step failed.
 signoff: final
-	status=0; signoff run signoff/rxll.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) own-checks views || status=1; exit $$status
+	status=0; $(MAKE) views || status=1; \
+	signoff run signoff/rxll.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: xcheck scan measure
 
