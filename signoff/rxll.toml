@@ -96,3 +96,28 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
 
 # In shift the reset pins are held inactive by case analysis, so they cross into no domain there.
+
+# Hand-off views, written by make views and committed by make update-views
+[[rebuilt]]
+committed = "views/rxll.lef"
+built = "build/rxll/views/rxll.lef"
+
+[[rebuilt]]
+committed = "views/rxll_slow.lib"
+built = "build/rxll/views/rxll_slow.lib"
+
+[[rebuilt]]
+committed = "views/rxll_fast.lib"
+built = "build/rxll/views/rxll_fast.lib"
+
+[[rebuilt]]
+committed = "views/rxll_func.sdc"
+built = "build/rxll/views/rxll_func.sdc"
+
+[[rebuilt]]
+committed = "views/rxll_shift.sdc"
+built = "build/rxll/views/rxll_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rxll_pins.csv"
+built = "build/rxll/views/rxll_pins.csv"

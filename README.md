@@ -83,8 +83,9 @@ place).
 | `make test` | what CI runs: `signoff` lock, design, bench, coverage and mutants, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | the two Murphi models of the replay rules |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), and the SDC files; `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff`, the project's own scripts and the views |
+| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
+| `make update-views` | copies the text views (LEF, both Liberty models, both SDCs, the pin table) into `views/`, which sign-off compares with `build/rxll/views` |
+| `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts |
 
 The `eco` stage extracts the routed database and changes only threshold
 voltages, which keep every cell's outline, pins and wires: first the core
