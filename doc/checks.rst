@@ -21,6 +21,10 @@ status 1 when it fails or cannot run.
      - ``scripts/check_floorplan.py``, run by ``make test``
    * - Hand-off timing models of the two corners
      - ``scripts/check_views.py``, run by ``make views``
+   * - Hand-off constraints of both modes
+     - ``scripts/check_sdc.tcl``, run by ``make views``
+   * - PHY lane order of the pin table
+     - ``scripts/pin_order.tcl``, run by ``make views``
 
 Reset X check
 -------------
@@ -195,6 +199,56 @@ be parsed, lacks clock-to-output, setup, hold or clock-tree arcs, when the two
 models hold different arcs, or when any clock-to-output or clock-tree delay of
 the fast model is not below the slow model's. It was seen to fail with the
 slow model given as both (836 arcs not faster).
+
+Hand-off constraints
+--------------------
+
+``flow/views_sdc.tcl`` reads each mode's constraints on the final database
+with the SS parasitics and writes them back with ``write_sdc``, so the files
+in ``views/`` need neither the sign-off procedures nor a database.
+``scripts/check_sdc.tcl`` then reads each resolved file in a fresh OpenSTA
+session (``sta``) with ``rxll.v``, the 15 SS libraries of the flow and the two
+SRAM views. It fails when the file calls a sign-off procedure, when
+``read_sdc`` stops or prints any warning or error (an object that matches
+nothing is such a warning), and when ``check_setup`` reports an unconstrained
+endpoint, a clock missing on a register, a register with several clocks, a
+combinational loop or a generated clock. Missing input delays are not
+reported, because the ``func`` reset inputs are bounded by
+``set_max_delay`` from the pins instead.
+
+The check was seen to fail on a copy of the resolved ``rxll_func.sdc`` with
+the ``create_clock`` of ``core_clk`` removed::
+
+    check_sdc: rxll_func_bad.sdc: 3 clocks, 431 inputs, 412 outputs
+    check_sdc: rxll_func_bad.sdc: Warning 351: rxll_func_bad.sdc line 12, clock 'core_clk' not found.
+    check_sdc: rxll_func_bad.sdc: FAIL (18933 problem(s))
+
+Given ``constraints/rxll_func.sdc`` itself, it failed on the five lines that
+source ``sdc.tcl`` and call ``at_mean_arrival``.
+
+On run5's database it also fails on ``rxll_shift.sdc``, and the same happens
+with ``constraints/rxll_shift.sdc`` read directly on the database::
+
+    check_sdc: rxll_shift.sdc: check_setup: Warning: There are 4831 unconstrained endpoints.
+    check_sdc: rxll_shift.sdc: check_setup: pl_msg_data[0]
+
+In ``shift``, ``scan_en`` holds the SE pin of every ``ICGx1_ASAP7_75t_R`` at
+1, and OpenSTA then disables the CLK to GCLK arcs of the gate
+(``report_disabled_edges`` lists them as ``constant SE=1``). The flops behind
+clock gates therefore have no clock in ``shift``, and their scan inputs and
+the outputs that they drive are not timed. This is listed in
+``signoff/pending`` under ``check_sdc``.
+
+Pin order
+---------
+
+``scripts/pin_order.tcl`` writes ``rxll_pins.csv`` from the final database.
+It fails when a signal pin has other than one shape or lies on no die edge,
+and when either PHY half does not hold its 160 data pins on the south edge in
+bit order from west to east. It was seen to fail on a copy of run5's database
+with the shapes of ``phy_a_data[16]`` and ``phy_a_data[40]`` swapped::
+
+    Error: pin_order.tcl, 93 phy_a_data[17] lies east of phy_a_data[40], out of lane order
 
 Mutant survivors
 ----------------
