@@ -226,18 +226,86 @@ the ``create_clock`` of ``core_clk`` removed::
 Given ``constraints/rxll_func.sdc`` itself, it failed on the five lines that
 source ``sdc.tcl`` and call ``at_mean_arrival``.
 
-On run5's database it also fails on ``rxll_shift.sdc``, and the same happens
-with ``constraints/rxll_shift.sdc`` read directly on the database::
+The shift file is not written exactly as ``constraints/rxll_shift.sdc`` reads.
+That file holds ``scan_en`` at 1 by case analysis, which also holds the SE pin
+of every clock gate (``ICGx4_ASAP7_75t_L`` and ``ICGx1_ASAP7_75t_R``). With SE
+or ENA at 1, the stock Liberty condition on the gate's falling CLK to GCLK arc
+is true, and OpenSTA then disables the unconditioned rising arc
+(``report_disabled_edges`` lists it as ``constant SE=1``). Sign-off times
+through these gates, but in a plain OpenSTA session the 4,831 endpoints behind
+the 23 gates have no clock. ``flow/views_sdc.tcl`` therefore makes three
+changes for ``shift``:
 
-    check_sdc: rxll_shift.sdc: check_setup: Warning: There are 4831 unconstrained endpoints.
-    check_sdc: rxll_shift.sdc: check_setup: pl_msg_data[0]
+- The case value is moved from the ``scan_en`` port to the SE pins of the
+  9,244 scan flops, which are the pins that the port value holds besides the
+  gates. The swap is made before the port budgets are computed, so the mean
+  clock arrival counts the gated registers as sign-off does.
+- ``scan_en`` gets an input delay of 0 against ``core_clk``, so that the
+  gates' SE pins are constrained endpoints.
+- A false path from ``scan_en`` to the gates' SE pins keeps their checks out
+  of shift timing, because ``scan_en`` does not change during shift. It carries
+  this reason in its ``-comment``, and the case lines carry theirs as a
+  comment in the file.
 
-In ``shift``, ``scan_en`` holds the SE pin of every ``ICGx1_ASAP7_75t_R`` at
-1, and OpenSTA then disables the CLK to GCLK arcs of the gate
-(``report_disabled_edges`` lists them as ``constant SE=1``). The flops behind
-clock gates therefore have no clock in ``shift``, and their scan inputs and
-the outputs that they drive are not timed. This is listed in
-``signoff/pending`` under ``check_sdc``.
+You can check the result against sign-off by loading ``6_final.odb`` with one
+corner's Liberty and SPEF and reading ``views/rxll_shift.sdc``. On run5's
+database this gives the same worst slacks as sign-off's ``shift`` reports and
+the same 20,039 hold endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Resolved SDC (ps)
+     - Sign-off (ps)
+   * - SS
+     - setup
+     - 146.9
+     - 146.9
+   * - SS
+     - hold
+     - 10.4
+     - 10.4
+   * - FF
+     - setup
+     - 428.3
+     - 428.3
+   * - FF
+     - hold
+     - 2.3
+     - 2.3
+
+At SS every hold endpoint agrees to within 1 fs. At FF, 533 endpoints on
+port paths differ by up to 2.3 ps, because sign-off picks the reference
+register again at each corner (``u_eb_a.entry[8]`` at FF), while the resolved
+file keeps the SS choice (``u_eb_a.entry[6]``). ``check_sdc.tcl`` itself
+compares no slacks.
+
+An earlier attempt that held only the flops' SE pins showed shift hold down
+to -209 ps at ``u_flit_assembly.flit_b[235]`` SI in a netlist session
+without parasitics. That figure is reproduced to the picosecond when the
+``scan_in[6]`` budget loses its ``-reference_pin``. The input is then counted
+from the ideal clock edge, while the capture flop's clock arrives 210 ps
+later through the propagated tree::
+
+    -20.8841   data arrival time   (scan_in[6], budget from the ideal edge)
+    230.1706   data required time
+   -209.2866   slack (VIOLATED)
+
+With the reference pin kept, the same path has +18.9 ps at FF with
+parasitics, and sign-off reports +27.0 ps at SS. No path of the design
+fails.
+
+The check was seen to fail on run5's earlier resolved ``rxll_shift.sdc``,
+which still held the port::
+
+    check_sdc: rxll_shift_port_case.sdc: check_setup: Warning: There are 4831 unconstrained endpoints.
+    check_sdc: rxll_shift_port_case.sdc: FAIL (4832 problem(s))
+
+Note that removing only the false path does not fail the check, because the
+input delay on ``scan_en`` still constrains the gates' SE pins. The gates'
+SE checks are then timed in shift, which sign-off does not do.
 
 Pin order
 ---------
