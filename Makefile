@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
+.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks picture
 
 all: final
 
@@ -96,6 +96,10 @@ scan: final
 
 measure: final
 	python3 scripts/measure/measure.py --odb $(BUILD)/final.odb
+
+# Placement picture coloured by unit
+picture: final
+	openroad -python -exit scripts/unit_picture.py $(BUILD)/final.odb $(BUILD)/units.png
 
 clean:
 	rm -rf $(BUILD)

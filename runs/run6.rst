@@ -71,3 +71,16 @@ logic cells). The layout is run5's, so ``runs/run5_routed.png`` shows it. ``make
 without the port driving cells, and ``scripts/check_views.py`` passed:
 core_clk clock-tree arcs 136.1 to 212.3 ps fast and 226.0 to 301.7 ps slow,
 where the models that run5 handed off carried the port driver's 12 to 34 ps.
+
+Unit picture
+------------
+
+``runs/run6_units.png`` shows the final placement coloured by unit. It was
+drawn by ``scripts/unit_picture.py`` (``make picture``) from run5's final
+database, which has the same SHA-256 (c499c5fe) as run6's, so it is run6's
+layout as well. The flops carry their unit in their instance names, but the
+synthesized logic and the repair buffers do not, so the script gives each of
+those cells the unit of the registers that it feeds (or, failing that, of its
+driver). 437 cells are left without a unit.
+
+.. image:: run6_units.png
