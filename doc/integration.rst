@@ -1,0 +1,511 @@
+RXLL integration
+================
+
+RXLL is one flat hard block of 230.256 x 116.64 um that you place once for
+each link of the socket. Its six SRAM macros form a row along the north edge,
+under the protocol-layer and transmit-link-layer pins, and the capture flops
+of the two PHY halves lie along the south edge, over the PHY pins. The block
+runs on ``core_clk`` at 1.125 GHz, on ``cfg_clk`` at half that rate, and on
+the two forwarded clocks of the PHY. The ports and registers are described in
+the interface page (RXLL interface), and the behaviour behind them in the
+specification.
+
+``make views`` writes the hand-off views from the final database into
+``build/rxll/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rxll.lef``
+     - abstract, with every signal pin, the M7 supply straps and an
+       obstruction over M1 to M7
+   * - ``rxll.gds``
+     - layout
+   * - ``rxll.v``
+     - netlist, without the physical-only cells
+   * - ``rxll_slow.lib``, ``rxll_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``rxll_slow.spef``, ``rxll_fast.spef``
+     - parasitics for flat timing with the netlist
+   * - ``rxll_func.sdc``, ``rxll_shift.sdc``
+     - the block's constraints for the two modes
+   * - ``rxll_pins.csv``
+     - pin order, one row for each pin
+
+Figures on this page come from run6, the ``make signoff`` run from a clean
+checkout recorded in ``runs/run6.rst``. Its final database is identical to
+run5's, so the lane table and the clock figures are the files that run5
+wrote. A newer run replaces the tables marked with a run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - What you provide
+   * - ``core_clk``
+     - 1.125 GHz (888.9 ps)
+     - the chip clock tree, with the insertion at the pin chosen so that the
+       block's registers are clocked together with both neighbours
+   * - ``cfg_clk``
+     - 562.5 MHz (1,777.8 ps)
+     - ``core_clk`` divided by two, rising with a rising edge of
+       ``core_clk`` at the pins, high for one core period
+   * - ``rx_fclk_a``, ``rx_fclk_b``
+     - 1.125 GHz within 300 ppm
+     - the forwarded clock of each PHY half, routed with its own lanes
+
+The core tree is built inside the block and its insertion is held to 350 ps,
+so that the block's registers match the neighbours, which are held to the
+same figure. The port budgets below count from the mean arrival at the
+block's registers. To keep them, you drive ``core_clk`` to the block's pin
+so that this mean arrival lines up with the neighbours' own mean.
+
+The block times ``cfg_clk`` and ``core_clk`` as one synchronous pair, with
+both rising edges at time zero at the pins (``-waveform {0 888.9}`` in
+``constraints/rxll_func.sdc``). Inside the block the ``cfg_clk`` tree is
+balanced to the mean of the core tree. An offset between the two pins adds
+to one side of every path between the domains, so you must keep the
+``cfg_clk`` rising edge within the window in the table below. Note that the
+window is the slack of those paths in run6 and holds no margin of its own.
+
+At the PHY pins of each half, data and valid change only from 160 ps to
+470 ps after the rising edge of that half's forwarded clock, and are
+captured on the next edge. The window applies at the block's pins, so any
+skew that the top-level wiring adds between a forwarded clock and its lanes
+comes out of it. In run6 the least hold slack over the lanes is 59.0 ps
+(lane ``B0`` at SS) and the least setup slack 307.9 ps (the valid of half A
+at SS). A lane can therefore change at most 59 ps before the window opens,
+or end at most 307 ps after it closes. The window is the same for every lane,
+so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
+
+.. list-table:: Clock figures of run6
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk`` insertion, largest (ps)
+     - 332.7
+     - 222.5
+     - 350
+   * - ``core_clk`` insertion, mean (ps)
+     - 288.2
+     - 166.2
+     -
+   * - ``core_clk`` skew, SRAM clock pins included (ps)
+     - 64.5
+     - 70.2
+     - 80
+   * - ``cfg_clk`` mean insertion less ``core_clk`` mean (ps)
+     - 2.1
+     - 2.9
+     - 40
+   * - ``cfg_clk`` at its pin after ``core_clk``, largest (ps)
+     - 83.0
+     - 27.9
+     -
+   * - ``cfg_clk`` at its pin before ``core_clk``, largest (ps)
+     - 64.7
+     - 31.0
+     -
+   * - ``rx_fclk_a`` / ``rx_fclk_b`` insertion to capture flops, largest (ps)
+     - 94.0 / 97.7
+     - 53.3 / 56.2
+     - 120
+   * - Capture arrival spread, worst lane, half A / half B (ps)
+     - 0.9 / 1.5
+     - 1.1 / 1.7
+     - 20
+   * - Capture arrival spread across a half, A / B (ps)
+     - 5.1 / 8.2
+     - 4.3 / 7.6
+     - 50
+
+The insertion and spread rows are from ``scripts/measure/measure.py`` on the
+final database with the sign-off parasitics (``runs/run5_measure.csv``,
+reproduced by run6). Each arrival includes the delay of the driving buffer
+that the constraints put on the clock pin, about 12 ps. The two ``cfg_clk``
+offset rows are the worst slack of the paths between the two domains, read
+with OpenSTA on run6's final database and sign-off parasitics. A late
+``cfg_clk`` is limited by hold from ``core_clk`` into the register block
+(``u_regs.s_axi_rdata[2]``), and an early one by hold from ``cfg_clk`` into
+``u_regs.toggle_seen``. Both limits are tightest at FF, so ``cfg_clk`` may
+reach its pin up to 27.9 ps after or 31.0 ps before the ``core_clk`` edge.
+
+Resets
+------
+
+Every reset is low active. It is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, so its clock must be
+running for the release to take effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - ``core_clk``
+     - restarts the link: every port returns to sequence 0 with an empty
+       window, and the credit and error counters clear. Each port stays down
+       until link start and until each of its PHY halves has been reset and
+       released again.
+   * - ``rx_rst_a_n``, ``rx_rst_b_n``
+     - ``rx_fclk_a``, ``rx_fclk_b``
+     - retrains that half. The port keeps its sequence state, and the flits
+       lost in flight are recovered by replay.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - returns the configuration registers to their defaults and drops any
+       AXI4-Lite transfer. The link keeps running on the mode and timeout
+       that the core sampled at link start.
+
+One order matters: a PHY half's reset must end after ``core_rst_n`` ends.
+Only such a release brings up a port after a core reset. The power-up order
+that the reset X check uses is ``cfg_rst_n``, ``core_rst_n``, ``rx_rst_a_n``
+and then ``rx_rst_b_n``, and with it a port comes up as soon as software sets
+``CTRL.START``. While a domain is in reset, no port behind it accepts a
+transfer. In ``shift`` mode, and whenever ``test_mode`` is high, the
+synchronizers are bypassed and the reset pins act directly, so you hold them
+high while the chains shift.
+
+The reset pins are timed with ``set_max_delay`` of one forwarded period
+(888.6 ps) from the pin, with no hold check.
+
+Port timing
+-----------
+
+Budgets are the share of the cycle taken outside the block. The core and
+configuration budgets count from the mean clock arrival at the block's
+registers, and the PHY budget counts from the forwarded clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, min / max (ps)
+     - ``shift``, min / max (ps)
+   * - ``phy_a_*``, ``phy_b_*``
+     - ``rx_fclk_a``, ``rx_fclk_b``
+     - 160 / 470
+     - 160 / 470
+   * - ``pl_*``
+     - ``core_clk``
+     - 0 / 400
+     - 0 / 400
+   * - ``tl_*``
+     - ``core_clk``
+     - 0 / 445
+     - 0 / 445
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 0 / 800
+     - 0 / 800
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the clock of chain ``i``
+     - 0 / 400
+     - 0 / 1,000
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF
+in the constraints. The 4 fF stands for the neighbour's input and about
+20 um of M4 or M5 wire, so the receiving register should sit near the edge.
+Sign-off holds every port to these budgets at SS and FF in both modes.
+
+The timing models do not hold the budgets. They hold the block's own arcs,
+counted from its clock pins, with the block's clock insertion inside them:
+setup and hold constraints at each input, a clock-to-output delay table over
+load at each output, and the smallest and largest clock-tree path of each
+clock pin. Your timer combines these with the neighbours' arcs and your own
+clock tree. The models were written without the port driving cells, so
+nothing outside the block is counted twice.
+
+.. list-table:: Worst arcs of run6's timing models (ps, outputs at 4 fF)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow / fast
+     - Hold, slow / fast
+     - Clock to output, slow largest / fast smallest
+   * - ``phy_a_*``
+     - 83.5 / 34.3
+     - 67.8 / 43.0
+     -
+   * - ``phy_b_*``
+     - 45.8 / 14.5
+     - 73.9 / 47.6
+     -
+   * - ``pl_*``
+     - -61.7 / -56.8
+     - 134.6 / 90.5
+     - 464.7 / 208.4
+   * - ``tl_*``
+     - 57.4 / 41.2
+     - 178.9 / 95.7
+     - 563.1 / 226.9
+   * - ``s_axi_*``
+     - 324.8 / 150.5
+     - 207.7 / 125.3
+     - 491.5 / 230.5
+
+.. list-table:: Clock-tree arcs of run6's timing models, rising edge (ps)
+   :header-rows: 1
+
+   * - Clock pin
+     - Slow, smallest / largest
+     - Fast, smallest / largest
+   * - ``core_clk``
+     - 226.0 / 301.7
+     - 136.1 / 212.3
+   * - ``cfg_clk``
+     - 278.8 / 288.7
+     - 163.5 / 169.1
+   * - ``rx_fclk_a``
+     - 69.3 / 134.6
+     - 40.6 / 80.5
+   * - ``rx_fclk_b``
+     - 71.4 / 172.9
+     - 40.8 / 102.8
+
+The models take their wires from their own extraction and carry no driving
+buffer on the clock pins, so their insertion reads lower than the measured
+figures above. The largest forwarded-clock arcs are those of the
+elastic-buffer storage, which hangs behind clock gates on a deeper branch
+than the capture flops.
+
+Pins
+----
+
+Every pin lies on the die boundary. North and south pins are 0.024 x 0.192 um
+on M5, and west and east pins 0.192 x 0.024 um on M4. The full list is the
+pin-order file ``views/rxll_pins.csv``, which ``make views`` writes from the
+final database.
+
+.. list-table:: Pins of run6's final database
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``pl_*``
+     - north
+     - M5
+     - 280 (12 in, 268 out)
+     - x 94.908 to 135.372
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - 2
+     - x 115.068, 115.212
+   * - ``tl_*``
+     - north
+     - M5
+     - 83 (1 in, 82 out)
+     - x 135.516 to 147.324
+   * - ``phy_a_*``, ``rx_fclk_a``, ``rx_rst_a_n``
+     - south
+     - M5
+     - 163
+     - x 3.228 to 111.900, clock at 56.892
+   * - ``phy_b_*``, ``rx_fclk_b``, ``rx_rst_b_n``
+     - south
+     - M5
+     - 163
+     - x 118.332 to 227.052, clock at 172.044
+   * - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4
+     - 108 (67 in, 41 out)
+     - y 27.228 to 42.636, clock at 34.860
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - east
+     - M4
+     - 44 (23 in, 21 out)
+     - y 28.716 to 41.100
+
+The ``pl_*`` pins sit at 0.144 um pitch on either side of the core clock, and
+the ``tl_*`` pins follow them to the east. Each PHY half keeps its lanes in
+the PHY's order, lane 0 in the west, with the forwarded clock, its reset and
+the valid between lanes 4 and 5. On the east edge ``scan_en`` and
+``test_mode`` come first, then ``scan_in[i]`` and ``scan_out[i]`` of each
+chain side by side.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M7
+straps of its grid, 21 for each net, 0.544 um wide at a pitch of 10.8 um,
+running north to south over the core (y 2.151 to 114.489). You connect them
+with your M8 grid and V7 vias. Land your straps on every M7 strap along its
+length, because the block's IR analysis takes every strap as an ideal
+supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width / pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018 / 0.54
+     - rails along the rows
+   * - M5
+     - 0.12 / 5.4
+     - mesh, also over the macros, which it feeds through their M4 bars
+   * - M6
+     - 0.288 / 5.4
+     - mesh
+   * - M7
+     - 0.544 / 10.8
+     - straps, the supply pins
+
+The static IR drop is analysed with each 64x256 macro at 4 mW and each
+64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
+static drop on each rail, and the block's drop and yours add.
+
+.. list-table:: Supply figures of run6
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - Static IR drop in the block
+     - 2.40% (16.8 mV)
+     - 2.19% (15.3 mV)
+   * - Worst place
+     - ``u_window.u_tag0``
+     - ``u_window.u_tag0``
+   * - Left for the top-level grid within 2.5%
+     - 0.10% (0.7 mV)
+     - 0.31% (2.2 mV)
+   * - Power, workload at TT
+     - 68.9 mW
+     -
+
+The block leaves almost nothing of the budget to the top-level grid. You
+must either treat the M7 pins as nearly ideal or agree a share of the
+budget for each level.
+
+Routing
+-------
+
+Signals in the block use M1 to M7, and the abstract obstructs M1 to M7 over
+the whole outline. You can route over the block on M8 and M9, which it does
+not use. M7 carries signal wires as well as the supply straps, so you place
+V7 vias only on the supply straps.
+
+The views carry no keep-out around the block. The outline already holds a
+ring of 2.16 um between the core and the die edge on every side, in which
+there are only the pins. Your cells can abut the die edge, but you must
+leave each pin reachable from outside on its own layer (M5 on the north and
+south edges, M4 on the west and east).
+
+Scan
+----
+
+Scan is full, with 21 chains, each inside one clock domain. Shift runs at
+200 MHz (5 ns) on every clock, as constrained by
+``constraints/rxll_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Pins
+   * - 0 to 15
+     - ``core_clk``
+     - 347 (chains 0, 2, 5, 8, 10, 13) or 346
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 16, 17
+     - ``rx_fclk_a``
+     - 900
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 18, 19
+     - ``rx_fclk_b``
+     - 900
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 20
+     - ``cfg_clk``
+     - 102
+     - ``scan_in[20]``, ``scan_out[20]``
+
+The chain lengths are those of run6 (``scan_chains.txt`` in the build's
+reports). ``scan_en`` selects the scan input of every flop and enables every
+clock gate. ``test_mode`` bypasses the four reset synchronizers, whose flops
+are on no chain, so the reset pins drive each domain directly. In functional
+use you tie both low. The scan flop (SDFH) has only an inverted output, so
+``scan_out`` returns the pattern delayed by the chain length and inverted
+when the chain holds an odd count of inversions.
+
+``make scan`` shifts a random pattern through every chain of the final
+netlist in Icarus Verilog, one clock domain at a time with the other clocks
+held low. It passed on run6.
+
+Lane table
+----------
+
+The table gives, for each lane of each half, the worst setup and hold slack
+from its ``phy_`` pins to its 16 capture flops, and the spread of clock
+arrival over those flops. Each limit is 0 ps for slack and 20 ps for the
+spread. The valid flops have no spread of their own.
+
+.. csv-table:: Lanes of run6 at SS and FF (``runs/run5_lanes.csv``, reproduced by run6)
+   :file: ../runs/run5_lanes.csv
+   :header-rows: 1
+
+Every lane is inside its budget at both corners.
+
+Known weaknesses
+----------------
+
+The SRAM timing views are typical only. Their delays are derated by 10%
+instead of 5%, and every figure that rests on them is an estimate: the paths
+into and out of the macros, the SRAM clock pins in the core skew, the power
+and the IR drop.
+
+The block aims to give every endpoint at least 5 ps of hold slack at FF and
+to state its setup margin at SS. Run6 does not reach the hold aim.
+
+.. list-table:: Margins of run6
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - ``func`` setup, SS
+     - +4.7 ps
+     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[10]``
+   * - ``func`` hold, FF
+     - +2.3 ps
+     - ``u_window.hold_slots[429]`` into ``u_window.u_pay3`` (an estimate),
+       and ``u_capture_a.lane[1].data_q[12]`` to
+       ``u_eb_a.entry[9].data[28]``
+   * - ``func`` hold under 5 ps, FF
+     - 11 endpoints
+     - four write-data pins of ``u_window.u_pay3``, seven elastic-buffer
+       flops behind the capture flops
+   * - ``shift`` setup, SS
+     - +146.9 ps
+     - ``u_eb_b.entry[4].first_q`` to ``u_flit_assembly.flit_a[390]``
+   * - Output hold, FF
+     - +33.2 ps
+     - ``u_msg_out.pl_msg_data[27]`` to ``pl_msg_data[27]``
+
+If your flat timing of the block reads hold lower than sign-off, these
+endpoints fail first. The IR drop leaves almost none of the budget to the
+top-level grid (see Power). The cell count, 62,772 logic cells against about
+50,000 planned, is open in ``signoff/pending``. The tree step added 8,914 hold
+buffers, 4,908 of them on scan inputs. The ``cfg_clk`` offset window was read
+in one OpenSTA session and is not a sign-off check.

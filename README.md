@@ -103,3 +103,4 @@ reported. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
 floorplan derivation in `doc/floorplan.rst`. Runs and their records are in
 `runs/`.
+What the top level must provide and connect is in `doc/integration.rst`.
