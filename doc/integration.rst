@@ -154,7 +154,7 @@ running for the release to take effect.
      - A reset of this domain alone
    * - ``core_rst_n``
      - ``core_clk``
-     - restarts the link: every port returns to sequence 0 with an empty
+     - restarts the link. Every port returns to sequence 0 with an empty
        window, and the credit and error counters clear. Each port stays down
        until link start and until each of its PHY halves has been reset and
        released again.
@@ -168,8 +168,8 @@ running for the release to take effect.
        AXI4-Lite transfer. The link keeps running on the mode and timeout
        that the core sampled at link start.
 
-One order matters: a PHY half's reset must end after ``core_rst_n`` ends.
-Only such a release brings up a port after a core reset. The power-up order
+Only one order matters. A PHY half's reset must end after ``core_rst_n``
+ends, because only such a release brings up a port after a core reset. The power-up order
 that the reset X check uses is ``cfg_rst_n``, ``core_rst_n``, ``rx_rst_a_n``
 and then ``rx_rst_b_n``, and with it a port comes up as soon as software sets
 ``CTRL.START``. While a domain is in reset, no port behind it accepts a
@@ -471,9 +471,9 @@ Known weaknesses
 ----------------
 
 The SRAM timing views are typical only. Their delays are derated by 10%
-instead of 5%, and every figure that rests on them is an estimate: the paths
-into and out of the macros, the SRAM clock pins in the core skew, the power
-and the IR drop.
+instead of 5%. Every figure that rests on them is an estimate, which covers
+the paths into and out of the macros, the SRAM clock pins in the core skew,
+the power and the IR drop.
 
 The block aims to give every endpoint at least 5 ps of hold slack at FF and
 to state its setup margin at SS. Run6 does not reach the hold aim.

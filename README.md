@@ -9,7 +9,7 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL routed layout](runs/run5_routed.png)
+![RXLL placement by unit, run6](runs/run6_units.png)
 
 **Status: signed off (SIGNOFF PASS on run6, `make signoff` from a clean
 checkout of commit 97ec952).** The RTL is frozen (commit 27a0b29), and the
