@@ -79,7 +79,10 @@ lassign [report_eco_slack "after the clock swaps"] setup hold
 # timing is repaired on the extracted parasitics themselves. Routing again after a repair with new
 # buffers rerouted every net of the block here, with a million markers in its first pass.
 set swaps $::env(RESULTS_DIR)/5_4_eco_swaps.txt
-if {$setup >= 0.0 && $hold >= 2.0} {
+# Hold is mended up to 5 ps at the fast corner. A block's hold read 4 to 6 ps worse in flat timing
+# at a top than alone, so the block keeps that much for its integration.
+set hold_target 5.0
+if {$setup >= 0.0 && $hold >= $hold_target} {
   puts "ECO: timing met, no data-path cell is swapped"
 } else {
 repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 5
@@ -101,11 +104,11 @@ foreach inst [$block getInsts] {
 
 # Slow down the cells of each hold miss
 # Each cell on the path, the launching register included, moves to the next slower Vt while the
-# fast corner misses hold by less than 2 ps and the slow corner keeps its setup. The misses are
+# fast corner's hold slack is under the target and the slow corner keeps its setup. The misses are
 # gathered first, because a swap invalidates the paths found.
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -slack_max 2] {
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_target] {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -115,11 +118,11 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5
   }
   lappend misses [list [get_full_name [get_property $path endpoint]] $cells]
 }
-puts "ECO: [llength $misses] endpoints within 2 ps of a hold miss"
+puts "ECO: [llength $misses] endpoints with hold slack under $hold_target ps"
 foreach miss $misses {
   lassign $miss endpoint cells
   foreach name $cells {
-    if {[get_property [get_pins $endpoint] slack_min] >= 2.0} break
+    if {[get_property [get_pins $endpoint] slack_min] >= $hold_target} break
     set inst [get_cells $name]
     set cell [get_property $inst ref_name]
     set next [string map $slower $cell]

@@ -93,6 +93,17 @@ detailed_placement
 source $::env(RXLL_ROOT)/flow/cfg_balance.tcl
 detailed_placement
 
+# Regroup each scan chain by clock leaf, now that the leaves are final, so that shift
+# hops between leaves, and the hold buffers they need, are few
+source $::env(RXLL_ROOT)/flow/scan_reorder.tcl
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} { lappend scan_chains $chain core_clk }
+lappend scan_chains 16 rx_fclk_a 17 rx_fclk_a 18 rx_fclk_b 19 rx_fclk_b 20 cfg_clk
+if {[catch {scan_reorder::run $scan_chains} message]} {
+  puts $::errorInfo
+  error "scan reorder: $message"
+}
+
 # Read the constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -105,7 +116,13 @@ foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
 }
 
 # Repair hold with margin, then setup
+# Hold is mended with the kit's delay cells, which the platform bars with its other fractional-drive
+# cells. One HB4xp67 gives about 35 ps at FF, where a BUFx2 gives 13, and the SRAM inputs need 50 ps
+# of hold, so a chain of three buffers becomes one cell. They are barred again for the setup repair.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 repair_timing_helper -setup
 detailed_placement
 global_connect
