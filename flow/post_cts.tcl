@@ -88,6 +88,11 @@ if {[catch {core_balance::run} message]} {
   puts $::errorInfo
   error "core_clk balance: $message"
 }
+source $::env(RXLL_ROOT)/flow/sram_lead.tcl
+if {[catch {sram_lead::run} message]} {
+  puts $::errorInfo
+  error "SRAM lead: $message"
+}
 source $::env(RXLL_ROOT)/flow/fclk_balance.tcl
 detailed_placement
 source $::env(RXLL_ROOT)/flow/cfg_balance.tcl
@@ -118,12 +123,13 @@ foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
 # Repair hold with margin, then setup
 # Hold is mended with the kit's delay cells, which the platform bars with its other fractional-drive
 # cells. One HB4xp67 gives about 35 ps at FF, where a BUFx2 gives 13, and the SRAM inputs need 50 ps
-# of hold, so a chain of three buffers becomes one cell. They are barred again for the setup repair.
+# of hold, so a chain of three buffers becomes one cell. They are barred again for the setup repair,
+# which must not take buffers out: in a probe it removed a delay cell from a scan input for 20 ps.
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffer_removal
 detailed_placement
 global_connect
 
