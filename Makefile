@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks
+.PHONY: all synth floorplan gplace place cts route eco final views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks classes
 
 all: final
 
@@ -83,7 +83,19 @@ signoff: final
 	status=0; signoff run signoff/rxll.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks views || status=1; exit $$status
 
-own-checks: xcheck scan measure
+own-checks: xcheck scan measure classes
+
+# Placed cells and hold buffers by class, at the tree step, after global route and in the final database
+CLASS_STAGES = 4_cts 5_1_grt 6_final
+classes: final
+	@rm -f $(BUILD)/classes_*.csv
+	@for stage in $(CLASS_STAGES); do \
+	  CLASS_ODB=$(CURDIR)/$(BUILD)/results/asap7/rxll/base/$$stage.odb CLASS_STAGE=$$stage \
+	    CLASS_OUT=$(CURDIR)/$(BUILD)/classes_$$stage.csv openroad -no_init -exit scripts/cell_classes.tcl || exit 1; \
+	done
+	@head -1 $(BUILD)/classes_4_cts.csv > $(BUILD)/classes.csv
+	@for stage in $(CLASS_STAGES); do tail -n +2 $(BUILD)/classes_$$stage.csv; done >> $(BUILD)/classes.csv
+	@echo "classes: $(BUILD)/classes.csv"
 
 # Murphi models of the replay rules, outside CI
 include model/murphi/model.mk
