@@ -74,6 +74,24 @@ foreach inst [$block getInsts] {
 # Legalize the new clock buffers
 detailed_placement
 
+# Route globally for the balance and the repairs
+# On placement estimates the balance missed the detours that the router takes to the pin channel
+# between u_pay2 and u_pay3. In run5 five upper-tree nets there were routed at twice their Steiner
+# length, and the routed tree read 111.7 ps of skew against 59.5 ps estimated. Global-route
+# parasitics followed run5's routed clock arrivals to 5.6 ps (one standard deviation at SS), where
+# the placement estimate was off by 14 ps, so every step from here reads them.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+source $::env(RXLL_ROOT)/flow/pre_global_route.tcl
+global_route -allow_congestion -congestion_iterations 30
+global_route -start_incremental
+
+# Reroute what changed, then estimate from the global routes
+proc ::rxll_estimate {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 # Balance the core tree's leaves and the forwarded trees' other registers, then cfg_clk to the core
 # tree, each against latencies that propagate through the built trees
 # From here the clock wires are estimated at the platform's figure again: in run3 the tree builder's
@@ -87,11 +105,6 @@ source $::env(RXLL_ROOT)/flow/core_balance.tcl
 if {[catch {core_balance::run} message]} {
   puts $::errorInfo
   error "core_clk balance: $message"
-}
-source $::env(RXLL_ROOT)/flow/sram_lead.tcl
-if {[catch {sram_lead::run} message]} {
-  puts $::errorInfo
-  error "SRAM lead: $message"
 }
 source $::env(RXLL_ROOT)/flow/fclk_balance.tcl
 detailed_placement
@@ -114,7 +127,8 @@ if {[catch {scan_reorder::run $scan_chains} message]} {
 set ::clock_tree_built 1
 source $::env(RXLL_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
   puts [format "Clock %s: mean arrival %.1f ps slow, %.1f ps fast" $clock \
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
@@ -130,11 +144,13 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
 repair_timing_helper -setup -skip_buffer_removal
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 global_connect
 
 # Report the repaired timing
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
