@@ -57,6 +57,9 @@ export PRE_CTS_TCL = $(RXLL_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(RXLL_ROOT)/flow/post_cts.tcl
 # Timing is repaired in the hook instead, once the port budgets can count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The hook routes globally as the route stage does, and ORFS clears the routing variables here.
+export RXLL_SIGNAL_LAYERS = M2-M7
+export RXLL_CLOCK_LAYERS = M5-M7
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5

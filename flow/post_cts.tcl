@@ -80,8 +80,8 @@ detailed_placement
 # length, and the routed tree read 111.7 ps of skew against 59.5 ps estimated. Global-route
 # parasitics followed run5's routed clock arrivals to 5.6 ps (one standard deviation at SS), where
 # the placement estimate was off by 14 ps, so every step from here reads them.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-source $::env(RXLL_ROOT)/flow/pre_global_route.tcl
+set_global_routing_layer_adjustment $::env(RXLL_SIGNAL_LAYERS) 0.25
+set_routing_layers -signal $::env(RXLL_SIGNAL_LAYERS) -clock $::env(RXLL_CLOCK_LAYERS)
 global_route -allow_congestion -congestion_iterations 30
 global_route -start_incremental
 
