@@ -128,6 +128,11 @@ set ::clock_tree_built 1
 source $::env(RXLL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 global_route -end_incremental
+
+# Clear the nets that the edits above marked, then read the global routes
+# Without the placement estimate first, repair stopped with EST-0104 (inconsistent parasitics state),
+# because ORFS's own placement estimate before this hook had left its callbacks behind.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
   puts [format "Clock %s: mean arrival %.1f ps slow, %.1f ps fast" $clock \
