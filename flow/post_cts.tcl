@@ -74,6 +74,24 @@ foreach inst [$block getInsts] {
 # Legalize the new clock buffers
 detailed_placement
 
+# Route globally for the balance and the repairs
+# On placement estimates the balance missed the detours that the router takes to the pin channel
+# between u_pay2 and u_pay3. In run5 five upper-tree nets there were routed at twice their Steiner
+# length, and the routed tree read 111.7 ps of skew against 59.5 ps estimated. Global-route
+# parasitics followed run5's routed clock arrivals to 5.6 ps (one standard deviation at SS), where
+# the placement estimate was off by 14 ps, so every step from here reads them.
+set_global_routing_layer_adjustment $::env(RXLL_SIGNAL_LAYERS) 0.25
+set_routing_layers -signal $::env(RXLL_SIGNAL_LAYERS) -clock $::env(RXLL_CLOCK_LAYERS)
+global_route -allow_congestion -congestion_iterations 30
+global_route -start_incremental
+
+# Reroute what changed, then estimate from the global routes
+proc ::rxll_estimate {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 # Balance the core tree's leaves and the forwarded trees' other registers, then cfg_clk to the core
 # tree, each against latencies that propagate through the built trees
 # From here the clock wires are estimated at the platform's figure again: in run3 the tree builder's
@@ -93,25 +111,51 @@ detailed_placement
 source $::env(RXLL_ROOT)/flow/cfg_balance.tcl
 detailed_placement
 
+# Regroup each scan chain by clock leaf, now that the leaves are final, so that shift
+# hops between leaves, and the hold buffers they need, are few
+source $::env(RXLL_ROOT)/flow/scan_reorder.tcl
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} { lappend scan_chains $chain core_clk }
+lappend scan_chains 16 rx_fclk_a 17 rx_fclk_a 18 rx_fclk_b 19 rx_fclk_b 20 cfg_clk
+if {[catch {scan_reorder::run $scan_chains} message]} {
+  puts $::errorInfo
+  error "scan reorder: $message"
+}
+
 # Read the constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(RXLL_FLOW_SDC)
 set_propagated_clock [all_clocks]
+global_route -end_incremental
+
+# Clear the nets that the edits above marked, then read the global routes
+# Without the placement estimate first, repair stopped with EST-0104 (inconsistent parasitics state),
+# because ORFS's own placement estimate before this hook had left its callbacks behind.
 estimate_parasitics -placement
+estimate_parasitics -global_routing
 foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
   puts [format "Clock %s: mean arrival %.1f ps slow, %.1f ps fast" $clock \
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 
 # Repair hold with margin, then setup
+# Hold is mended with the kit's delay cells, which the platform bars with its other fractional-drive
+# cells. One HB4xp67 gives about 35 ps at FF, where a BUFx2 gives 13, and the SRAM inputs need 50 ps
+# of hold, so a chain of three buffers becomes one cell. They are barred again for the setup repair,
+# which must not take buffers out: in a probe it removed a delay cell from a scan input for 20 ps.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
-repair_timing_helper -setup
+set_dont_use $delay_cells
+repair_timing_helper -setup -skip_buffer_removal
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 global_connect
 
 # Report the repaired timing
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
