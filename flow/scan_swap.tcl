@@ -49,3 +49,6 @@ puts "Swapped $swapped flops to SDFH"
 dict for {master_name count} $kept {
   puts "Kept $count $master_name without scan"
 }
+
+# Band the elastic buffers
+source $::env(RXLL_ROOT)/flow/eb_region.tcl

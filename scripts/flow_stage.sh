@@ -14,7 +14,7 @@ results=$build/results/asap7/rxll/base
 # Inputs, configuration section, ORFS steps and result of each stage
 declare -A inputs=(
   [synth]="rtl/*.sv constraints/rxll_func.sdc flow/rxll_flow.sdc"
-  [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl"
+  [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/eb_region.tcl"
   [gplace]="flow/scan_stitch.tcl"
   [place]="flow/detail_place.tcl"
   [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/core_balance.tcl flow/fclk_balance.tcl flow/cfg_balance.tcl flow/scan_reorder.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
