@@ -25,16 +25,15 @@ foreach half {a b} {
   }
 
   # Span the half's PHY pins in x
-  set pin_lx ""
-  set pin_ux ""
-  foreach bterm [$block getBTerms] {
-    if {![string match "phy_${half}_*" [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    if {$pin_lx eq "" || [$box xMin] < $pin_lx} { set pin_lx [$box xMin] }
-    if {$pin_ux eq "" || [$box xMax] > $pin_ux} { set pin_ux [$box xMax] }
-  }
-  set lx [expr {max($pin_lx, [$core xMin])}]
-  set ux [expr {min($pin_ux, [$core xMax])}]
+  # The pins are placed after this step, so the span follows pins.tcl: each half of the south
+  # edge, less a fortieth of it at either end.
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set from [expr {$half eq "a" ? [$die xMin] : $middle}]
+  set to [expr {$half eq "a" ? $middle : [$die xMax]}]
+  set margin [expr {($to - $from) / 40}]
+  set lx [expr {max($from + $margin, [$core xMin])}]
+  set ux [expr {min($to - $margin, [$core xMax])}]
 
   # Make the band as tall as its cells need at the band density, in whole rows
   set rows [expr {int(ceil($area / $band_density / ($ux - $lx) / $row_height))}]
