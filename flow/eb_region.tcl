@@ -32,8 +32,13 @@ foreach half {a b} {
   set from [expr {$half eq "a" ? [$die xMin] : $middle}]
   set to [expr {$half eq "a" ? $middle : [$die xMax]}]
   set margin [expr {($to - $from) / 40}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set lx [expr {max($from + $margin, [$core xMin])}]
   set ux [expr {min($to - $margin, [$core xMax])}]
+
+  # Snap the band to whole sites, or the detailed placer leaves cells across its edges
+  set lx [expr {[$core xMin] + (($lx - [$core xMin] + $site - 1) / $site) * $site}]
+  set ux [expr {[$core xMin] + (($ux - [$core xMin]) / $site) * $site}]
 
   # Make the band as tall as its cells need at the band density, in whole rows
   set rows [expr {int(ceil($area / $band_density / ($ux - $lx) / $row_height))}]
