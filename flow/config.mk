@@ -47,7 +47,10 @@ export POST_GLOBAL_PLACE_TCL = $(RXLL_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RXLL_ROOT)/flow/detail_place.tcl
 # Margins over what repair would otherwise stop at. run2 came out 48 ps short of setup and 9 ps
 # short of hold at sign-off against its global-route figures, and 119 pins over the slew limit.
-export HOLD_SLACK_MARGIN = 12
+# The hold margin covers the difference between estimated and routed hold at FF. On run5's
+# databases, 99% of the endpoints within 30 ps of a hold miss lost at most 9.2 ps from global-route
+# parasitics to the routed ones, away from the nets that the router detoured.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 

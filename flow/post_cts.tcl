@@ -94,9 +94,8 @@ proc ::rxll_estimate {} {
 
 # Balance the core tree's leaves and the forwarded trees' other registers, then cfg_clk to the core
 # tree, each against latencies that propagate through the built trees
-# From here the clock wires are estimated at the platform's figure again: in run3 the tree builder's
-# M5 estimate (cts.tcl) put the tree's skew at 54 ps, the platform's at 89 ps and the routed tree
-# read 113 ps, with the same late branch.
+# The global routes are timed with the platform's layer figures, which the tree builder's M5
+# estimate (cts.tcl) replaced.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
