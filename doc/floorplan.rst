@@ -99,8 +99,40 @@ below (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), so no cell touches
 its pins. Signals cross the macros on M5 to M7, because the macros block only
 M1 to M4.
 
-Pins
-----
+Elastic-buffer bands
+--------------------
+
+Each PHY half keeps its capture flops and its elastic-buffer storage in a
+band along the south edge of the core, under that half's own pins. The
+band is an inclusive region (``eb_band_a``, ``eb_band_b``), so those cells
+must stay inside it while other cells may use its free sites. It is made by
+``flow/eb_region.tcl`` after the scan swap, which finds the cells by name
+(``u_capture_a.*`` and ``u_eb_a.entry*`` for half A) and takes the span from
+the pin rule of ``flow/pins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+     - y (um)
+     - Cells
+   * - ``eb_band_a``
+     - 2.92 to 112.21
+     - 2.16 to 15.66 (50 rows)
+     - 1,791 (652 um2)
+   * - ``eb_band_b``
+     - 118.04 to 227.34
+     - 2.16 to 15.66 (50 rows)
+     - 1,791 (652 um2)
+
+The band height gives the capture and storage cells a density of 45%, which
+leaves room for the clock gates, the leaf buffers of the storage tree and the
+delay cells on the write paths. The edges are snapped to whole sites, because
+the detailed placer otherwise leaves cells across them. Without the bands,
+half B's storage spread from x = 84 um to 215 um, into half A, and up to
+y = 27 um, so its write and scan paths crossed the middle of the block.
+
 
 .. list-table::
    :header-rows: 1

@@ -648,6 +648,30 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees
 or M5 wire to it (0.17 fF/um, 3.4 fF), since the neighbours abut the block
 and register their ports near the edge.
 
+Hand-off margins
+----------------
+
+A top-level run times the block flat with its neighbours, where hold inside a
+block has read 4 to 6 ps worse than the block alone. The block is therefore
+handed off with these margins beyond its own constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Margin
+   * - Hold, every endpoint in ``func`` and ``shift``, SRAM inputs included
+     - FF
+     - at least 5 ps of slack, beyond the 10 ps hold uncertainty
+   * - Setup, every endpoint in ``func`` and ``shift``
+     - SS
+     - at least 0 ps of slack, beyond the 27 ps setup uncertainty (50 ps on
+       ``cfg_clk``) and the 5% OCV of sign-off
+
+The ECO stage mends hold up to the 5 ps margin with slower threshold
+voltages, as long as the slow corner keeps its setup.
+
 Floorplan
 ---------
 
