@@ -10,7 +10,7 @@ set stage_x [expr {[[$block getCoreArea] xMin] + 2 * [$block getDbUnitsPerMicron
 
 # Measure both trees at the slow corner
 set_propagated_clock [all_clocks]
-::rxll_estimate
+estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 puts [format "cfg_clk balance: core_clk mean %.1f ps, cfg_clk mean %.1f ps" $core_mean $cfg_mean]
@@ -40,7 +40,7 @@ while {$core_mean - $cfg_mean > $stage_delay / 2} {
     $inst setLocation $stage_x [expr {int($port_y)}]
     $inst setPlacementStatus PLACED
   }
-  ::rxll_estimate
+  estimate_parasitics -placement
   set before $cfg_mean
   set cfg_mean [mean_clock_arrival cfg_clk slow]
   set stage_delay [expr {($cfg_mean - $before) / $batch}]

@@ -48,9 +48,9 @@ export POST_DETAIL_PLACE_TCL = $(RXLL_ROOT)/flow/detail_place.tcl
 # Margins over what repair would otherwise stop at. run2 came out 48 ps short of setup and 9 ps
 # short of hold at sign-off against its global-route figures, and 119 pins over the slew limit.
 # The hold margin covers the difference between estimated and routed hold at FF. On run5's
-# databases, 99% of the endpoints within 30 ps of a hold miss lost at most 9.2 ps from global-route
-# parasitics to the routed ones, away from the nets that the router detoured.
-export HOLD_SLACK_MARGIN = 10
+# databases, 99% of the endpoints within 30 ps of a hold miss lost at most 10.4 ps from the
+# placement estimate to the routed parasitics, away from the nets that the router detoured.
+export HOLD_SLACK_MARGIN = 11
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
@@ -60,9 +60,6 @@ export PRE_CTS_TCL = $(RXLL_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(RXLL_ROOT)/flow/post_cts.tcl
 # Timing is repaired in the hook instead, once the port budgets can count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The hook routes globally as the route stage does, and ORFS clears the routing variables here.
-export RXLL_SIGNAL_LAYERS = M2-M7
-export RXLL_CLOCK_LAYERS = M5-M7
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5

@@ -135,7 +135,7 @@ namespace eval core_balance {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    ::rxll_estimate
+    estimate_parasitics -placement
     set latencies [sink_latencies]
     lassign [stats $latencies] low mean high
     puts [format "core_clk balance, round %d: %d sinks, %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
@@ -177,7 +177,7 @@ namespace eval core_balance {
     set journal {}
     if {$reverted} {
       puts "core_clk balance, round $number: $reverted changes of the last round taken back"
-      ::rxll_estimate
+      estimate_parasitics -placement
       set latencies [sink_latencies]
       lassign [stats $latencies] low mean high
       set leaves {}
@@ -300,7 +300,7 @@ namespace eval core_balance {
     variable tree_master
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    ::rxll_estimate
+    estimate_parasitics -placement
     set leaves {}
     dict for {pin latency} [sink_latencies] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -372,7 +372,7 @@ namespace eval core_balance {
     }
     # The last round's changes are reviewed too
     round [expr {min($number, $rounds + 1)}] 1
-    ::rxll_estimate
+    estimate_parasitics -placement
     lassign [stats [sink_latencies]] low mean high
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {

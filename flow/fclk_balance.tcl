@@ -35,7 +35,7 @@ foreach half {a b} {
   set clock rx_fclk_$half
   set head [$block findInst storage_${half}_other]
   if {$head eq "NULL"} { error "forwarded balance: no storage_${half}_other" }
-  ::rxll_estimate
+  estimate_parasitics -placement
   lassign [fclk_means $clock $half] storage_mean other_mean
   puts [format "forwarded balance %s: storage flops %.1f ps, other registers %.1f ps" $clock $storage_mean $other_mean]
   set stage 0
@@ -57,7 +57,7 @@ foreach half {a b} {
     lassign [$head getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    ::rxll_estimate
+    estimate_parasitics -placement
     set before $other_mean
     lassign [fclk_means $clock $half] storage_mean other_mean
     set stage_delay [expr {$other_mean - $before}]

@@ -74,28 +74,11 @@ foreach inst [$block getInsts] {
 # Legalize the new clock buffers
 detailed_placement
 
-# Route globally for the balance and the repairs
-# On placement estimates the balance missed the detours that the router takes to the pin channel
-# between u_pay2 and u_pay3. In run5 five upper-tree nets there were routed at twice their Steiner
-# length, and the routed tree read 111.7 ps of skew against 59.5 ps estimated. Global-route
-# parasitics followed run5's routed clock arrivals to 5.6 ps (one standard deviation at SS), where
-# the placement estimate was off by 14 ps, so every step from here reads them.
-set_global_routing_layer_adjustment $::env(RXLL_SIGNAL_LAYERS) 0.25
-set_routing_layers -signal $::env(RXLL_SIGNAL_LAYERS) -clock $::env(RXLL_CLOCK_LAYERS)
-global_route -allow_congestion -congestion_iterations 30
-global_route -start_incremental
-
-# Reroute what changed, then estimate from the global routes
-proc ::rxll_estimate {} {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-
 # Balance the core tree's leaves and the forwarded trees' other registers, then cfg_clk to the core
 # tree, each against latencies that propagate through the built trees
-# The global routes are timed with the platform's layer figures, which the tree builder's M5
-# estimate (cts.tcl) replaced.
+# From here the clock wires are estimated at the platform's figure again: in run3 the tree builder's
+# M5 estimate (cts.tcl) put the tree's skew at 54 ps, the platform's at 89 ps and the routed tree
+# read 113 ps, with the same late branch.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -126,13 +109,7 @@ if {[catch {scan_reorder::run $scan_chains} message]} {
 set ::clock_tree_built 1
 source $::env(RXLL_FLOW_SDC)
 set_propagated_clock [all_clocks]
-global_route -end_incremental
-
-# Clear the nets that the edits above marked, then read the global routes
-# Without the placement estimate first, repair stopped with EST-0104 (inconsistent parasitics state),
-# because ORFS's own placement estimate before this hook had left its callbacks behind.
 estimate_parasitics -placement
-estimate_parasitics -global_routing
 foreach clock {core_clk cfg_clk rx_fclk_a rx_fclk_b} {
   puts [format "Clock %s: mean arrival %.1f ps slow, %.1f ps fast" $clock \
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
@@ -148,13 +125,11 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
 repair_timing_helper -setup -skip_buffer_removal
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
 global_connect
 
 # Report the repaired timing
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
