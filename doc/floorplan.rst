@@ -212,6 +212,15 @@ asynchronous domain is stitched just ahead of the flop that it feeds, so no
 chain ends on a synchronizer's first stage. SDFH has only an inverted output,
 so the data inverts from one flop to the next.
 
+Once the clock trees are built, ``flow/scan_reorder.tcl`` regroups the flops
+of each chain by the clock leaf that drives them, walking from leaf to
+nearest leaf, so that a chain changes leaf as seldom as it can. A shift hop
+between two leaves needs hold delay as large as their skew, and in run5,
+before the reorder, such hops took 6,369 of the 8,914 hold buffers of the
+tree step. The chain keeps its first and last flop, because the buffers to
+``scan_out`` can be shared with functional loads, and the script fails
+unless every pin other than the scan inputs keeps its net.
+
 .. list-table::
    :header-rows: 1
 

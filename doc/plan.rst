@@ -755,8 +755,10 @@ Clock trees
 ``core_clk`` is built with low-Vt buffers routed on M5 and above, and clock
 gates at the leaves. The six SRAM clock pins hang on an early branch at most
 30 ps ahead of the mean, with the flop spread held to 50 ps. The fakeram
-inputs need 50 ps of hold at every corner, so one to three hold buffers per
-SRAM input are allowed for in its channel.
+inputs need 50 ps of hold at every corner, so one or two delay cells
+(``HB4xp67``, about 35 ps each at FF) per SRAM input are allowed for in its
+channel. Hold is repaired with these delay cells throughout, which the
+platform bars with its other fractional-drive cells.
 
 The tree builder balances its H-tree levels but not the nets that fan out
 from the last level, and it clusters registers across an SRAM. In run3 one
