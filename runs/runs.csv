@@ -23,3 +23,10 @@ run7-cts,27a0b29 (flow 7bd489c),4_cts,19.1,,11.5,,,25377,scan chains regrouped b
 run7-grt,27a0b29 (flow 7bd489c),5_1_grt,7.4,,12.0,0,,25377,global route 920 s; 301 hold buffers
 run7-route,27a0b29 (flow 7bd489c),5_route,-28.1,,3.8,0,0,25377,own extraction; detailed route 8 iterations to 0; routed core skew 86.8 ps SS
 run7-eco,27a0b29 (flow 64a986a),6_final (GDS),5.5,0,5.3,0,0,25377,224 clock Vt swaps (skew 43.6 ps); hold target 5 ps; 58090 placed cells; SIGNOFF FAIL: equiv/rtl/gatesim (reorder moved shared scan-out buffers); see runs/run7.rst
+run8-cts,27a0b29 (flow 0d2d27a),4_cts,19.1,,11.5,,,25377,fixed scan reorder by clock leaf from run5's placement; 4514 hold buffers (scan 1107 / storage 456 / SRAM 2752 / other 199)
+run8-grt,27a0b29 (flow 0d2d27a),5_1_grt (stopped in detailed route),-27.8,,11.0,0,,25377,4893 hold buffers; stopped with the session; see runs/run9.rst
+exp-delay-cells,27a0b29 (flow 01f592b),4_cts,20.0,,-21.1,,,25377,run8 with HB4xp67 delay cells for hold repair; 2388 delay cells; setup repair then removed one from a scan input
+exp-keep-buffers,27a0b29 (flow 117478b),4_cts,20.0,,-4.9,,,25377,as above with setup repair barred from removing buffers (an SRAM clock lead step in this flow moved no SRAM); 2388 delay cells (scan 734 / storage 177 / SRAM 1361 / other 116)
+exp-band,27a0b29 (flow 05e096c),4_cts,21.4,,10.5,,,25377,elastic-buffer bands from the floorplan on; 2063 delay cells (scan 679 / storage 256 / SRAM 1025 / other 103)
+exp-grt-balance,27a0b29 (flow 1592cc1),4_cts,-62.7,,9.3,,,25377,balance and repair on global-route parasitics without bands; skew 92.8 to 62.2 ps SS; 1464 delay cells; setup on global routes
+exp-band-grt-balance,27a0b29 (flow 54501d9),4_cts (stopped),,,,,,25377,bands and balance on global routes: skew 49.2 to 122.8 ps SS over three rounds; stopped
