@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route eco final views update-views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks classes picture
+.PHONY: all synth floorplan gplace place cts route eco final views update-views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks classes picture hold-gap
 
 all: final
 
@@ -114,6 +114,11 @@ classes: final
 	@head -1 $(BUILD)/classes_4_cts.csv > $(BUILD)/classes.csv
 	@for stage in $(CLASS_STAGES); do tail -n +2 $(BUILD)/classes_$$stage.csv; done >> $(BUILD)/classes.csv
 	@echo "classes: $(BUILD)/classes.csv"
+
+# Tree-step hold estimate against the routed database that the ECO reads
+# It reads the results as they are and builds nothing, so it can run on another build's folder.
+hold-gap:
+	bash scripts/hold_gap/run.sh $(BUILD)/results/asap7/rxll/base $(BUILD)/hold_gap
 
 # Murphi models of the replay rules, outside CI
 include model/murphi/model.mk
