@@ -25,6 +25,8 @@ status 1 when it fails or cannot run.
      - ``scripts/check_sdc.tcl``, run by ``make views``
    * - PHY lane order of the pin table
      - ``scripts/pin_order.tcl``, run by ``make views``
+   * - Hold margin of the tree step
+     - ``make hold-gap`` (``scripts/hold_gap/run.sh RESULTS OUT``)
 
 Reset X check
 -------------
@@ -317,6 +319,161 @@ bit order from west to east. It was seen to fail on a copy of run5's database
 with the shapes of ``phy_a_data[16]`` and ``phy_a_data[40]`` swapped::
 
     Error: pin_order.tcl, 93 phy_a_data[17] lies east of phy_a_data[40], out of lane order
+
+Hold margin of the tree step
+----------------------------
+
+The tree step repairs hold on placement estimates, with the margin
+``HOLD_SLACK_MARGIN`` of ``flow/config.mk``, and the routed ECO can mend hold
+only by threshold swaps. ``make hold-gap`` measures how far the estimate was
+from the routed wires, so that you can set the margin from a finished run. It
+builds nothing and reads three files from ``$(BUILD)/results/asap7/rxll/base``,
+so you can point ``BUILD`` at any folder that holds them. It fails when one is
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+   * - ``4_cts.odb``
+     - placement estimate with the platform wire RC, as the tree step's balance
+       and hold repair use it
+   * - ``5_2_route.odb``
+     - ``5_4_eco_in.spef``, the extraction that the ECO reads
+
+``scripts/hold_gap/run.sh`` times each database at SS and at FF in an
+OpenROAD session of its own (four threads), with ``flow/rxll_flow.sdc`` and
+propagated clocks. A clock arrival is the midpoint of early and late, as in
+the clock tree figures above. At FF the sessions also write the worst hold
+path of every endpoint. The routed sessions fail when a net with a load has no
+parasitics in the SPEF. ``scripts/hold_gap/summary.py`` then writes
+``summary.txt`` and ``summary.csv`` to ``$(BUILD)/hold_gap``. They contain:
+
+- the ``core_clk`` skew and mean arrival of both databases at SS and FF, over
+  the sinks that both hold
+- the estimated less the routed FF hold slack over every endpoint whose
+  estimated slack is below 30 ps (output ports left out), as mean, p90, p95,
+  p99 and maximum
+- the same figures for scan SI pins, the elastic-buffer storage D pins
+  (``u_eb_a.entry*``, ``u_eb_b.entry*``), SRAM inputs and the rest, and for the
+  endpoints clear of detoured clock nets and those launched or captured below
+  one
+- the margin, which is the p99 rounded up to a whole ps, over all endpoints and
+  over those clear of the detours
+- the ten clock nets whose routed length most exceeds the estimate, with their
+  extracted resistance and capacitance per um of routed length
+
+The estimated length of a clock net is its estimated wire capacitance over
+the per-um capacitance it was estimated with. Note that a net on a register
+clock pin is estimated with the signal figure, not the clock figure. A net
+routed more than 50 um beyond its estimate counts as detoured. Percentiles
+are nearest-rank. The script judges no limit, so it ends with
+``HOLD GAP DONE``, or with ``HOLD GAP FAIL`` when it cannot measure. It takes
+about three minutes.
+
+On run5's databases it gives the routed skew and worst FF hold of run5's ECO
+log (111.7 ps at SS and -10.2 ps, 18 endpoints below zero):
+
+.. list-table:: run5, ``core_clk`` over 5,550 sinks (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Estimated skew
+     - Routed skew
+     - Estimated mean
+     - Routed mean
+   * - SS
+     - 60.1
+     - 111.7
+     - 289.7
+     - 279.5
+   * - FF
+     - 56.4
+     - 86.2
+     - 178.2
+     - 163.0
+
+.. list-table:: run5, FF hold slack, estimated less routed (ps)
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Mean
+     - p90
+     - p95
+     - p99
+     - Max
+   * - all
+     - 12664
+     - -1.8
+     - 4.0
+     - 6.7
+     - 11.6
+     - 37.9
+   * - scan SI
+     - 8540
+     - -1.0
+     - 2.3
+     - 3.5
+     - 7.7
+     - 20.7
+   * - elastic-buffer storage D
+     - 2159
+     - 1.4
+     - 7.9
+     - 9.7
+     - 12.8
+     - 16.4
+   * - SRAM inputs
+     - 600
+     - -24.5
+     - 8.9
+     - 12.6
+     - 25.2
+     - 37.9
+   * - the rest
+     - 1365
+     - -1.5
+     - 5.0
+     - 8.5
+     - 17.4
+     - 26.2
+   * - clear of the detoured subtrees
+     - 10157
+     - -0.8
+     - 4.0
+     - 6.3
+     - 10.4
+     - 20.3
+   * - below a detoured net
+     - 2507
+     - -5.6
+     - 4.0
+     - 8.6
+     - 19.1
+     - 37.9
+
+The margin comes to 12 ps over all endpoints and 11 ps clear of the detours.
+Five nets of the core tree were routed 70 to 106 um beyond their estimate
+(``clknet_2_3_0_u_msg_out.bypass_clk``, ``clknet_2_3_0_u_window.hold_clk``,
+``clknet_2_3_0_core_clk_regs``, ``clknet_2_2_0_u_msg_out.bypass_clk`` and
+``clknet_4_14_0_core_clk_regs``), and no other clock net more than 12 um. The
+endpoints launched or captured below them have a p99 of 19.1 ps, against
+10.4 ps for the rest.
+
+The script was seen to fail on two bad inputs. With no SPEF in the results
+folder, it stops before any session::
+
+    hold_gap: missing .../results/asap7/rxll/base/5_4_eco_in.spef
+    HOLD GAP FAIL
+
+With run5's SPEF cut after its 20,000th net, ``read_spef`` reads the file
+without an error, and the annotation check stops the first routed session::
+
+    hold_gap: routed at SS failed, see .../hold_gap/routed_SS.log: Error: timing.tcl, 67 hold_gap:
+      43831 loaded nets have no parasitics in the SPEF, first at cfg_clk
+    HOLD GAP FAIL
 
 Mutant survivors
 ----------------
