@@ -196,17 +196,23 @@ def main():
     estimated = read_rows(estimate_path, "endpoint")
     routed = read_rows(routed_path, "endpoint")
     groups = {name: [] for name in ["all"] + CLASSES + ["clear of the detoured subtrees", "below a detoured net"]}
+    unmatched = 0
     for pin, row in estimated.items():
-        if row["master"] == "port" or pin not in routed:
+        if row["master"] == "port":
             continue
         slack = number(row, "slack_ps", estimate_path.name)
         if slack >= NEAR_MISS_PS:
+            continue
+        if pin not in routed:
+            unmatched += 1
             continue
         difference = slack - number(routed[pin], "slack_ps", routed_path.name)
         groups["all"].append(difference)
         groups[endpoint_class(row)].append(difference)
         instances = {pin.rsplit("/", 1)[0], row["startpoint"].rsplit("/", 1)[0]}
         groups["below a detoured net" if instances & below else "clear of the detoured subtrees"].append(difference)
+    if unmatched > 0.01 * (unmatched + len(groups["all"])):
+        raise InputError(f"{unmatched} endpoints of the estimate have no routed hold slack")
     if not groups["all"]:
         raise InputError("no endpoint of both databases has an estimated hold slack below "
                          f"{NEAR_MISS_PS:.0f} ps")
@@ -229,7 +235,8 @@ def main():
         if groups[name]:
             p99 = quantile(groups[name], 0.99)
             margin = math.ceil(p99)
-            text.append(f"HOLD_SLACK_MARGIN from the p99 of {name}: {p99:.1f} ps, so {margin} ps")
+            text.append(f"HOLD_SLACK_MARGIN from the p99 {'over ' if name == 'all' else ''}{name}: "
+                        f"{p99:.1f} ps, so {margin} ps")
             records.append(("margin", name, "margin_ps", margin))
     slacks = [number(row, "slack_ps", routed_path.name) for row in routed.values()]
     misses = sum(1 for slack in slacks if slack < 0.0)
@@ -239,6 +246,7 @@ def main():
 
     # List the clock nets routed furthest beyond their estimate
     text.append(f"Clock nets routed furthest beyond their estimate ({len(detoured)} over by more than {DETOUR_UM:.0f} um)")
+    text.append("R and C are the extracted resistor sum and total capacitance over the routed length")
     text.append(f"{'net':<40}{'est um':>8}{'routed um':>10}{'over um':>9}{'R ohm/um':>10}{'C fF/um':>9}")
     for over, net, estimate_um, routed_um in top:
         capacitance, resistance = extracted[net]
