@@ -110,9 +110,8 @@ if {$corner eq "FF"} {
       set inst [$output getInst]
       set driver [$inst getName]
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
           set input_net [[$iterm getNet] getName]
-          break
         }
       }
     }
