@@ -324,9 +324,9 @@ Hold margin of the tree step
 ----------------------------
 
 The tree step repairs hold on placement estimates, with the margin
-``HOLD_SLACK_MARGIN`` of ``flow/config.mk``, and the routed ECO can mend hold
-only by threshold swaps. ``make hold-gap`` measures how far the estimate was
-from the routed wires, so that you can set the margin from a finished run. It
+``HOLD_SLACK_MARGIN`` of ``flow/config.mk``. ``make hold-gap`` measures how
+far that estimate was from the routed wires, so that you can set the margin
+from a finished run. It
 builds nothing and reads three files from ``$(BUILD)/results/asap7/rxll/base``,
 so you can point ``BUILD`` at any folder that holds them. It fails when one is
 missing.
@@ -342,13 +342,17 @@ missing.
    * - ``5_2_route.odb``
      - ``5_4_eco_in.spef``, the extraction that the ECO reads
 
-``scripts/hold_gap/run.sh`` times each database at SS and at FF in an
-OpenROAD session of its own (four threads), with ``flow/rxll_flow.sdc`` and
-propagated clocks. A clock arrival is the midpoint of early and late, as in
-the clock tree figures above. At FF the sessions also write the worst hold
-path of every endpoint. The routed sessions fail when a net with a load has no
-parasitics in the SPEF. ``scripts/hold_gap/summary.py`` then writes
-``summary.txt`` and ``summary.csv`` to ``$(BUILD)/hold_gap``. They contain:
+``scripts/hold_gap/run.sh`` times each database in an OpenROAD session of its
+own (four threads), with ``flow/rxll_flow.sdc`` and propagated clocks. Both
+corners are loaded in one session, as in the flow, because the port budgets
+pick their reference register by its offset from the mean at every corner.
+With one corner a session, other registers were picked on run9, and two
+``scan_in`` paths came out 6 ps below the ECO's worst FF hold. A clock arrival
+is the midpoint of early and late, as in the clock tree figures above. The
+sessions also write the worst FF hold path of every endpoint. The routed
+session fails when a net with a load has no parasitics in the SPEF.
+``scripts/hold_gap/summary.py`` then writes ``summary.txt`` and
+``summary.csv`` to ``$(BUILD)/hold_gap``. They contain:
 
 - the ``core_clk`` skew and mean arrival of both databases at SS and FF, over
   the sinks that both hold
@@ -370,7 +374,7 @@ clock pin is estimated with the signal figure, not the clock figure. A net
 routed more than 50 um beyond its estimate counts as detoured. Percentiles
 are nearest-rank. The script judges no limit, so it ends with
 ``HOLD GAP DONE``, or with ``HOLD GAP FAIL`` when it cannot measure. It takes
-about three minutes.
+about two and a half minutes and 2 GB.
 
 On run5's databases it gives the routed skew and worst FF hold of run5's ECO
 log (111.7 ps at SS and -10.2 ps, 18 endpoints below zero):
@@ -405,14 +409,14 @@ log (111.7 ps at SS and -10.2 ps, 18 endpoints below zero):
      - p99
      - Max
    * - all
-     - 12664
+     - 12668
      - -1.8
      - 4.0
      - 6.7
      - 11.6
      - 37.9
    * - scan SI
-     - 8540
+     - 8544
      - -1.0
      - 2.3
      - 3.5
@@ -434,13 +438,13 @@ log (111.7 ps at SS and -10.2 ps, 18 endpoints below zero):
      - 37.9
    * - the rest
      - 1365
-     - -1.5
+     - -1.6
      - 5.0
      - 8.5
      - 17.4
      - 26.2
    * - clear of the detoured subtrees
-     - 10157
+     - 10161
      - -0.8
      - 4.0
      - 6.3
@@ -469,9 +473,9 @@ folder, it stops before any session::
     HOLD GAP FAIL
 
 With run5's SPEF cut after its 20,000th net, ``read_spef`` reads the file
-without an error, and the annotation check stops the first routed session::
+without an error, and the annotation check stops the routed session::
 
-    hold_gap: routed at SS failed, see .../hold_gap/routed_SS.log: Error: timing.tcl, 67 hold_gap:
+    hold_gap: routed failed, see .../hold_gap/routed.log: Error: timing.tcl, 73 hold_gap:
       43831 loaded nets have no parasitics in the SPEF, first at cfg_clk
     HOLD GAP FAIL
 

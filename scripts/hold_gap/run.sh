@@ -29,20 +29,17 @@ done
 mkdir -p "$out" || fail "cannot write $out"
 rm -f "$out"/*.csv "$out"/*.log "$out"/summary.txt
 
-# Time each database at each corner, one session at a time
+# Time each database at both corners, one session at a time
 session() {
-  local tag=$1 corner=$2 odb=$3 parasitics=$4
-  echo "hold_gap: $tag at $corner on $(basename "$odb")${parasitics:+ with $(basename "$parasitics")}"
-  HOLD_GAP_TAG=$tag HOLD_GAP_CORNER=$corner HOLD_GAP_ODB=$odb HOLD_GAP_SPEF=$parasitics \
-    HOLD_GAP_OUT=$out RXLL_ROOT=$root \
-    timeout "$limit" openroad -no_init -exit "$here/timing.tcl" > "$out/${tag}_$corner.log" 2>&1 \
-    || fail "$tag at $corner failed, see $out/${tag}_$corner.log: $(grep -m1 '^Error' "$out/${tag}_$corner.log")"
-  grep -E '^hold_gap: .* (written|extracted)' "$out/${tag}_$corner.log"
+  local tag=$1 odb=$2 parasitics=$3
+  echo "hold_gap: $tag, $(basename "$odb")${parasitics:+ with $(basename "$parasitics")}"
+  HOLD_GAP_TAG=$tag HOLD_GAP_ODB=$odb HOLD_GAP_SPEF=$parasitics HOLD_GAP_OUT=$out RXLL_ROOT=$root \
+    timeout "$limit" openroad -no_init -exit "$here/timing.tcl" > "$out/$tag.log" 2>&1 \
+    || fail "$tag failed, see $out/$tag.log: $(grep -m1 '^Error' "$out/$tag.log")"
+  grep -E '^hold_gap: .* (written|extracted)' "$out/$tag.log"
 }
-session estimate SS "$cts_odb" ""
-session estimate FF "$cts_odb" ""
-session routed SS "$route_odb" "$spef"
-session routed FF "$route_odb" "$spef"
+session estimate "$cts_odb" ""
+session routed "$route_odb" "$spef"
 
 # Measure the routed clock wires
 echo "hold_gap: clock wires of $(basename "$route_odb")"

@@ -53,9 +53,10 @@ def quantile(values, fraction):
 
 
 def core_arrivals(out, tag, corner):
-    path = out / f"sinks_{tag}_{corner}.csv"
+    path = out / f"sinks_{tag}.csv"
     rows = read_rows(path, "pin")
-    found = {pin: number(row, "arrival_ps", path.name) for pin, row in rows.items() if row["clock"] == "core_clk"}
+    field = f"arrival_{corner.lower()}_ps"
+    found = {pin: number(row, field, path.name) for pin, row in rows.items() if row["clock"] == "core_clk"}
     if not found:
         raise InputError(f"{path.name} has no core_clk pin")
     return found
@@ -184,7 +185,7 @@ def main():
             net = routed_nets[net]["input_net"]
         return False
 
-    sinks_path = out / "sinks_routed_FF.csv"
+    sinks_path = out / "sinks_routed.csv"
     below = {pin.rsplit("/", 1)[0] for pin, row in read_rows(sinks_path, "pin").items() if detoured_above(row["net"])}
     print(f"hold_gap: {len(detoured)} clock nets over their estimate by more than {DETOUR_UM:.0f} um, "
           f"{len(below)} clock pins below them", flush=True)
