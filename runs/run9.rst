@@ -170,3 +170,237 @@ leaves no marker.
      - global route: setup +10.3 ps, hold +10.9 ps, 450 hold buffers, no
        overflow; detailed route 23,439, 4,300, 3,393, 53, 6, then one marker
        to the 64th iteration
+   * - eco
+     - 4,298
+     - routed core skew 101.2 to 68.3 ps at SS by 228 clock Vt swaps; 364
+       swaps in all; setup -28.3 to +5.1 ps at SS and hold +1.8 to +6.1 ps
+       at FF on the ECO's extraction; two nets split for slew (108 pins
+       over, none left); the buffer session's reroute kept the marker, and
+       ``eco_reroute.tcl`` took it out: one net routed again, 46, 25, 1,
+       then 0 markers
+   * - final, views, own checks
+     - about 25 minutes
+     - ``check_views.py`` and ``check_sdc.tcl`` pass for both modes; reset X
+       check, scan shift (21 chains, longest 900) and ``measure.py`` pass
+
+Run9's own ``signoff run`` was stopped as it began, because the committed
+views were still run5's and its ``rebuilt`` check could only fail. The views
+were renewed from run9 (commit 4de8c49), and the sign-off runs below read a
+copy of run9's build folder.
+
+Cells and hold by class
+-----------------------
+
+.. list-table:: Run9 by class (``runs/run9_classes.csv``)
+   :header-rows: 1
+
+   * - Class
+     - Tree step
+     - Global route
+     - Final
+   * - Flops and latches
+     - 9,252
+     - 9,252
+     - 9,252
+   * - Combinational and repair
+     - 43,207
+     - 43,435
+     - 43,435
+   * - Clock buffers and gates
+     - 852
+     - 852
+     - 852
+   * - Hold cells
+     - 1,880
+     - 2,317
+     - 2,317
+   * - ECO buffers
+     - 0
+     - 0
+     - 2
+   * - Logic cells
+     - 55,191
+     - 55,856
+     - 55,858
+   * - Hold cells on scan inputs
+     - 598
+     - 664
+     - 664
+   * - on capture-to-storage writes
+     - 236
+     - 294
+     - 294
+   * - on SRAM inputs
+     - 956
+     - 1,213
+     - 1,213
+   * - on other endpoints
+     - 90
+     - 146
+     - 146
+
+Global route added 450 ``BUFx2`` hold buffers, since ORFS's global-route
+repair bars the delay cells again. Run5 ended at 62,772 logic cells with
+9,465 hold buffers, so run9 has 6,914 cells fewer. The 55,858 cells are 12%
+over the first plan of 50,000, with ``EB_DEPTH`` at its least working depth,
+so the specification now gives the placed size by class (``doc/plan.rst``,
+Placed size) and the ``instance_count`` row is closed.
+
+Hold margin and routed clock
+----------------------------
+
+``make hold-gap`` on run9's databases (``runs/run9_hold_gap.csv``): the
+estimated tree had 55.8 ps of skew at SS and the routed one 101.2 ps, and the
+same five nets as in run5 are routed more than 50 um longer than estimated,
+now with 341 clock pins below them (1,408 in run5). Over the 11,103 endpoints
+within 30 ps of a hold miss, the estimated minus routed hold slack at FF has a
+99th percentile of 8.5 ps (scan inputs 2.9 ps, storage writes 13.8 ps, other
+endpoints 11.3 ps), so run9's own figures would set the margin at 9 ps where
+it used 11. The routed FF hold before the ECO was +1.8 ps with no miss. The
+routed tree did not come within 80 ps before the ECO; the detour into the
+``u_pay2``-``u_pay3`` channel is what separates it from the estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/rxll.toml --record`` with the size, placement, routing,
+power, slack, constrained and exceptions checks, on a copy of run9's build
+folder in a clone of commit 4de8c49::
+
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  slack        39 of 39 items passed, 168 s
+    PASS  power        6 of 6 items passed, 272 s
+    PASS  routing      5 of 5 items passed, 449 s
+    PASS  constrained  19 of 19 items passed, 584 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=50773 die_area_um2=26857 core_area_um2=25377 cell_area_um2=8381.9
+      wire_length_um=6.2357e+05 power_mw=68.706 period_ns=0.8889 setup_slack_ns=0.005507
+      hold_slack_ns=0.006067 timed_endpoints=40116 exceptions=15 excepted_endpoints=5320
+
+.. list-table:: Slack, sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - ``func``
+     - +5.5
+     - +6.1
+   * - ``shift``
+     - +206.0
+     - +6.1
+
+Every endpoint keeps the 5 ps hold margin at FF in both modes, and setup is
+met at SS, as the hand-off margins of the specification ask. Against run6:
+setup +4.7 to +5.5 ps, hold +2.3 to +6.1 ps, power 68.9 to 68.7 mW, wire
+619,107 to 623,570 um.
+
+.. list-table:: Worst ten setup paths at SS, ``func``
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+   * - ``u_flit_assembly.asm_port``
+     - ``u_fec.u_crc.s_crc[22]``
+     - 5.5
+   * - ``u_flit_assembly.asm_port``
+     - ``u_fec.u_crc.s_crc[6]``
+     - 5.7
+   * - ``u_flit_assembly.asm_port``
+     - ``u_fec.u_crc.s_crc[8]``
+     - 6.0
+   * - ``u_flit_assembly.asm_port``
+     - ``u_fec.u_crc.s_crc[17]``
+     - 6.2
+   * - ``u_fec.l_err_val[10]``
+     - ``u_fec.u_crc.c_residue[16]``
+     - 6.4
+   * - ``u_eb_a.wr_index[2]``
+     - ``scan_out[16]``
+     - 105.5
+   * - ``u_eb_b.wr_code[4]``
+     - ``scan_out[18]``
+     - 139.8
+   * - ``scan_in[16]``
+     - ``u_capture_a.lane[0].data_q[0]``
+     - 169.7
+   * - ``u_eb_a.entry[0].data[133]``
+     - ``scan_out[17]``
+     - 181.0
+   * - ``u_eb_b.entry[4].sof_q``
+     - ``u_flit_assembly.flit_b[575]``
+     - 206.0
+
+The report lists five paths for each path group, so the last five are the
+worst of the forwarded-clock groups.
+
+.. list-table:: Worst ten hold paths at FF, ``func``
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+   * - ``u_capture_a.lane[2].data_q[2]``
+     - ``u_eb_a.entry[9].data[34]``
+     - 6.1
+   * - ``u_capture_b.lane[9].data_q[4]``
+     - ``u_eb_b.entry[2].data[148]``
+     - 6.3
+   * - ``u_msg_out.pl_msg_port``
+     - ``u_msg_out.pl_msg_data[159]``
+     - 6.4
+   * - ``u_capture_a.lane[1].data_q[12]``
+     - ``u_eb_a.entry[9].data[28]``
+     - 6.4
+   * - ``u_fec.c_flit[311]``
+     - ``u_fec.c_flit[331]``
+     - 6.5
+   * - ``u_fec.c_flit[490]``
+     - ``u_window.hold_slots[442]``
+     - 6.6
+   * - ``scan_in[12]``
+     - ``u_flit_assembly.flit_a[467]``
+     - 6.7
+   * - ``u_capture_a.lane[2].data_q[2]``
+     - ``u_eb_a.entry[7].data[34]``
+     - 6.7
+   * - ``u_capture_a.lane[2].data_q[2]``
+     - ``u_eb_a.entry[2].data[34]``
+     - 6.8
+   * - ``u_capture_b.lane[4].data_q[13]``
+     - ``u_eb_b.entry[2].data[77]``
+     - 6.8
+
+What to try next on each class within 10 ps:
+
+* Setup, the CRC residue cone from ``asm_port``: the port select fans out to
+  every CRC stage bit. Duplicate the register for the CRC (an RTL change
+  after freeze, which needs its reason) or place the CRC next to it.
+* Hold, capture to storage: clock the storage one stage earlier, with a
+  gate clone at each lane's storage driven from the lane's own branch, and
+  the capture flops one stage later within the 120 ps capture budget
+  (capture insertion is 105.5 ps at SS now).
+* Hold, the remaining core paths (``pl_msg_port``, ``c_flit``,
+  ``hold_slots``): they sit near the ``u_pay2``-``u_pay3`` channel or under
+  the detoured nets; feed that channel from a buffer at its mouth so the
+  router does not detour, which would also take the routed tree under 80 ps.
+* Hold, ``scan_in[12]``: the port budget counts from the mean arrival, so the
+  chain's first flop sits early in its tree; hang it on a later leaf.
+
+What failed or went unchecked
+-----------------------------
+
+* Detailed routing left one marker, mended in the ECO stage by a session that
+  was added while run9 ran (above).
+* The routed core tree read 101.2 ps of skew before the ECO, over the 80 ps
+  asked of the tree stage. After the ECO it is 69.1 ps at SS and 77.8 ps at
+  FF (``measure.py``), within the 80 ps limit.
+* The storage flops are still clocked about 43 ps after the capture flops at
+  FF, so the capture-to-storage writes need 294 delay cells.
+* The balance and repair on global-route parasitics were tried and dropped
+  (above). Repair on global routes needed 1,464 delay cells at the tree step
+  against 2,388, but left setup at -62.7 ps there.
+* Every figure that touches the SRAMs rests on their typical-only views and
+  is an estimate.
