@@ -30,3 +30,7 @@ exp-keep-buffers,27a0b29 (flow 117478b),4_cts,20.0,,-4.9,,,25377,as above with s
 exp-band,27a0b29 (flow 05e096c),4_cts,21.4,,10.5,,,25377,elastic-buffer bands from the floorplan on; 2063 delay cells (scan 679 / storage 256 / SRAM 1025 / other 103)
 exp-grt-balance,27a0b29 (flow 1592cc1),4_cts,-62.7,,9.3,,,25377,balance and repair on global-route parasitics without bands; skew 92.8 to 62.2 ps SS; 1464 delay cells; setup on global routes
 exp-band-grt-balance,27a0b29 (flow 54501d9),4_cts (stopped),,,,,,25377,bands and balance on global routes: skew 49.2 to 122.8 ps SS over three rounds; stopped
+run9-cts,27a0b29 (flow 4496726),4_cts,21.4,,10.3,,,25377,make signoff from a clean checkout; bands; scan reorder; 1880 delay cells (scan 598 / storage 236 / SRAM 956 / other 90); 11 ps margin
+run9-grt,27a0b29 (flow 4496726),5_1_grt,10.3,,10.9,0,,25377,450 hold buffers at global route; 55856 logic cells
+run9-route,27a0b29 (flow 4496726),5_route,-28.3,,1.8,0,1,25377,own extraction; detailed route 64 iterations with one M3 marker at u_pay2's edge; routed core skew 101.2 ps SS
+run9-final,27a0b29 (flow b2a66ff),6_final (GDS),5.5,0,6.1,0,0,25377,sign-off figures; 228 clock Vt swaps (skew 68.3 ps); marker rerouted by eco_reroute.tcl; 55858 logic cells; see runs/run9.rst
