@@ -34,10 +34,13 @@ specification.
    * - ``rxll_pins.csv``
      - pin order, one row for each pin
 
-Figures on this page come from run6, the ``make signoff`` run from a clean
-checkout recorded in ``runs/run6.rst``. Its final database is identical to
-run5's, so the lane table and the clock figures are the files that run5
-wrote. A newer run replaces the tables marked with a run.
+Figures on this page come from run9, the ``make signoff`` run from a clean
+checkout with the flow of commit b2a66ff, recorded in ``runs/run9.rst``. The
+clock and lane figures are from ``make measure`` on its final database, the
+slack and power from the sign-off checks that have run on that database
+(size, placement, routing, power, slack, constrained and exceptions), and the
+model arcs from its views. No IR analysis has run on run9, so the IR drop is
+still run6's. A newer run replaces the tables marked with a run.
 
 Clocks
 ------
@@ -72,19 +75,19 @@ both rising edges at time zero at the pins (``-waveform {0 888.9}`` in
 balanced to the mean of the core tree. An offset between the two pins adds
 to one side of every path between the domains, so you must keep the
 ``cfg_clk`` rising edge within the window in the table below. Note that the
-window is the slack of those paths in run6 and holds no margin of its own.
+window is the slack of those paths in run9 and holds no margin of its own.
 
 At the PHY pins of each half, data and valid change only from 160 ps to
 470 ps after the rising edge of that half's forwarded clock, and are
 captured on the next edge. The window applies at the block's pins, so any
 skew that the top-level wiring adds between a forwarded clock and its lanes
-comes out of it. In run6 the least hold slack over the lanes is 59.0 ps
-(lane ``B0`` at SS) and the least setup slack 307.9 ps (the valid of half A
-at SS). A lane can therefore change at most 59 ps before the window opens,
-or end at most 307 ps after it closes. The window is the same for every lane,
+comes out of it. In run9 the least hold slack over the lanes is 53.8 ps
+(lane ``A9`` at SS) and the least setup slack 351.6 ps (the valid of half A
+at SS). A lane can therefore change at most 53 ps before the window opens,
+or end at most 351 ps after it closes. The window is the same for every lane,
 so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
 
-.. list-table:: Clock figures of run6
+.. list-table:: Clock figures of run9
    :header-rows: 1
 
    * - Figure
@@ -92,52 +95,54 @@ so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
      - FF
      - Limit
    * - ``core_clk`` insertion, largest (ps)
-     - 332.7
-     - 222.5
+     - 332.3
+     - 229.4
      - 350
    * - ``core_clk`` insertion, mean (ps)
-     - 288.2
-     - 166.2
+     - 281.3
+     - 164.0
      -
    * - ``core_clk`` skew, SRAM clock pins included (ps)
-     - 64.5
-     - 70.2
+     - 69.1
+     - 77.8
      - 80
    * - ``cfg_clk`` mean insertion less ``core_clk`` mean (ps)
-     - 2.1
-     - 2.9
+     - 9.5
+     - 5.7
      - 40
    * - ``cfg_clk`` at its pin after ``core_clk``, largest (ps)
-     - 83.0
-     - 27.9
+     - 77.1
+     - 27.5
      -
    * - ``cfg_clk`` at its pin before ``core_clk``, largest (ps)
-     - 64.7
-     - 31.0
+     - 93.1
+     - 39.6
      -
    * - ``rx_fclk_a`` / ``rx_fclk_b`` insertion to capture flops, largest (ps)
-     - 94.0 / 97.7
-     - 53.3 / 56.2
+     - 105.5 / 104.2
+     - 60.3 / 59.9
      - 120
    * - Capture arrival spread, worst lane, half A / half B (ps)
-     - 0.9 / 1.5
-     - 1.1 / 1.7
+     - 0.8 / 1.1
+     - 0.9 / 1.2
      - 20
    * - Capture arrival spread across a half, A / B (ps)
-     - 5.1 / 8.2
-     - 4.3 / 7.6
+     - 5.8 / 3.9
+     - 5.1 / 4.3
      - 50
 
-The insertion and spread rows are from ``scripts/measure/measure.py`` on the
-final database with the sign-off parasitics (``runs/run5_measure.csv``,
-reproduced by run6). Each arrival includes the delay of the driving buffer
-that the constraints put on the clock pin, about 12 ps. The two ``cfg_clk``
-offset rows are the worst slack of the paths between the two domains, read
-with OpenSTA on run6's final database and sign-off parasitics. A late
-``cfg_clk`` is limited by hold from ``core_clk`` into the register block
-(``u_regs.s_axi_rdata[2]``), and an early one by hold from ``cfg_clk`` into
-``u_regs.toggle_seen``. Both limits are tightest at FF, so ``cfg_clk`` may
-reach its pin up to 27.9 ps after or 31.0 ps before the ``core_clk`` edge.
+The insertion and spread rows are from ``scripts/measure/measure.py`` on
+run9's final database with the sign-off parasitics (``runs/run9_measure.csv``).
+Each arrival includes the delay of the driving buffer that the constraints
+put on the clock pin, about 12 ps. The two ``cfg_clk`` offset rows are the
+worst slack of the paths between the two domains, read with OpenSTA on run9's
+final database and sign-off parasitics, in one session for each corner, with
+``constraints/rxll_func.sdc``, propagated clocks and on-chip variation as in
+sign-off. A late ``cfg_clk`` is limited by hold from ``core_clk`` into the
+register block (``u_regs.s_axi_rdata[2]``), and an early one by hold from
+``cfg_clk`` into ``u_regs.x20``. Both limits are tightest at FF, so
+``cfg_clk`` may reach its pin up to 27.5 ps after or 39.6 ps before the
+``core_clk`` edge.
 
 Resets
 ------
