@@ -233,7 +233,7 @@ clock pin. Your timer combines these with the neighbours' arcs and your own
 clock tree. The models were written without the port driving cells, so
 nothing outside the block is counted twice.
 
-.. list-table:: Worst arcs of run6's timing models (ps, outputs at 4 fF)
+.. list-table:: Worst arcs of run9's timing models (ps, outputs at 4 fF)
    :header-rows: 1
 
    * - Ports
@@ -241,44 +241,44 @@ nothing outside the block is counted twice.
      - Hold, slow / fast
      - Clock to output, slow largest / fast smallest
    * - ``phy_a_*``
-     - 83.5 / 34.3
-     - 67.8 / 43.0
+     - 25.5 / 5.7
+     - 79.4 / 50.3
      -
    * - ``phy_b_*``
-     - 45.8 / 14.5
-     - 73.9 / 47.6
+     - 9.0 / -3.2
+     - 78.7 / 50.5
      -
    * - ``pl_*``
-     - -61.7 / -56.8
-     - 134.6 / 90.5
-     - 464.7 / 208.4
+     - 1.6 / -29.0
+     - 98.9 / 80.8
+     - 442.5 / 206.4
    * - ``tl_*``
-     - 57.4 / 41.2
-     - 178.9 / 95.7
-     - 563.1 / 226.9
+     - 75.2 / 45.1
+     - 167.7 / 94.8
+     - 567.9 / 215.5
    * - ``s_axi_*``
-     - 324.8 / 150.5
-     - 207.7 / 125.3
-     - 491.5 / 230.5
+     - 325.0 / 155.0
+     - 209.7 / 126.7
+     - 490.4 / 231.8
 
-.. list-table:: Clock-tree arcs of run6's timing models, rising edge (ps)
+.. list-table:: Clock-tree arcs of run9's timing models, rising edge (ps)
    :header-rows: 1
 
    * - Clock pin
      - Slow, smallest / largest
      - Fast, smallest / largest
    * - ``core_clk``
-     - 226.0 / 301.7
-     - 136.1 / 212.3
+     - 227.0 / 306.2
+     - 136.7 / 222.6
    * - ``cfg_clk``
-     - 278.8 / 288.7
-     - 163.5 / 169.1
+     - 279.1 / 289.2
+     - 163.8 / 169.7
    * - ``rx_fclk_a``
-     - 69.3 / 134.6
-     - 40.6 / 80.5
+     - 81.9 / 169.7
+     - 47.5 / 101.7
    * - ``rx_fclk_b``
-     - 71.4 / 172.9
-     - 40.8 / 102.8
+     - 83.6 / 166.8
+     - 48.3 / 102.3
 
 The models take their wires from their own extraction and carry no driving
 buffer on the clock pins, so their insertion reads lower than the measured
