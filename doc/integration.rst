@@ -294,7 +294,7 @@ on M5, and west and east pins 0.192 x 0.024 um on M4. The full list is the
 pin-order file ``views/rxll_pins.csv``, which ``make views`` writes from the
 final database.
 
-.. list-table:: Pins of run6's final database
+.. list-table:: Pins of run9's final database
    :header-rows: 1
 
    * - Interface
@@ -378,7 +378,12 @@ The static IR drop is analysed with each 64x256 macro at 4 mW and each
 64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
 static drop on each rail, and the block's drop and yours add.
 
-.. list-table:: Supply figures of run6
+The IR figures below are run6's, because no IR analysis has run on run9.
+Run9's power grid is the same as run6's (``flow/pdn.tcl`` and the M7 straps
+of the abstract are unchanged), and its workload power is within 0.2 mW of
+run6's 68.9 mW, but its IR drop has not been checked.
+
+.. list-table:: Supply figures, IR drop of run6 and power of run9
    :header-rows: 1
 
    * - Figure
@@ -394,10 +399,10 @@ static drop on each rail, and the block's drop and yours add.
      - 0.10% (0.7 mV)
      - 0.31% (2.2 mV)
    * - Power, workload at TT
-     - 68.9 mW
+     - 68.7 mW
      -
 
-The block leaves almost nothing of the budget to the top-level grid. You
+In run6 the block leaves almost nothing of the budget to the top-level grid. You
 must either treat the M7 pins as nearly ideal or agree a share of the
 budget for each level.
 
@@ -446,7 +451,7 @@ Scan is full, with 21 chains, each inside one clock domain. Shift runs at
      - 102
      - ``scan_in[20]``, ``scan_out[20]``
 
-The chain lengths are those of run6 (``scan_chains.txt`` in the build's
+The chain lengths are those of run9 (``scan_chains.txt`` in the build's
 reports). ``scan_en`` selects the scan input of every flop and enables every
 clock gate. ``test_mode`` bypasses the four reset synchronizers, whose flops
 are on no chain, so the reset pins drive each domain directly. In functional
@@ -456,7 +461,7 @@ when the chain holds an odd count of inversions.
 
 ``make scan`` shifts a random pattern through every chain of the final
 netlist in Icarus Verilog, one clock domain at a time with the other clocks
-held low. It passed on run6.
+held low. It passed on run9.
 
 Lane table
 ----------
@@ -466,8 +471,8 @@ from its ``phy_`` pins to its 16 capture flops, and the spread of clock
 arrival over those flops. Each limit is 0 ps for slack and 20 ps for the
 spread. The valid flops have no spread of their own.
 
-.. csv-table:: Lanes of run6 at SS and FF (``runs/run5_lanes.csv``, reproduced by run6)
-   :file: ../runs/run5_lanes.csv
+.. csv-table:: Lanes of run9 at SS and FF (``runs/run9_lanes.csv``)
+   :file: ../runs/run9_lanes.csv
    :header-rows: 1
 
 Every lane is inside its budget at both corners.
