@@ -485,37 +485,50 @@ instead of 5%. Every figure that rests on them is an estimate, which covers
 the paths into and out of the macros, the SRAM clock pins in the core skew,
 the power and the IR drop.
 
-The block aims to give every endpoint at least 5 ps of hold slack at FF and
-to state its setup margin at SS. Run6 does not reach the hold aim.
+The block is handed off with the hold and setup margins that the
+specification states (RXLL specification, Hand-off margins). Run9 meets
+both at every endpoint, the SRAM inputs included, after its ECO has mended
+hold at FF.
 
-.. list-table:: Margins of run6
+.. list-table:: Margins of run9
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - ``func`` setup, SS
-     - +4.7 ps
-     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[10]``
+     - +5.5 ps
+     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[22]``
    * - ``func`` hold, FF
-     - +2.3 ps
-     - ``u_window.hold_slots[429]`` into ``u_window.u_pay3`` (an estimate),
-       and ``u_capture_a.lane[1].data_q[12]`` to
-       ``u_eb_a.entry[9].data[28]``
+     - +6.1 ps
+     - ``u_capture_a.lane[2].data_q[2]`` to ``u_eb_a.entry[9].data[34]``,
+       and +8.3 ps from ``u_fec.c_flit[27]`` into ``u_window.u_tag1`` (an
+       estimate)
    * - ``func`` hold under 5 ps, FF
-     - 11 endpoints
-     - four write-data pins of ``u_window.u_pay3``, seven elastic-buffer
-       flops behind the capture flops
+     - no endpoint
+     - 97 endpoints are under 10 ps
    * - ``shift`` setup, SS
-     - +146.9 ps
-     - ``u_eb_b.entry[4].first_q`` to ``u_flit_assembly.flit_a[390]``
+     - +206.0 ps
+     - ``u_eb_b.entry[4].sof_q`` to ``u_flit_assembly.flit_b[575]``
    * - Output hold, FF
-     - +33.2 ps
-     - ``u_msg_out.pl_msg_data[27]`` to ``pl_msg_data[27]``
+     - +31.7 ps
+     - ``u_msg_out.pl_msg_data[37]`` to ``pl_msg_data[37]``
 
 If your flat timing of the block reads hold lower than sign-off, these
-endpoints fail first. The IR drop leaves almost none of the budget to the
-top-level grid (see Power). The cell count, 62,772 logic cells against about
-50,000 planned, is open in ``signoff/pending``. The tree step added 8,914 hold
-buffers, 4,908 of them on scan inputs. The ``cfg_clk`` offset window was read
-in one OpenSTA session and is not a sign-off check.
+endpoints fail first.
+
+The capture-to-storage paths of the elastic buffers carry 294 hold cells in
+run9's final database (``make classes``), because the storage flops are
+clocked about 43 ps after the capture flops at FF. That offset was measured
+on the tree of an experiment before run9 (``runs/run9.rst``). In run9 the
+routed core tree read 101.2 ps of skew at SS before the ECO's
+threshold-voltage balance brought it to 68.3 ps (the ECO's log). The
+measured skew with the SRAM clock pins is 77.8 ps at FF, 2.2 ps inside the
+limit.
+
+The IR drop of run6 leaves almost none of the budget to the top-level grid
+(see Power). The cell count, 55,858 logic cells in run9 against about 50,000
+planned, is open in ``signoff/pending``. Run9's tree step added 1,880 hold
+delay cells, 598 of them on scan inputs, and its final database holds 2,317
+hold cells in all. The ``cfg_clk`` offset window was read in one OpenSTA
+session for each corner and is not a sign-off check.
