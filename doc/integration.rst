@@ -378,10 +378,10 @@ The static IR drop is analysed with each 64x256 macro at 4 mW and each
 64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
 static drop on each rail, and the block's drop and yours add.
 
-The IR figures below are run6's, because no IR analysis has run on run9.
-Run9's power grid is the same as run6's (``flow/pdn.tcl`` and the M7 straps
-of the abstract are unchanged), and its workload power is within 0.2 mW of
-run6's 68.9 mW, but its IR drop has not been checked.
+The IR figures below are run6's. Run9's power grid is the same as run6's
+(``flow/pdn.tcl`` and the M7 straps of the abstract are unchanged), and its
+workload power is within 0.2 mW of run6's 68.9 mW, but its IR drop has not
+been analysed.
 
 .. list-table:: Supply figures, IR drop of run6 and power of run9
    :header-rows: 1
@@ -402,9 +402,9 @@ run6's 68.9 mW, but its IR drop has not been checked.
      - 68.7 mW
      -
 
-In run6 the block leaves almost nothing of the budget to the top-level grid. You
-must either treat the M7 pins as nearly ideal or agree a share of the
-budget for each level.
+In run6 the block leaves almost nothing of the budget to the top-level
+grid. You must either treat the M7 pins as nearly ideal or agree a share of
+the budget for each level.
 
 Routing
 -------
