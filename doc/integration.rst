@@ -39,8 +39,9 @@ checkout with the flow of commit b2a66ff, recorded in ``runs/run9.rst``. The
 clock and lane figures are from ``make measure`` on its final database, the
 slack and power from the sign-off checks that have run on that database
 (size, placement, routing, power, slack, constrained and exceptions), and the
-model arcs from its views. No IR analysis has run on run9, so the IR drop is
-still run6's. A newer run replaces the tables marked with a run.
+model arcs from its views. The other sign-off checks, among them IR drop,
+DRC, LVS and equivalence, have not run on run9, so the IR drop is still
+run6's. A newer run replaces the tables marked with a run.
 
 Clocks
 ------
