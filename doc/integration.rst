@@ -34,10 +34,14 @@ specification.
    * - ``rxll_pins.csv``
      - pin order, one row for each pin
 
-Figures on this page come from run6, the ``make signoff`` run from a clean
-checkout recorded in ``runs/run6.rst``. Its final database is identical to
-run5's, so the lane table and the clock figures are the files that run5
-wrote. A newer run replaces the tables marked with a run.
+Figures on this page come from run9, the ``make signoff`` run from a clean
+checkout with the flow of commit b2a66ff, recorded in ``runs/run9.rst``. The
+clock and lane figures are from ``make measure`` on its final database, the
+slack and power from the sign-off checks that have run on that database
+(size, placement, routing, power, slack, constrained and exceptions), and the
+model arcs from its views. The other sign-off checks, among them IR drop,
+DRC, LVS and equivalence, have not run on run9, so the IR drop is still
+run6's. A newer run replaces the tables marked with a run.
 
 Clocks
 ------
@@ -72,19 +76,19 @@ both rising edges at time zero at the pins (``-waveform {0 888.9}`` in
 balanced to the mean of the core tree. An offset between the two pins adds
 to one side of every path between the domains, so you must keep the
 ``cfg_clk`` rising edge within the window in the table below. Note that the
-window is the slack of those paths in run6 and holds no margin of its own.
+window is the slack of those paths in run9 and holds no margin of its own.
 
 At the PHY pins of each half, data and valid change only from 160 ps to
 470 ps after the rising edge of that half's forwarded clock, and are
 captured on the next edge. The window applies at the block's pins, so any
 skew that the top-level wiring adds between a forwarded clock and its lanes
-comes out of it. In run6 the least hold slack over the lanes is 59.0 ps
-(lane ``B0`` at SS) and the least setup slack 307.9 ps (the valid of half A
-at SS). A lane can therefore change at most 59 ps before the window opens,
-or end at most 307 ps after it closes. The window is the same for every lane,
+comes out of it. In run9 the least hold slack over the lanes is 53.8 ps
+(lane ``A9`` at SS) and the least setup slack 351.6 ps (the valid of half A
+at SS). A lane can therefore change at most 53 ps before the window opens,
+or end at most 351 ps after it closes. The window is the same for every lane,
 so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
 
-.. list-table:: Clock figures of run6
+.. list-table:: Clock figures of run9
    :header-rows: 1
 
    * - Figure
@@ -92,52 +96,54 @@ so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
      - FF
      - Limit
    * - ``core_clk`` insertion, largest (ps)
-     - 332.7
-     - 222.5
+     - 332.3
+     - 229.4
      - 350
    * - ``core_clk`` insertion, mean (ps)
-     - 288.2
-     - 166.2
+     - 281.3
+     - 164.0
      -
    * - ``core_clk`` skew, SRAM clock pins included (ps)
-     - 64.5
-     - 70.2
+     - 69.1
+     - 77.8
      - 80
    * - ``cfg_clk`` mean insertion less ``core_clk`` mean (ps)
-     - 2.1
-     - 2.9
+     - 9.5
+     - 5.7
      - 40
    * - ``cfg_clk`` at its pin after ``core_clk``, largest (ps)
-     - 83.0
-     - 27.9
+     - 77.1
+     - 27.5
      -
    * - ``cfg_clk`` at its pin before ``core_clk``, largest (ps)
-     - 64.7
-     - 31.0
+     - 93.1
+     - 39.6
      -
    * - ``rx_fclk_a`` / ``rx_fclk_b`` insertion to capture flops, largest (ps)
-     - 94.0 / 97.7
-     - 53.3 / 56.2
+     - 105.5 / 104.2
+     - 60.3 / 59.9
      - 120
    * - Capture arrival spread, worst lane, half A / half B (ps)
-     - 0.9 / 1.5
-     - 1.1 / 1.7
+     - 0.8 / 1.1
+     - 0.9 / 1.2
      - 20
    * - Capture arrival spread across a half, A / B (ps)
-     - 5.1 / 8.2
-     - 4.3 / 7.6
+     - 5.8 / 3.9
+     - 5.1 / 4.3
      - 50
 
-The insertion and spread rows are from ``scripts/measure/measure.py`` on the
-final database with the sign-off parasitics (``runs/run5_measure.csv``,
-reproduced by run6). Each arrival includes the delay of the driving buffer
-that the constraints put on the clock pin, about 12 ps. The two ``cfg_clk``
-offset rows are the worst slack of the paths between the two domains, read
-with OpenSTA on run6's final database and sign-off parasitics. A late
-``cfg_clk`` is limited by hold from ``core_clk`` into the register block
-(``u_regs.s_axi_rdata[2]``), and an early one by hold from ``cfg_clk`` into
-``u_regs.toggle_seen``. Both limits are tightest at FF, so ``cfg_clk`` may
-reach its pin up to 27.9 ps after or 31.0 ps before the ``core_clk`` edge.
+The insertion and spread rows are from ``scripts/measure/measure.py`` on
+run9's final database with the sign-off parasitics (``runs/run9_measure.csv``).
+Each arrival includes the delay of the driving buffer that the constraints
+put on the clock pin, about 12 ps. The two ``cfg_clk`` offset rows are the
+worst slack of the paths between the two domains, read with OpenSTA on run9's
+final database and sign-off parasitics, in one session for each corner, with
+``constraints/rxll_func.sdc``, propagated clocks and on-chip variation as in
+sign-off. A late ``cfg_clk`` is limited by hold from ``core_clk`` into the
+register block (``u_regs.s_axi_rdata[2]``), and an early one by hold from
+``cfg_clk`` into ``u_regs.x20``. Both limits are tightest at FF, so
+``cfg_clk`` may reach its pin up to 27.5 ps after or 39.6 ps before the
+``core_clk`` edge.
 
 Resets
 ------
@@ -228,7 +234,7 @@ clock pin. Your timer combines these with the neighbours' arcs and your own
 clock tree. The models were written without the port driving cells, so
 nothing outside the block is counted twice.
 
-.. list-table:: Worst arcs of run6's timing models (ps, outputs at 4 fF)
+.. list-table:: Worst arcs of run9's timing models (ps, outputs at 4 fF)
    :header-rows: 1
 
    * - Ports
@@ -236,44 +242,44 @@ nothing outside the block is counted twice.
      - Hold, slow / fast
      - Clock to output, slow largest / fast smallest
    * - ``phy_a_*``
-     - 83.5 / 34.3
-     - 67.8 / 43.0
+     - 25.5 / 5.7
+     - 79.4 / 50.3
      -
    * - ``phy_b_*``
-     - 45.8 / 14.5
-     - 73.9 / 47.6
+     - 9.0 / -3.2
+     - 78.7 / 50.5
      -
    * - ``pl_*``
-     - -61.7 / -56.8
-     - 134.6 / 90.5
-     - 464.7 / 208.4
+     - 1.6 / -29.0
+     - 98.9 / 80.8
+     - 442.5 / 206.4
    * - ``tl_*``
-     - 57.4 / 41.2
-     - 178.9 / 95.7
-     - 563.1 / 226.9
+     - 75.2 / 45.1
+     - 167.7 / 94.8
+     - 567.9 / 215.5
    * - ``s_axi_*``
-     - 324.8 / 150.5
-     - 207.7 / 125.3
-     - 491.5 / 230.5
+     - 325.0 / 155.0
+     - 209.7 / 126.7
+     - 490.4 / 231.8
 
-.. list-table:: Clock-tree arcs of run6's timing models, rising edge (ps)
+.. list-table:: Clock-tree arcs of run9's timing models, rising edge (ps)
    :header-rows: 1
 
    * - Clock pin
      - Slow, smallest / largest
      - Fast, smallest / largest
    * - ``core_clk``
-     - 226.0 / 301.7
-     - 136.1 / 212.3
+     - 227.0 / 306.2
+     - 136.7 / 222.6
    * - ``cfg_clk``
-     - 278.8 / 288.7
-     - 163.5 / 169.1
+     - 279.1 / 289.2
+     - 163.8 / 169.7
    * - ``rx_fclk_a``
-     - 69.3 / 134.6
-     - 40.6 / 80.5
+     - 81.9 / 169.7
+     - 47.5 / 101.7
    * - ``rx_fclk_b``
-     - 71.4 / 172.9
-     - 40.8 / 102.8
+     - 83.6 / 166.8
+     - 48.3 / 102.3
 
 The models take their wires from their own extraction and carry no driving
 buffer on the clock pins, so their insertion reads lower than the measured
@@ -289,7 +295,7 @@ on M5, and west and east pins 0.192 x 0.024 um on M4. The full list is the
 pin-order file ``views/rxll_pins.csv``, which ``make views`` writes from the
 final database.
 
-.. list-table:: Pins of run6's final database
+.. list-table:: Pins of run9's final database
    :header-rows: 1
 
    * - Interface
@@ -373,7 +379,12 @@ The static IR drop is analysed with each 64x256 macro at 4 mW and each
 64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
 static drop on each rail, and the block's drop and yours add.
 
-.. list-table:: Supply figures of run6
+The IR figures below are run6's. Run9's power grid is the same as run6's
+(``flow/pdn.tcl`` and the M7 straps of the abstract are unchanged), and its
+workload power is within 0.2 mW of run6's 68.9 mW, but its IR drop has not
+been analysed.
+
+.. list-table:: Supply figures, IR drop of run6 and power of run9
    :header-rows: 1
 
    * - Figure
@@ -389,12 +400,12 @@ static drop on each rail, and the block's drop and yours add.
      - 0.10% (0.7 mV)
      - 0.31% (2.2 mV)
    * - Power, workload at TT
-     - 68.9 mW
+     - 68.7 mW
      -
 
-The block leaves almost nothing of the budget to the top-level grid. You
-must either treat the M7 pins as nearly ideal or agree a share of the
-budget for each level.
+In run6 the block leaves almost nothing of the budget to the top-level
+grid. You must either treat the M7 pins as nearly ideal or agree a share of
+the budget for each level.
 
 Routing
 -------
@@ -441,7 +452,7 @@ Scan is full, with 21 chains, each inside one clock domain. Shift runs at
      - 102
      - ``scan_in[20]``, ``scan_out[20]``
 
-The chain lengths are those of run6 (``scan_chains.txt`` in the build's
+The chain lengths are those of run9 (``scan_chains.txt`` in the build's
 reports). ``scan_en`` selects the scan input of every flop and enables every
 clock gate. ``test_mode`` bypasses the four reset synchronizers, whose flops
 are on no chain, so the reset pins drive each domain directly. In functional
@@ -451,7 +462,7 @@ when the chain holds an odd count of inversions.
 
 ``make scan`` shifts a random pattern through every chain of the final
 netlist in Icarus Verilog, one clock domain at a time with the other clocks
-held low. It passed on run6.
+held low. It passed on run9.
 
 Lane table
 ----------
@@ -461,8 +472,8 @@ from its ``phy_`` pins to its 16 capture flops, and the spread of clock
 arrival over those flops. Each limit is 0 ps for slack and 20 ps for the
 spread. The valid flops have no spread of their own.
 
-.. csv-table:: Lanes of run6 at SS and FF (``runs/run5_lanes.csv``, reproduced by run6)
-   :file: ../runs/run5_lanes.csv
+.. csv-table:: Lanes of run9 at SS and FF (``runs/run9_lanes.csv``)
+   :file: ../runs/run9_lanes.csv
    :header-rows: 1
 
 Every lane is inside its budget at both corners.
@@ -475,37 +486,50 @@ instead of 5%. Every figure that rests on them is an estimate, which covers
 the paths into and out of the macros, the SRAM clock pins in the core skew,
 the power and the IR drop.
 
-The block aims to give every endpoint at least 5 ps of hold slack at FF and
-to state its setup margin at SS. Run6 does not reach the hold aim.
+The block is handed off with the hold and setup margins that the
+specification states (RXLL specification, Hand-off margins). Run9 meets
+both at every endpoint, the SRAM inputs included, after its ECO has mended
+hold at FF.
 
-.. list-table:: Margins of run6
+.. list-table:: Margins of run9
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - ``func`` setup, SS
-     - +4.7 ps
-     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[10]``
+     - +5.5 ps
+     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[22]``
    * - ``func`` hold, FF
-     - +2.3 ps
-     - ``u_window.hold_slots[429]`` into ``u_window.u_pay3`` (an estimate),
-       and ``u_capture_a.lane[1].data_q[12]`` to
-       ``u_eb_a.entry[9].data[28]``
+     - +6.1 ps
+     - ``u_capture_a.lane[2].data_q[2]`` to ``u_eb_a.entry[9].data[34]``,
+       and +8.3 ps from ``u_fec.c_flit[27]`` into ``u_window.u_tag1`` (an
+       estimate)
    * - ``func`` hold under 5 ps, FF
-     - 11 endpoints
-     - four write-data pins of ``u_window.u_pay3``, seven elastic-buffer
-       flops behind the capture flops
+     - no endpoint
+     - 97 endpoints are under 10 ps
    * - ``shift`` setup, SS
-     - +146.9 ps
-     - ``u_eb_b.entry[4].first_q`` to ``u_flit_assembly.flit_a[390]``
+     - +206.0 ps
+     - ``u_eb_b.entry[4].sof_q`` to ``u_flit_assembly.flit_b[575]``
    * - Output hold, FF
-     - +33.2 ps
-     - ``u_msg_out.pl_msg_data[27]`` to ``pl_msg_data[27]``
+     - +31.7 ps
+     - ``u_msg_out.pl_msg_data[37]`` to ``pl_msg_data[37]``
 
 If your flat timing of the block reads hold lower than sign-off, these
-endpoints fail first. The IR drop leaves almost none of the budget to the
-top-level grid (see Power). The cell count, 62,772 logic cells against about
-50,000 planned, is open in ``signoff/pending``. The tree step added 8,914 hold
-buffers, 4,908 of them on scan inputs. The ``cfg_clk`` offset window was read
-in one OpenSTA session and is not a sign-off check.
+endpoints fail first.
+
+The capture-to-storage paths of the elastic buffers carry 294 hold cells in
+run9's final database (``make classes``), because the storage flops are
+clocked about 43 ps after the capture flops at FF. That offset was measured
+on the tree of an experiment before run9 (``runs/run9.rst``). In run9 the
+routed core tree read 101.2 ps of skew at SS before the ECO's
+threshold-voltage balance brought it to 68.3 ps (the ECO's log). The
+measured skew with the SRAM clock pins is 77.8 ps at FF, 2.2 ps inside the
+limit.
+
+The IR drop of run6 leaves almost none of the budget to the top-level grid
+(see Power). The cell count, 55,858 logic cells in run9 against about 50,000
+planned, is open in ``signoff/pending``. Run9's tree step added 1,880 hold
+delay cells, 598 of them on scan inputs, and its final database holds 2,317
+hold cells in all. The ``cfg_clk`` offset window was read in one OpenSTA
+session for each corner and is not a sign-off check.
