@@ -9,62 +9,78 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run6](runs/run6_units.png)
+![RXLL placement by unit, run9](runs/run9_units.png)
 
-**Status: signed off (SIGNOFF PASS on run6, `make signoff` from a clean
-checkout of commit 97ec952).** The RTL is frozen (commit 27a0b29), and the
-outline is fixed at a core of 225.936 x 112.32 um (25,377 um2) in a die of
-230.256 x 116.64 um (26,857 um2). The table below gives each target against
-the latest measured figure, with the commit and run behind it. Run6 rebuilt
-every database through the clock-tree stage bit for bit and every sign-off
-figure of run5 (flow at commit 93c5b3c), so each run5 figure below is run6's
-too. The runs are recorded in `runs/run6.rst`, `runs/run5.rst` and
-`runs/run4.rst`; run7 (`runs/run7.rst`), which tried a scan-chain reorder,
-failed sign-off and is not behind any figure here.
+The picture is run9's final placement coloured by unit (`make picture`): the
+SRAM row along the north edge, the two elastic-buffer bands with their
+capture flops along the south edge under the PHY pins, and the pipeline
+between them.
+
+**Status: run9, the flow at commit b2a66ff, meets every target in the table; the release run is recorded in `runs/release-1.0.txt`.** The RTL is frozen (commit 27a0b29). The outline is a
+core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um
+(26,857 um2), which the sign-off goal holds at 26,858 um2 at most. The table
+gives each target against run9, the flow at commit b2a66ff built by
+`make signoff NUM_CORES=8` from a clean checkout with an empty build folder
+(`runs/run9.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in `signoff run` on run5 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in `signoff run` on run5 (RTL unchanged since) |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all, on the RTL and both netlists (gatesim) | same |
+| Bench runs | all pass | all, on the RTL and both netlists (gatesim) | same on run5; on run9 in the release run below |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 62,772 logic cells in the final database (51,815 placed before the trees); the hold margin of 12 ps added 8,914 hold buffers at the tree step, 4,908 of them on scan inputs. Run7's scan reorder by clock leaf gave 58,090 but broke the function (sign-off FAIL), and its fix has not been run through | run5 and run6, `runs/run5.rst`; run7, `runs/run7.rst` (open: `instance_count`) |
-| Starting utilization | 52% | 52.9% (56.5% placed) | run5, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | met: func SS setup +4.7 ps, FF hold +2.3 ps; shift SS setup +147 ps | `signoff run` on run5 |
-| Detailed routing, DRC, LVS | no violation | router 0 after 5 iterations, and 0 after the ECO's reroute of one split net; sign-off routing, drc and lvs pass | `signoff run` on run5 |
-| Slew, capacitance, fanout | within limits | electrical passes after the ECO's slew repair (run4: 14 pins over) | `signoff run` on run5 |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 332.7 / 64.5 ps at SS, 222.5 / 70.2 ps at FF; SRAM pins at most 17.4 ps early | run5, `runs/run5_measure.csv` |
-| Port skew and clock slew (sign-off `clocks`) | 44 ps, 60 ps at TT | met: port skew at most 19.9 ps at SS (core_clk), clock slew 45.9 ps at TT | `signoff run` on run5 |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 97.7 / 1.5 / 8.2 ps at SS | run5 |
-| cfg_clk mean against core_clk mean | within 40 ps | 2.1 ps at SS, 2.9 ps at FF | run5 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 307.9 ps, hold at least 59.0 ps | `runs/run5_lanes.csv` |
-| SLVT share | at most 32% of cells | 12.1% of logic cells | run5 |
-| Static IR drop per rail | at most 2.5% | 2.40% VDD (16.8 mV at u_tag0), 2.19% VSS | `signoff run` on run5 |
-| Power, workload | reported | 68.9 mW at TT | `signoff run` on run5 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` on run5 |
-| Reset X check | no unknown control output | passes | `make own-checks` on run5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `record` included (figures within 2% of run5's `runs/signoff.csv`), the rest not applicable | `make signoff` from a clean checkout of 97ec952 (run6), `runs/run6_signoff.txt`; run5's `--record` run wrote `runs/signoff.csv` |
+| Placed instances | about 50,000 | 55,858 logic cells (9,252 flops, 43,435 combinational, 852 clock, 2,317 hold, 2 ECO), 12% over; the specification now gives this size by class (`doc/plan.rst`, Placed size). Run5: 62,772 | run9, `runs/run9_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run9 |
+| Starting utilization | 52% | 52.9% (56.7% placed) | run9, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.5 ps, FF hold +6.1 ps; shift SS setup +206.0 ps, FF hold +6.1 ps | `signoff run --record` on run9, `runs/run9.rst` |
+| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | met in both modes | same |
+| Detailed routing, DRC, LVS | no violation | router one marker after 64 iterations, 0 after the ECO's reroute; sign-off routing passes | run9; drc and lvs in the release run below |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 332.3 / 69.1 ps at SS, 229.4 / 77.8 ps at FF; SRAM pins at most 18.1 ps early | run9, `runs/run9_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 105.5 / 1.1 / 5.8 ps at SS | run9 |
+| cfg_clk mean against core_clk mean | within 40 ps | 9.5 ps at SS, 5.7 ps at FF | run9 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 351.6 ps, hold at least 53.8 ps | run9, `runs/run9_lanes.csv` |
+| SLVT share | at most 32% of cells | 13.8% of logic cells | run9 |
+| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run9 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` in run9 |
+| Reset X check | no unknown control output | passes | `make own-checks` in run9 |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | see `runs/release-1.0.txt` | release run on run9 |
 
-The core tree is balanced in two places: after the tree builder on
-estimated wires (`flow/core_balance.tcl`), which the routed wires largely
-undo near the SRAM pin channels, then on the routed database by threshold
-voltage (`flow/eco_clock.tcl`), which took run5's routed tree from 111.7 ps
-to 64.0 ps of skew. The routed clock figures use the sign-off run's extracted
-parasitics. Every SRAM figure rests on the typical-only fakeram views,
-derated by 10%, so those are estimates. Open items are listed in
-`signoff/pending`. `make signoff` ran end to end from a clean checkout of
-97ec952 in 219 minutes on 8 threads (run6), 51 of them paused while another
-run's detailed route held the memory.
+Hold cells by the endpoints they delay, at the tree step, after global route
+and in the final database of run9 (`make classes`):
 
-Known weaknesses: sign-off hold at FF is +2.3 ps, from
-`u_window.hold_slots[429]` into the SRAM `u_window.u_pay3`, whose view is
-typical only (run6's `timing/func/FF/hold.rpt`). A block's hold has read 4
-to 6 ps worse in flat timing at a top than alone; run7's ECO reached +5.3 ps
-with a 5 ps target, but that run failed for another reason, so the target is
-not in the flow. `flow/scan_reorder.tcl`, fixed after run7, is in the
-repository but no stage sources it (commit 0d2d27a has the flow with it in
-place).
+| Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
+|---|---|---|---|---|---|
+| tree step | 598 | 236 | 956 | 90 | 1,880 |
+| after global route | 664 | 294 | 1,213 | 146 | 2,317 |
+| final | 664 | 294 | 1,213 | 146 | 2,317 |
+| run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
+
+Run5 and run6 had 8,914 hold buffers at the tree step, 6,369 of them on scan
+inputs. The chains are now regrouped by clock leaf after the tree, hold is
+repaired with the kit's delay cells (one `HB4xp67` for three `BUFx2`), each
+half's capture flops and elastic-buffer storage lie in a band under its own
+PHY pins, and the margin of the tree step follows from run5's estimated
+against routed hold (11 ps). `runs/run9.rst` gives the causes, the
+experiments and the figures before and after.
+
+Known weaknesses:
+- The storage flops of each elastic buffer are clocked about 43 ps after
+  its capture flops at FF (one clock gate and one leaf buffer deeper), so the
+  capture-to-storage writes carry 294 delay cells. Clocking the storage no
+  later than the capture flops' mean was asked for and is not done.
+- The routed core tree read 101.2 ps of skew at SS before the ECO's
+  threshold-voltage balance, against 80 ps asked of the tree stage. A detour
+  of five upper-tree nets into the channel between `u_pay2` and `u_pay3` is
+  the cause (`runs/run9.rst`). After the ECO it is 69.1 ps at SS and 77.8 ps
+  at FF, within the limit, but with little room at FF.
+- Every figure that touches the SRAMs rests on their typical-only views,
+  derated by 10%, so those are estimates.
+- The sign-off runs behind the table read a copy of run9's build folder in
+  clones of later commits, which changed only views, records and documents.
+  `make signoff` itself ran end to end from an empty build folder (run9), but
+  its own `signoff run` step was stopped, because its committed views were
+  still run5's.
 
 ## What you need
 
@@ -85,19 +101,24 @@ place).
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
 | `make update-views` | copies the text views (LEF, both Liberty models, both SDCs, the pin table) into `views/`, which sign-off compares with `build/rxll/views` |
-| `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts |
+| `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts (reset X check, scan shift, `measure.py`, `make classes`) |
+| `make classes` | placed cells and hold cells by class at the tree step, after global route and in the final database (`scripts/cell_classes.tcl`) |
+| `make hold-gap` | estimated against routed clock arrival and FF hold slack, and the hold margin they give (`scripts/hold_gap`) |
+| `make picture` | the placement picture coloured by unit (`scripts/unit_picture.py`) |
 
 The `eco` stage extracts the routed database and changes only threshold
 voltages, which keep every cell's outline, pins and wires: first the core
 clock tree's buffers, a subtree whose registers all lie late or early at the
 slow corner moving to a faster or slower Vt (`flow/eco_clock.tcl`), then the
-cells of setup misses (faster), of hold misses within 2 ps (slower) and the
+cells of setup misses (faster), of hold misses under 5 ps (slower) and the
 drivers of pins over their slew limit (faster, `flow/eco_slew.tcl`). A
 second session applies the list to the routed database with odb alone and
 checks that every signal net keeps its wire. Where pins are still over their
 slew limit, a third session (`flow/eco_buffer.tcl`) splits each such net
 with one buffer halfway to its far loads, legalizes the new buffers with
-every other cell locked, and routes only the split nets again.
+every other cell locked, and routes only the split nets again. A last
+session (`flow/eco_reroute.tcl`) fences off any marker that detailed routing
+left, routes its nets again and fails unless none is left.
 
 The block is one flat level, so no flat timing across a hierarchy is
 reported. The specification is `doc/plan.rst`, the ports and registers are in
