@@ -68,7 +68,7 @@ Known weaknesses:
 - The storage flops of each elastic buffer are clocked about 43 ps after
   its capture flops at FF (one clock gate and one leaf buffer deeper), so the
   capture-to-storage writes carry 294 delay cells. Clocking the storage no
-  later than the capture flops' mean was asked for and is not done.
+  later than the capture flops' mean would remove them, and is not done.
 - The routed core tree read 101.2 ps of skew at SS before the ECO's
   threshold-voltage balance, against 80 ps asked of the tree stage. A detour
   of five upper-tree nets into the channel between `u_pay2` and `u_pay3` is
