@@ -16,7 +16,7 @@ SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
-**Status: run9, the flow at commit b2a66ff, meets every target in the table; the release run is recorded in `runs/release-1.0.txt`.** The RTL is frozen (commit 27a0b29). The outline is a
+**Status: not signed off.** Run9, the flow at commit b2a66ff, meets every target in the table but one: its release run ended with SIGNOFF FAIL on `clocks` alone (two `core_clk` port registers over the 44 ps port skew, 12 clock pins over 60 ps of slew at TT), which `signoff/pending` lists with their figures. Every other check passed. A release run allows no open item, so release 1.0 is not made and has no tag. The RTL is frozen (commit 27a0b29). The outline is a
 core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um
 (26,857 um2), which the sign-off goal holds at 26,858 um2 at most. The table
 gives each target against run9, the flow at commit b2a66ff built by
@@ -27,7 +27,7 @@ gives each target against run9, the flow at commit b2a66ff built by
 |---|---|---|---|
 | Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in `signoff run` on run5 (RTL unchanged since) |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all, on the RTL and both netlists (gatesim) | same on run5; on run9 in the release run below |
+| Bench runs | all pass | all, on the RTL and both netlists of run9 (gatesim) | release run on run9, `runs/run9_release.txt` |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
 | Placed instances | about 50,000 | 55,858 logic cells (9,252 flops, 43,435 combinational, 852 clock, 2,317 hold, 2 ECO), 12% over; the specification now gives this size by class (`doc/plan.rst`, Placed size). Run5: 62,772 | run9, `runs/run9_classes.csv` |
@@ -35,7 +35,9 @@ gives each target against run9, the flow at commit b2a66ff built by
 | Starting utilization | 52% | 52.9% (56.7% placed) | run9, `scripts/measure/measure.py` |
 | Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.5 ps, FF hold +6.1 ps; shift SS setup +206.0 ps, FF hold +6.1 ps | `signoff run --record` on run9, `runs/run9.rst` |
 | Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | met in both modes | same |
-| Detailed routing, DRC, LVS | no violation | router one marker after 64 iterations, 0 after the ECO's reroute; sign-off routing passes | run9; drc and lvs in the release run below |
+| Detailed routing, DRC, LVS, equivalence | no violation | router one marker after 64 iterations, 0 after the ECO's reroute; sign-off routing, drc, lvs and equiv pass | release run on run9 |
+| Port skew and clock slew (sign-off `clocks`) | 44 ps, 60 ps at TT | **not met**: port skew 50.4 ps at SS, 64.9 ps at FF (2 of 410 `core_clk` port registers over); clock slew 65.7 ps at TT (12 of 9,252 pins over) | release run on run9 (open in `signoff/pending`) |
+| Static IR drop per rail | at most 2.5% | 2.40% VDD (16.8 mV at u_tag0), 2.19% VSS | release run on run9 |
 | core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 332.3 / 69.1 ps at SS, 229.4 / 77.8 ps at FF; SRAM pins at most 18.1 ps early | run9, `runs/run9_measure.csv` |
 | Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 105.5 / 1.1 / 5.8 ps at SS | run9 |
 | cfg_clk mean against core_clk mean | within 40 ps | 9.5 ps at SS, 5.7 ps at FF | run9 |
@@ -44,7 +46,7 @@ gives each target against run9, the flow at commit b2a66ff built by
 | Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run9 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` in run9 |
 | Reset X check | no unknown control output | passes | `make own-checks` in run9 |
-| Sign-off (`signoff run --release`) | SIGNOFF PASS | see `runs/release-1.0.txt` | release run on run9 |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, `clocks` fails; `rebuilt` and `record` pass against the committed views and `runs/signoff.csv` | release run in a clone of a7d5002, `runs/run9_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database of run9 (`make classes`):
@@ -80,7 +82,9 @@ Known weaknesses:
   clones of later commits, which changed only views, records and documents.
   `make signoff` itself ran end to end from an empty build folder (run9), but
   its own `signoff run` step was stopped, because its committed views were
-  still run5's.
+  still run5's. No `make signoff` has run on the landed commit.
+- Two clock items of sign-off fail (above). Run6, the last database that
+  signed off, had neither, so both came with run9's bands and new placement.
 
 ## What you need
 
