@@ -37,11 +37,10 @@ specification.
 Figures on this page come from run9, the ``make signoff`` run from a clean
 checkout with the flow of commit b2a66ff, recorded in ``runs/run9.rst``. The
 clock and lane figures are from ``make measure`` on its final database, the
-slack and power from the sign-off checks that have run on that database
-(size, placement, routing, power, slack, constrained and exceptions), and the
-model arcs from its views. The other sign-off checks, among them IR drop,
-DRC, LVS and equivalence, have not run on run9, so the IR drop is still
-run6's. A newer run replaces the tables marked with a run.
+slack, power and IR drop from the sign-off runs on that database
+(``runs/run9.rst``, ``runs/run9_release.txt``), and the model arcs from its
+views. Sign-off fails on two clock items, listed under Known weaknesses. A
+newer run replaces the tables marked with a run.
 
 Clocks
 ------
@@ -379,12 +378,9 @@ The static IR drop is analysed with each 64x256 macro at 4 mW and each
 64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
 static drop on each rail, and the block's drop and yours add.
 
-The IR figures below are run6's. Run9's power grid is the same as run6's
-(``flow/pdn.tcl`` and the M7 straps of the abstract are unchanged), and its
-workload power is within 0.2 mW of run6's 68.9 mW, but its IR drop has not
-been analysed.
+The IR figures below are from the release run on run9, and equal run6's.
 
-.. list-table:: Supply figures, IR drop of run6 and power of run9
+.. list-table:: Supply figures of run9
    :header-rows: 1
 
    * - Figure
@@ -527,9 +523,14 @@ threshold-voltage balance brought it to 68.3 ps (the ECO's log). The
 measured skew with the SRAM clock pins is 77.8 ps at FF, 2.2 ps inside the
 limit.
 
-The IR drop of run6 leaves almost none of the budget to the top-level grid
-(see Power). The cell count, 55,858 logic cells in run9 against about 50,000
-planned, is open in ``signoff/pending``. Run9's tree step added 1,880 hold
+The IR drop of run9 leaves almost none of the budget to the top-level grid
+(see Power). Two clock items of sign-off fail on run9 and are open in
+``signoff/pending``. Two ``core_clk`` port registers
+(``u_window.hold_slots[508]`` is the worst) are clocked up to 64.9 ps after
+the mean at FF, against 44.4 ps, so their port budget is tighter than the
+table above by up to 20 ps. Twelve storage clock pins have up to 65.7 ps of
+slew at TT, against 60 ps. The specification now gives the placed size as
+55,858 logic cells by class. Run9's tree step added 1,880 hold
 delay cells, 598 of them on scan inputs, and its final database holds 2,317
 hold cells in all. The ``cfg_clk`` offset window was read in one OpenSTA
 session for each corner and is not a sign-off check.
