@@ -404,3 +404,32 @@ What failed or went unchecked
   against 2,388, but left setup at -62.7 ps there.
 * Every figure that touches the SRAMs rests on their typical-only views and
   is an estimate.
+
+Release run
+-----------
+
+The committed views were renewed from run9 (4de8c49) and ``runs/signoff.csv``
+from the record run above (a7d5002). ``signoff run signoff/rxll.toml
+--release -j 8`` then ran every check in a clone of a7d5002 on a copy of
+run9's build folder (``runs/run9_release.txt``)::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 154 s
+    PASS  lvs          7 of 7 items passed, 233 s
+    PASS  ir           2 of 2 items passed, 805 s
+    FAIL  clocks       23 of 28 items passed, 843 s
+            fail port_skew/func/SS/core_clk: 0.050419 ns (at most 0.044445), u_window.hold_slots[508]$_DFF_P_/CLK at 0.3318, mean 0.2813; 2 of 410 port registers over
+            fail slew/func/TT: 65.671 ps (at most 60), u_eb_a.entry[6].data[105]$_DFF_P_/CLK; 12 of 9252 pins over
+    PASS  drc          3 of 3 items passed, 848 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rxll (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, faults
+
+Both clock items passed on run6 (port skew at most 19.9 ps, clock slew 45.9
+ps at TT), so both came with run9's bands and placement. The late port
+registers hang below the ``u_window.hold_clk`` branch that the router
+detours into the ``u_pay2``-``u_pay3`` channel, which the ECO's Vt balance
+had already made SLVT, and the worst slew pin is a storage flop of elastic
+buffer A. Both are listed in ``signoff/pending``. The release run allows no
+open item, so release 1.0 is not made. The record run's figures were
+compared and passed (``record``), and the committed views equal the rebuilt
+ones (``rebuilt``).
