@@ -25,7 +25,7 @@ gives each target against run9, the flow at commit b2a66ff built by
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in `signoff run` on run5 (RTL unchanged since) |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the release run on run9 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
 | Bench runs | all pass | all, on the RTL and both netlists of run9 (gatesim) | release run on run9, `runs/run9_release.txt` |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
