@@ -1,7 +1,7 @@
 # RXLL routed timing ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_eco_tree.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 

@@ -26,10 +26,13 @@ proc read_markers {report} {
   return $markers
 }
 
+# The tree session (flow/eco_tree.tcl), which starts the ECO and deletes both ECO reports of an
+# earlier run, also routes again when it edits the tree; the newest report holds the markers left.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set eco_report $::env(REPORTS_DIR)/5_6_eco_drc.rpt
 if {![file exists $report]} { error "ECO reroute: no router report $report" }
-if {[file exists $eco_report] && [file mtime $eco_report] >= [file mtime $report]} { set report $eco_report }
+foreach eco_report [list $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt] {
+  if {[file exists $eco_report] && [file mtime $eco_report] >= [file mtime $report]} { set report $eco_report }
+}
 set markers [read_markers $report]
 puts "ECO reroute: [llength $markers] markers in $report"
 if {![llength $markers]} {
