@@ -109,7 +109,6 @@ namespace eval eco_tree {
     lappend edits $line
     puts "ECO tree: $line"
   }
-}
 
   # The clock nets from the named clocks' ports down through buffers and clock gates, root first
   proc clock_nets {clocks} {
