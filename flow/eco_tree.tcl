@@ -175,6 +175,8 @@ namespace eval eco_tree {
     variable trunk_clocks
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
+    # The arrivals are read off the timing graph, which a search must fill first
+    sta::worst_slack_cmd max
     foreach net [clock_nets $trunk_clocks] {
       set driver [driver_of $net]
       if {$driver eq "NULL"} continue
@@ -304,7 +306,11 @@ namespace eval eco_tree {
       if {$input eq "NULL"} { error "ECO tree: [$inst getName] has no input net" }
       incr count
       set twin [odb::dbInst_create $block $master eco_leaf_$count]
-      if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $twin }
+      # The new driver joins the region of the loads it takes (an elastic-buffer band). Outside
+      # it, the legalizer put run12's first new driver 5.6 um north of its place, above the band.
+      set group [[[lindex $moving 0 0] getInst] getGroup]
+      if {$group eq "NULL"} { set group [$inst getGroup] }
+      if {$group ne "NULL"} { $group addInst $twin }
       set twin_net [odb::dbNet_create $block eco_leaf_net_$count]
       $twin_net setSigType CLOCK
       [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
