@@ -20,9 +20,13 @@
 #    second driver of the same cell beside its far loads, fed by the same net, which takes those
 #    loads over; both halves are then clocked no later than before.
 #
-# Only the moved and new cells are legalized, and only the wires of their nets are routed again.
-# The session writes 5_3_eco_tree.odb, which the rest of the ECO reads; a tree without either
-# fault passes through unchanged. The edits are listed in reports/.../5_3_eco_tree.txt.
+# This session finds the faults on the extracted wires and writes the edits to
+# results/.../5_3_eco_tree_edits.txt and reports/.../5_3_eco_tree.txt. A second session
+# (flow/eco_tree_apply.tcl) makes them on a database that was never extracted, since extraction
+# rewrites the wires it reads and the router then saw 1.28 million markers (run12's first try).
+# There, only the moved and new cells are legalized, and only the wires of their nets are routed
+# again. It writes 5_3_eco_tree.odb, which the rest of the ECO reads; a tree without either fault
+# passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # Clock-pin slew is judged at the typical corner, so it is loaded beside the flow's two.
@@ -32,8 +36,6 @@ if {$::env(TYP_LIB_FILES) eq $::env(SLOW_LIB_FILES)} {
   error "ECO tree: no slow-corner library name holds _SS_, so no typical library was found"
 }
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-# The router reports of an earlier ECO would otherwise be read as this one's (flow/eco_reroute.tcl)
-file delete -force $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,8 +51,7 @@ namespace eval eco_tree {
   # The specification holds register clock pins to 60 ps at typical; 5 ps are kept in hand.
   variable pin_slew_ps 55.0
   variable edits {}
-  variable touched {}
-  variable moved {}
+  variable edits_out {}
 
   proc ps {value} { return [expr {$value * 1e12}] }
 
@@ -97,11 +98,6 @@ namespace eval eco_tree {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
     }
     return 1
-  }
-
-  proc touch {net} {
-    variable touched
-    if {$net ni $touched} { lappend touched $net }
   }
 
   proc note {line} {
@@ -153,15 +149,10 @@ namespace eval eco_tree {
     return $loads
   }
 
-  # Move a cell's centre to (x, y) in microns and leave it for legalization
+  # Record a move of a cell's centre to (x, y) in microns
   proc place_at {inst x y} {
-    variable moved
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set master [$inst getMaster]
-    $inst setLocation [expr {int(round($x * $dbu - [$master getWidth] / 2.0))}] \
-      [expr {int(round($y * $dbu - [$master getHeight] / 2.0))}]
-    $inst setPlacementStatus PLACED
-    if {$inst ni $moved} { lappend moved $inst }
+    variable edits_out
+    lappend edits_out [list move [$inst getName] [format %.3f $x] [format %.3f $y]]
   }
 
   proc median {values} {
@@ -209,9 +200,6 @@ namespace eval eco_tree {
         if {![$iterm isInputSignal] || ![is_dummy $load]} continue
         set step [expr {$step + [[$load getMaster] getWidth] / double($dbu)}]
         place_at $load [expr {$x + $step}] $y
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { touch [$iterm getNet] }
       }
       incr count
       note [format "%s: %.1f ps of wire to %s at the slow corner; driver %s moved from (%.1f, %.1f) to (%.1f, %.1f) among its %d loads" \
@@ -305,25 +293,14 @@ namespace eval eco_tree {
       }
       if {$input eq "NULL"} { error "ECO tree: [$inst getName] has no input net" }
       incr count
-      set twin [odb::dbInst_create $block $master eco_leaf_$count]
-      # The new driver joins the region of the loads it takes (an elastic-buffer band). Outside
-      # it, the legalizer put run12's first new driver 5.6 um north of its place, above the band.
-      set group [[[lindex $moving 0 0] getInst] getGroup]
-      if {$group eq "NULL"} { set group [$inst getGroup] }
-      if {$group ne "NULL"} { $group addInst $twin }
-      set twin_net [odb::dbNet_create $block eco_leaf_net_$count]
-      $twin_net setSigType CLOCK
-      [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
-      [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+      set moved_pins {}
       foreach load $moving {
         set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $twin_net
+        lappend moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
-      place_at $twin $x $y
-      touch [$input getNet]
-      touch $net
-      touch $twin_net
+      variable edits_out
+      lappend edits_out [list split [$inst getName] eco_leaf_$count eco_leaf_net_$count \
+        [format %.3f $x] [format %.3f $y] $moved_pins]
       note [format "%s: %d register clock pins over %.0f ps at typical, worst %s at %.1f ps; %d of %d loads moved to eco_leaf_%d (%s) at (%.1f, %.1f), fed from %s" \
         [$net getName] [llength $pins] $pin_slew_ps {*}$worst [llength $moving] [llength $loads] $count [$master getName] $x $y [[$input getNet] getName]]
     }
@@ -339,81 +316,16 @@ write_spef $spef
 foreach corner {slow fast typ} { read_spef -corner $corner $spef }
 file delete $spef
 
-# Find the faults and edit the netlist, keeping every other cell where it is
-remove_fillers
-set status {}
-foreach inst [$block getInsts] {
-  dict set status $inst [list [$inst getPlacementStatus] [$inst getLocation]]
-}
-global_route -start_incremental
+# Find the faults
 set detours [eco_tree::mend_detours]
 set slews [eco_tree::mend_slews]
-puts "ECO tree: $detours trunk drivers moved, $slews leaf drivers added"
+puts "ECO tree: $detours trunk drivers to move, $slews leaf drivers to add"
 
 set report [open $::env(REPORTS_DIR)/5_3_eco_tree.txt w]
 puts $report "# ECO tree edits (flow/eco_tree.tcl): $detours trunk drivers moved, $slews leaf drivers added"
 foreach line $eco_tree::edits { puts $report $line }
 close $report
-
-if {$detours + $slews} {
-  # Legalize the moved and new cells alone
-  dict for {inst state} $status {
-    if {$inst in $eco_tree::moved} continue
-    set placement [lindex $state 0]
-    if {$placement ne "NONE" && $placement ne "UNPLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  set shifted 0
-  dict for {inst state} $status {
-    lassign $state placement location
-    if {$inst in $eco_tree::moved} continue
-    if {$placement ne "NONE" && $placement ne "UNPLACED"} { $inst setPlacementStatus $placement }
-    if {[$inst getLocation] ne $location} { incr shifted }
-  }
-  if {$shifted} { error "ECO tree: $shifted other cells moved in legalization" }
-  foreach inst $eco_tree::moved {
-    puts [format "ECO tree: %s legalized at (%.2f, %.2f)" [$inst getName] \
-      [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
-  }
-
-  # Route the touched nets again
-  foreach net $eco_tree::touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt -droute_end_iter 64 -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Check that every signal net is routed
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    puts "ECO tree: net [$net getName] has no wire"
-    incr unrouted
-  }
-}
-if {$unrouted} { error "ECO tree: $unrouted nets have no wire" }
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco_tree.odb
-
-# The result on the new wires, for the record
-if {$detours + $slews} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_3_eco_tree_out.spef
-  write_spef $spef
-  foreach corner {slow fast typ} { read_spef -corner $corner $spef }
-  file delete $spef
-  set left 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[llength [get_property $pin clocks]] == 0} continue
-    if {[eco_tree::slew [get_full_name $pin] typ] > $eco_tree::pin_slew_ps} { incr left }
-  }
-  puts "ECO tree: $left register clock pins left over $eco_tree::pin_slew_ps ps at typical"
-  foreach corner {slow fast} {
-    puts [format "ECO tree: %s setup %.1f ps, hold %.1f ps" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-  }
-}
+set out [open $::env(RESULTS_DIR)/5_3_eco_tree_edits.txt w]
+puts $out "# Generated by flow/eco_tree.tcl; applied by flow/eco_tree_apply.tcl"
+foreach edit $eco_tree::edits_out { puts $out $edit }
+close $out
