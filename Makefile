@@ -95,10 +95,12 @@ update-views:
 
 # Sign-off, then the checks that signoff does not make
 # The views come first, since sign-off compares the committed ones with them. The own checks run
-# whatever the verdict, and the target fails if any step failed.
+# whatever the verdict, and the target fails if any step failed. SIGNOFF_ARGS passes --record or
+# --release to the sign-off run.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; $(MAKE) views || status=1; \
-	signoff run signoff/rxll.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/rxll.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: xcheck scan measure classes

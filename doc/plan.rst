@@ -820,6 +820,29 @@ routed database (a probe at a window of 8 ps) this took the skew from 113 ps
 to 75 ps with 146 swaps; in run4 from 113.8 ps to 79.7 ps, and in run5 from
 111.7 ps to 64.0 ps.
 
+Most of that gap was not the estimate but a few detours. The global router
+took four ``core_clk`` trunk nets whose drivers stood at ``u_pay2``'s west
+edge round the macro's south side to their loads in the ``u_pay2``-``u_pay3``
+pin channel, up to 170 um of wire and 94 ps of wire delay where the estimate
+had a straight line over the macro (run9: 101.2 ps of routed skew). The ECO
+therefore starts with a session of its own (``flow/eco_tree.tcl``, edits by
+``flow/eco_tree_apply.tcl``): a ``core_clk`` trunk net whose wire to a load
+passes 30 ps at the slow corner has its driver, and the driver's dummy
+loads, moved to the median of its loads, so that the long wire carries one
+pin. In run12 it moved four drivers, three of them into the channel, and the
+routed tree read 57.5 ps of skew at SS before the threshold-voltage balance
+(``ECO clock, pass 1``), and 31.2 ps after it. One of the four,
+``clkbuf_4_14_0_core_clk_regs``, has two of its three loads west of
+``u_pay2``, so the median kept it there and its wire to ``u_pay3``'s SRAM
+clock buffer still goes round.
+
+The same session gives a register leaf whose clock pins pass 55 ps of slew at
+typical a second driver of the same cell, fed by the same net, beside the
+loads that lie farther from the first. Run9's leaf of elastic buffer A's
+entry 6 spread 27 flops over 20 um from a driver at its north-east corner and
+read 65.7 ps; in run12 it was split 13 and 14, and the worst register clock
+pin of the block read 48.5 ps at TT.
+
 Leaves are split at the widest gap between their registers, in x or in y;
 run4 split them at the median in x, which left one leaf with registers on
 both sides of ``u_pay2``, 50 ps apart on the routed wires and 161 ps of

@@ -105,13 +105,20 @@ Known weaknesses:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
 | `make update-views` | copies the text views (LEF, both Liberty models, both SDCs, the pin table) into `views/`, which sign-off compares with `build/rxll/views` |
-| `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts (reset X check, scan shift, `measure.py`, `make classes`) |
+| `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts (reset X check, scan shift, `measure.py`, `make classes`); `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
 | `make classes` | placed cells and hold cells by class at the tree step, after global route and in the final database (`scripts/cell_classes.tcl`) |
 | `make hold-gap` | estimated against routed clock arrival and FF hold slack, and the hold margin they give (`scripts/hold_gap`) |
 | `make picture` | the placement picture coloured by unit (`scripts/unit_picture.py`) |
 
-The `eco` stage extracts the routed database and changes only threshold
-voltages, which keep every cell's outline, pins and wires: first the core
+The `eco` stage first mends the clock tree where only the routed wires show
+a fault (`flow/eco_tree.tcl` finds, `flow/eco_tree_apply.tcl` edits): a
+`core_clk` trunk net whose wire to a load passes 30 ps at the slow corner,
+which is a detour round a macro, has its driver and the driver's dummy loads
+moved to the median of its loads, and a register leaf whose clock pins pass
+55 ps of slew at typical gets a second driver of the same cell beside its far
+loads. Only the moved and new cells are legalized and only their nets are
+routed again. The stage then extracts the routed database and changes only
+threshold voltages, which keep every cell's outline, pins and wires: first the core
 clock tree's buffers, a subtree whose registers all lie late or early at the
 slow corner moving to a faster or slower Vt (`flow/eco_clock.tcl`), then the
 cells of setup misses (faster), of hold misses under 5 ps (slower) and the
