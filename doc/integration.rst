@@ -34,13 +34,14 @@ specification.
    * - ``rxll_pins.csv``
      - pin order, one row for each pin
 
-Figures on this page come from run9, the ``make signoff`` run from a clean
-checkout with the flow of commit b2a66ff, recorded in ``runs/run9.rst``. The
-clock and lane figures are from ``make measure`` on its final database, the
-slack, power and IR drop from the sign-off runs on that database
-(``runs/run9.rst``, ``runs/run9_release.txt``), and the model arcs from its
-views. Sign-off fails on two clock items, listed under Known weaknesses. A
-newer run replaces the tables marked with a run.
+Figures on this page come from run13, recorded in ``runs/run13.rst``: run9's
+database up to routing (``make signoff`` from a clean checkout, flow
+4496726), with the ECO and final stages run again at the flow of commit
+c836d10. The clock and lane figures are from ``make measure`` on its final
+database with the sign-off parasitics, the slack, power and IR drop from its
+sign-off run, and the model arcs from its views. The abstract LEF and the
+pin table are the same as run9's. A newer run replaces the tables marked
+with a run.
 
 Clocks
 ------
@@ -75,19 +76,19 @@ both rising edges at time zero at the pins (``-waveform {0 888.9}`` in
 balanced to the mean of the core tree. An offset between the two pins adds
 to one side of every path between the domains, so you must keep the
 ``cfg_clk`` rising edge within the window in the table below. Note that the
-window is the slack of those paths in run9 and holds no margin of its own.
+window is the slack of those paths in run13 and holds no margin of its own.
 
 At the PHY pins of each half, data and valid change only from 160 ps to
 470 ps after the rising edge of that half's forwarded clock, and are
 captured on the next edge. The window applies at the block's pins, so any
 skew that the top-level wiring adds between a forwarded clock and its lanes
-comes out of it. In run9 the least hold slack over the lanes is 53.8 ps
-(lane ``A9`` at SS) and the least setup slack 351.6 ps (the valid of half A
+comes out of it. In run13 the least hold slack over the lanes is 53.9 ps
+(lane ``A9`` at SS) and the least setup slack 351.5 ps (the valid of half A
 at SS). A lane can therefore change at most 53 ps before the window opens,
 or end at most 351 ps after it closes. The window is the same for every lane,
 so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
 
-.. list-table:: Clock figures of run9
+.. list-table:: Clock figures of run13
    :header-rows: 1
 
    * - Figure
@@ -95,54 +96,54 @@ so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
      - FF
      - Limit
    * - ``core_clk`` insertion, largest (ps)
-     - 332.3
-     - 229.4
+     - 294.7
+     - 179.5
      - 350
    * - ``core_clk`` insertion, mean (ps)
-     - 281.3
-     - 164.0
+     - 278.1
+     - 161.3
      -
    * - ``core_clk`` skew, SRAM clock pins included (ps)
-     - 69.1
-     - 77.8
+     - 31.2
+     - 27.9
      - 80
    * - ``cfg_clk`` mean insertion less ``core_clk`` mean (ps)
-     - 9.5
-     - 5.7
+     - 12.8
+     - 8.3
      - 40
    * - ``cfg_clk`` at its pin after ``core_clk``, largest (ps)
-     - 77.1
-     - 27.5
+     - 72.1
+     - 25.7
      -
    * - ``cfg_clk`` at its pin before ``core_clk``, largest (ps)
-     - 93.1
-     - 39.6
+     - 97.6
+     - 42.1
      -
    * - ``rx_fclk_a`` / ``rx_fclk_b`` insertion to capture flops, largest (ps)
-     - 105.5 / 104.2
-     - 60.3 / 59.9
+     - 105.3 / 104.2
+     - 60.2 / 59.9
      - 120
    * - Capture arrival spread, worst lane, half A / half B (ps)
      - 0.8 / 1.1
      - 0.9 / 1.2
      - 20
    * - Capture arrival spread across a half, A / B (ps)
-     - 5.8 / 3.9
+     - 5.7 / 3.9
      - 5.1 / 4.3
      - 50
 
 The insertion and spread rows are from ``scripts/measure/measure.py`` on
-run9's final database with the sign-off parasitics (``runs/run9_measure.csv``).
+run13's final database with the sign-off parasitics (``runs/run13_measure.csv``).
 Each arrival includes the delay of the driving buffer that the constraints
 put on the clock pin, about 12 ps. The two ``cfg_clk`` offset rows are the
-worst slack of the paths between the two domains, read with OpenSTA on run9's
+worst slack of the paths between the two domains, read with OpenSTA on run13's
 final database and sign-off parasitics, in one session for each corner, with
 ``constraints/rxll_func.sdc``, propagated clocks and on-chip variation as in
 sign-off. A late ``cfg_clk`` is limited by hold from ``core_clk`` into the
 register block (``u_regs.s_axi_rdata[2]``), and an early one by hold from
-``cfg_clk`` into ``u_regs.x20``. Both limits are tightest at FF, so
-``cfg_clk`` may reach its pin up to 27.5 ps after or 39.6 ps before the
-``core_clk`` edge.
+``cfg_clk`` into ``u_regs.x20`` (at FF; ``u_regs.counter[27]`` at SS). Both
+limits are tightest at FF, so ``cfg_clk`` may reach its pin up to 25.7 ps
+after or 42.1 ps before the ``core_clk`` edge.
 
 Resets
 ------
@@ -233,7 +234,7 @@ clock pin. Your timer combines these with the neighbours' arcs and your own
 clock tree. The models were written without the port driving cells, so
 nothing outside the block is counted twice.
 
-.. list-table:: Worst arcs of run9's timing models (ps, outputs at 4 fF)
+.. list-table:: Worst arcs of run13's timing models (ps, outputs at 4 fF)
    :header-rows: 1
 
    * - Ports
@@ -241,41 +242,41 @@ nothing outside the block is counted twice.
      - Hold, slow / fast
      - Clock to output, slow largest / fast smallest
    * - ``phy_a_*``
-     - 25.5 / 5.7
-     - 79.4 / 50.3
+     - 25.6 / 5.8
+     - 79.3 / 50.3
      -
    * - ``phy_b_*``
      - 9.0 / -3.2
      - 78.7 / 50.5
      -
    * - ``pl_*``
-     - 1.6 / -29.0
-     - 98.9 / 80.8
-     - 442.5 / 206.4
+     - 1.2 / -29.4
+     - 99.3 / 81.1
+     - 442.8 / 206.4
    * - ``tl_*``
-     - 75.2 / 45.1
-     - 167.7 / 94.8
-     - 567.9 / 215.5
+     - 80.6 / 46.7
+     - 167.4 / 95.4
+     - 568.5 / 217.7
    * - ``s_axi_*``
-     - 325.0 / 155.0
-     - 209.7 / 126.7
-     - 490.4 / 231.8
+     - 325.1 / 155.0
+     - 209.6 / 126.7
+     - 490.3 / 231.8
 
-.. list-table:: Clock-tree arcs of run9's timing models, rising edge (ps)
+.. list-table:: Clock-tree arcs of run13's timing models, rising edge (ps)
    :header-rows: 1
 
    * - Clock pin
      - Slow, smallest / largest
      - Fast, smallest / largest
    * - ``core_clk``
-     - 227.0 / 306.2
-     - 136.7 / 222.6
+     - 227.2 / 264.6
+     - 136.7 / 169.9
    * - ``cfg_clk``
      - 279.1 / 289.2
-     - 163.8 / 169.7
+     - 163.7 / 169.7
    * - ``rx_fclk_a``
-     - 81.9 / 169.7
-     - 47.5 / 101.7
+     - 81.8 / 169.7
+     - 47.4 / 98.0
    * - ``rx_fclk_b``
      - 83.6 / 166.8
      - 48.3 / 102.3
@@ -294,7 +295,7 @@ on M5, and west and east pins 0.192 x 0.024 um on M4. The full list is the
 pin-order file ``views/rxll_pins.csv``, which ``make views`` writes from the
 final database.
 
-.. list-table:: Pins of run9's final database
+.. list-table:: Pins of run13's final database (as run9's)
    :header-rows: 1
 
    * - Interface
@@ -378,9 +379,10 @@ The static IR drop is analysed with each 64x256 macro at 4 mW and each
 64x28 macro at 1 mW. The limit of 2.5% is the chip's whole budget for
 static drop on each rail, and the block's drop and yours add.
 
-The IR figures below are from the release run on run9, and equal run6's.
+The IR figures below are from the sign-off run on run13, and equal run9's
+and run6's.
 
-.. list-table:: Supply figures of run9
+.. list-table:: Supply figures of run13
    :header-rows: 1
 
    * - Figure
@@ -448,7 +450,7 @@ Scan is full, with 21 chains, each inside one clock domain. Shift runs at
      - 102
      - ``scan_in[20]``, ``scan_out[20]``
 
-The chain lengths are those of run9 (``scan_chains.txt`` in the build's
+The chain lengths are those of run9 and run13 (``scan_chains.txt`` in the build's
 reports). ``scan_en`` selects the scan input of every flop and enables every
 clock gate. ``test_mode`` bypasses the four reset synchronizers, whose flops
 are on no chain, so the reset pins drive each domain directly. In functional
@@ -458,7 +460,7 @@ when the chain holds an odd count of inversions.
 
 ``make scan`` shifts a random pattern through every chain of the final
 netlist in Icarus Verilog, one clock domain at a time with the other clocks
-held low. It passed on run9.
+held low. It passed on run13.
 
 Lane table
 ----------
@@ -468,8 +470,8 @@ from its ``phy_`` pins to its 16 capture flops, and the spread of clock
 arrival over those flops. Each limit is 0 ps for slack and 20 ps for the
 spread. The valid flops have no spread of their own.
 
-.. csv-table:: Lanes of run9 at SS and FF (``runs/run9_lanes.csv``)
-   :file: ../runs/run9_lanes.csv
+.. csv-table:: Lanes of run13 at SS and FF (``runs/run13_lanes.csv``)
+   :file: ../runs/run13_lanes.csv
    :header-rows: 1
 
 Every lane is inside its budget at both corners.
@@ -483,54 +485,52 @@ the paths into and out of the macros, the SRAM clock pins in the core skew,
 the power and the IR drop.
 
 The block is handed off with the hold and setup margins that the
-specification states (RXLL specification, Hand-off margins). Run9 meets
-both at every endpoint, the SRAM inputs included, after its ECO has mended
-hold at FF.
+specification states (RXLL specification, Hand-off margins). Run13 meets
+both at every endpoint, the SRAM inputs included, after its ECO and the
+final stage's hold pass have mended hold at FF.
 
-.. list-table:: Margins of run9
+.. list-table:: Margins of run13
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - ``func`` setup, SS
-     - +5.5 ps
-     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[22]``
+     - +5.0 ps
+     - ``u_flit_assembly.asm_port`` to ``u_fec.u_crc.s_crc[6]``
    * - ``func`` hold, FF
-     - +6.1 ps
-     - ``u_capture_a.lane[2].data_q[2]`` to ``u_eb_a.entry[9].data[34]``,
-       and +8.3 ps from ``u_fec.c_flit[27]`` into ``u_window.u_tag1`` (an
-       estimate)
+     - +5.7 ps
+     - ``u_window.hold_slots[494]`` into ``u_window.u_pay3`` (an estimate,
+       the SRAM's view being typical only), and +6.0 ps from
+       ``u_capture_a.lane[2].data_q[2]`` to ``u_eb_a.entry[9].data[34]``
    * - ``func`` hold under 5 ps, FF
      - no endpoint
-     - 97 endpoints are under 10 ps
+     -
    * - ``shift`` setup, SS
-     - +206.0 ps
+     - +205.9 ps
      - ``u_eb_b.entry[4].sof_q`` to ``u_flit_assembly.flit_b[575]``
    * - Output hold, FF
-     - +31.7 ps
+     - +34.6 ps
      - ``u_msg_out.pl_msg_data[37]`` to ``pl_msg_data[37]``
 
 If your flat timing of the block reads hold lower than sign-off, these
 endpoints fail first.
 
 The capture-to-storage paths of the elastic buffers carry 294 hold cells in
-run9's final database (``make classes``), because the storage flops are
+run13's final database (``make classes``), because the storage flops are
 clocked about 43 ps after the capture flops at FF. That offset was measured
-on the tree of an experiment before run9 (``runs/run9.rst``). In run9 the
-routed core tree read 101.2 ps of skew at SS before the ECO's
-threshold-voltage balance brought it to 68.3 ps (the ECO's log). The
-measured skew with the SRAM clock pins is 77.8 ps at FF, 2.2 ps inside the
-limit.
+on the tree of an experiment before run9 (``runs/run9.rst``).
 
-The IR drop of run9 leaves almost none of the budget to the top-level grid
-(see Power). Two clock items of sign-off fail on run9 and are open in
-``signoff/pending``. Two ``core_clk`` port registers
-(``u_window.hold_slots[508]`` is the worst) are clocked up to 64.9 ps after
-the mean at FF, against 44.4 ps, so their port budget is tighter than the
-table above by up to 20 ps. Twelve storage clock pins have up to 65.7 ps of
-slew at TT, against 60 ps. The specification now gives the placed size as
-55,858 logic cells by class. Run9's tree step added 1,880 hold
-delay cells, 598 of them on scan inputs, and its final database holds 2,317
-hold cells in all. The ``cfg_clk`` offset window was read in one OpenSTA
-session for each corner and is not a sign-off check.
+The core tree is balanced at the tree step on estimated wires, and the router
+then took four trunk nets round ``u_pay2`` to their loads in the
+``u_pay2``-``u_pay3`` channel. The ECO's first session moves such drivers to
+their loads (``runs/run13.rst``): the routed core tree read 57.5 ps of skew at
+SS before the ECO's threshold-voltage balance, against 101.2 ps in run9, and
+31.2 ps after it. One of the four, which feeds ``u_pay3``'s SRAM clock
+buffer, is not mended, and ``u_pay3``'s write data carry the block's worst
+FF hold (+5.7 ps, an estimate).
+
+The IR drop leaves almost none of the budget to the top-level grid (see
+Power). The specification gives the placed size as about 56,000 logic cells
+by class; run13 holds 55,859. The ``cfg_clk`` offset window was read in one
+OpenSTA session for each corner and is not a sign-off check.

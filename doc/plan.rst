@@ -679,7 +679,7 @@ The requirements plan about 50,000 placed instances. The synthesized
 netlist of the frozen RTL, at the least working elastic-buffer depth of 10
 entries, has 50,773 cells, and the layout adds placement repair, three clock
 trees and hold delay cells to it. The planned size is therefore about 56,000
-logic cells, as run9's final database holds them (``make classes``):
+logic cells, as run13's final database holds them (``make classes``):
 
 .. list-table::
    :header-rows: 1
@@ -694,10 +694,10 @@ logic cells, as run9's final database holds them (``make classes``):
      - 852
    * - Hold delay cells and buffers
      - 2,317
-   * - ECO buffers
-     - 2
+   * - ECO buffers and the ECO's leaf clock driver
+     - 3
    * - Logic cells, placed instances
-     - 55,858
+     - 55,859
    * - Tap cells
      - 2,863
 

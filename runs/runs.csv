@@ -34,3 +34,6 @@ run9-cts,27a0b29 (flow 4496726),4_cts,21.4,,10.3,,,25377,make signoff from a cle
 run9-grt,27a0b29 (flow 4496726),5_1_grt,10.3,,10.9,0,,25377,450 hold buffers at global route; 55856 logic cells
 run9-route,27a0b29 (flow 4496726),5_route,-28.3,,1.8,0,1,25377,own extraction; detailed route 64 iterations with one M3 marker at u_pay2's edge; routed core skew 101.2 ps SS
 run9-final,27a0b29 (flow b2a66ff),6_final (GDS),5.5,0,6.1,0,0,25377,sign-off figures; 228 clock Vt swaps (skew 68.3 ps); marker rerouted by eco_reroute.tcl; 55858 logic cells; see runs/run9.rst
+run12-tree,27a0b29 (flow cae70d3; stages to route from run9),5_3_eco_tree,-28.2,,0.4,0,1,25377,ECO tree session: 4 core_clk trunk drivers moved (3 into the u_pay2-u_pay3 channel) and 1 leaf driver added; routed core skew 57.5 ps SS before the Vt balance (run9 101.2); worst clock-pin slew 48.5 ps TT
+run12-final,27a0b29 (flow cae70d3),6_final (GDS),5.1,0,4.6,0,0,25377,ECO figures after the buffer session; FF hold 4.6 ps under the 5 ps hand-off margin; not signed off
+run13-final,27a0b29 (flow c836d10),6_final (GDS),5.0,0,5.7,0,0,25377,sign-off figures; final-stage hold pass swapped 6 cells; port skew 18.2 ps FF; clock slew 48.5 ps TT; 55859 logic cells; see runs/run13.rst
