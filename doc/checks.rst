@@ -479,6 +479,43 @@ without an error, and the annotation check stops the routed session::
       43831 loaded nets have no parasitics in the SPEF, first at cfg_clk
     HOLD GAP FAIL
 
+ECO tree session and final hold pass
+------------------------------------
+
+The flow's sessions that edit the routed database stop on what they cannot
+read or would break, so that a bad edit never reaches the GDS.
+
+``flow/eco_tree.tcl`` stops when no slow-corner library name holds ``_SS_``
+(no typical library can then be named), when a clock-pin slew does not read
+as a number, and when a leaf over the slew limit has a driver other than a
+buffer or fewer than four loads. ``flow/eco_tree_apply.tcl`` stops on a line
+of the edit list that is neither ``move`` nor ``split``, on an instance that
+does not exist, on a pin that is not a load of the driver it is to leave,
+when legalization moves any cell other than the moved and new ones, and when
+a signal net is left without a wire. ``flow/final_hold.tcl`` stops when setup
+is already missed at SS, when a cell is added, removed or changes its
+outline, and when a signal net has lost its wire.
+
+Seen to fail, each on a copy of run12's build folder:
+
+* an edit list with the line ``bogus clkbuf_4_14_0_core_clk_regs 1 2``::
+
+    Error: eco_tree_apply.tcl, 30 ECO tree apply: unread line in the edit list: bogus clkbuf_4_14_0_core_clk_regs 1 2
+
+* an edit list that splits ``u_eb_a_entry_6_leaf_4`` and hands the new
+  driver that buffer's own input pin::
+
+    Error: eco_tree_apply.tcl, 112 ECO tree apply: u_eb_a_entry_6_leaf_4/A is not a load of u_eb_a_entry_6_leaf_4
+
+* a copy of run12's ``6_1_fill.odb`` with the wire of ``pay3_rdata[223]``
+  taken up (a scratch session, not in the flow), through
+  ``flow/final_extract.tcl`` and ``flow/final_hold.tcl``::
+
+    Error: final_hold.tcl, 102 Final hold: 1 nets lost their wires
+
+The other stops of the three sessions have not been seen to fail on a bad
+input.
+
 Mutant survivors
 ----------------
 

@@ -373,3 +373,24 @@ What failed or went unchecked
 * The storage clock of each elastic buffer is still later than the capture
   flops (about 43 ps at FF), as in run9.
 * Every figure that touches the SRAMs rests on their typical-only views.
+
+Release run
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a clean clone of
+commit a22edf1, on a copy of run13's build folder, in which every flow stage
+was up to date (``runs/run13_release.txt``). ``make views`` rebuilt the
+views, and their checks passed; the sign-off run ended::
+
+    PASS  clocks       28 of 28 items passed, 620 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rxll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the own checks after it passed: the reset X check (143,344 checks in
+six phases, none unknown), the scan shift through all 21 chains on the
+final netlist, ``measure.py`` on the sign-off parasitics with the figures
+above, and ``make classes``. ``rebuilt`` compared the committed views of
+8261e50 with those rebuilt in the run, and ``record`` compared the figures
+with ``runs/signoff.csv`` of the record run. Commit a22edf1 carries the tag
+``v1.0``.

@@ -37,3 +37,4 @@ run9-final,27a0b29 (flow b2a66ff),6_final (GDS),5.5,0,6.1,0,0,25377,sign-off fig
 run12-tree,27a0b29 (flow cae70d3; stages to route from run9),5_3_eco_tree,-28.2,,0.4,0,1,25377,ECO tree session: 4 core_clk trunk drivers moved (3 into the u_pay2-u_pay3 channel) and 1 leaf driver added; routed core skew 57.5 ps SS before the Vt balance (run9 101.2); worst clock-pin slew 48.5 ps TT
 run12-final,27a0b29 (flow cae70d3),6_final (GDS),5.1,0,4.6,0,0,25377,ECO figures after the buffer session; FF hold 4.6 ps under the 5 ps hand-off margin; not signed off
 run13-final,27a0b29 (flow c836d10),6_final (GDS),5.0,0,5.7,0,0,25377,sign-off figures; final-stage hold pass swapped 6 cells; port skew 18.2 ps FF; clock slew 48.5 ps TT; 55859 logic cells; see runs/run13.rst
+run13-release,27a0b29 (flow c836d10; commit a22edf1),6_final (GDS),5.0,0,5.7,0,0,25377,make signoff SIGNOFF_ARGS=--release in a clean clone on a copy of run13: SIGNOFF PASS (30 checks); own checks pass; tag v1.0

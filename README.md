@@ -16,10 +16,11 @@ SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
-**Status: signed off at run13; release 1.0 pending its release run.** Run13's
-sign-off run passed every check (`runs/run13.rst`; the two `clocks` items
-that failed run9's release run are met and their rows are gone from
-`signoff/pending`, which is empty). The RTL is frozen (commit 27a0b29). The
+**Status: signed off; release 1.0 is commit a22edf1, tag `v1.0`.** At that
+commit, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clean clone
+(on a copy of run13's build folder, every flow stage up to date) gave
+SIGNOFF PASS with every check passing, and the project's own checks passed
+(`runs/run13_release.txt`). `signoff/pending` is empty. The RTL is frozen (commit 27a0b29). The
 outline is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x
 116.64 um (26,857 um2), which the sign-off goal holds at 26,858 um2 at most.
 
@@ -32,7 +33,7 @@ each target against run13.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in `signoff run --record` on run13 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the release run on run13 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
 | Bench runs | all pass | all, on the RTL and both netlists of run13 (gatesim) | same |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
@@ -53,7 +54,7 @@ each target against run13.
 | Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run13 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` in run13 |
 | Reset X check | no unknown control output | passes | `make own-checks` in run13 |
-| Sign-off | SIGNOFF PASS | every check passes; the verdict line read FAIL only because the two old `clocks` rows in `signoff/pending` had nothing left under them, and are removed | `signoff run --record` on run13, `runs/run13.rst` |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `rebuilt` and `record` against the committed views and `runs/signoff.csv` included | `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`; the first two are run9's):
