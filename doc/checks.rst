@@ -135,9 +135,19 @@ Clock tree and lane figures
 and FF each read the RVT, LVT and SLVT libraries and the SRAM views. The
 session reads ``constraints/rxll_func.sdc`` with the tree built. It uses
 sign-off's extracted parasitics when the database is ``build/rxll/final.odb``
-and the SPEF is newer than that database. Otherwise it estimates parasitics
-from placement. A database whose clock ports still drive more than 32 pins
-has no tree and fails.
+and the SPEF is newer than that database, and fails on the final database
+without them unless ``--estimate`` is given. Another database (the tree
+step's, say) is measured on parasitics estimated from placement. A database
+whose clock ports still drive more than 32 pins has no tree and fails.
+
+Before run13's release the script fell back to the estimate on the final
+database too, and passed: run13's own checks, run before its sign-off run,
+read 47.2 ps of ``core_clk`` skew at SS on the estimate, against 31.2 ps on
+the sign-off parasitics. With an empty folder as ``--spef-dir`` on run13's
+final database it now stops::
+
+    measure: FAIL no sign-off parasitics /tmp/p/nospef/SS.spef as new as the final database; run signoff first, or pass --estimate
+    MEASURE FAIL
 
 A clock arrival is the midpoint of the early and late arrival of the rising
 edge at a register or SRAM clock pin. Since the SDC derates both by 5%, this

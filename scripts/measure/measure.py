@@ -214,6 +214,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/measure")
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--estimate", action="store_true",
+                        help="estimate the final database's wires from placement when sign-off's parasitics are missing or older")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     only = set(args.only)
@@ -234,10 +236,17 @@ def main():
             failures.append("no database with a clock tree (final or 4_cts)")
         else:
             # Use sign-off's parasitics only for the layout that it extracted them from
+            # The final database is measured on sign-off's parasitics, unless --estimate is given:
+            # run13's own checks ran before its sign-off run and read placement estimates (core_clk
+            # skew 47.2 ps at SS, against 31.2 ps on the sign-off parasitics) without failing.
             for corner in CORNERS:
                 spef = args.spef_dir / f"{corner}.spef"
-                use = (clock_db.resolve() == final.resolve() and spef.is_file()
-                       and spef.stat().st_mtime >= final.stat().st_mtime)
+                is_final = final.is_file() and clock_db.resolve() == final.resolve()
+                use = (is_final and spef.is_file() and spef.stat().st_mtime >= final.stat().st_mtime)
+                if is_final and not use and not args.estimate:
+                    failures.append(f"no sign-off parasitics {spef} as new as the final database; "
+                                    "run signoff first, or pass --estimate")
+                    continue
                 print(f"measure: {corner} parasitics {'from ' + str(spef) if use else 'estimated from placement'}")
                 jobs[f"clock_{corner}"] = (openroad("clock_tree.tcl"), {
                     "MEASURE_ODB": str(clock_db), "MEASURE_CORNER": corner, "MEASURE_SPEF": str(spef) if use else "",
