@@ -142,7 +142,11 @@ slew limit, a third session (`flow/eco_buffer.tcl`) splits each such net
 with one buffer halfway to its far loads, legalizes the new buffers with
 every other cell locked, and routes only the split nets again. A last
 session (`flow/eco_reroute.tcl`) fences off any marker that detailed routing
-left, routes its nets again and fails unless none is left.
+left, routes its nets again and fails unless none is left. The `final` stage
+then copies the ECO's database, extracts it in a session of its own
+(`flow/final_extract.tcl`) and moves each cell of a path under 5.5 ps of FF
+hold to a slower Vt while SS setup holds (`flow/final_hold.tcl`), before the
+report and the GDS.
 
 The block is one flat level, so no flat timing across a hierarchy is
 reported. The specification is `doc/plan.rst`, the ports and registers are in
