@@ -4,8 +4,14 @@ set block [ord::get_db_block]
 set core_ly [[$block getCoreArea] yMin]
 set spine_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set lane_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# The storage branch (root, clock gates and leaves) is SLVT: with LVT it clocked the storage flops
+# 65 ps after the capture flops at SS and 35 ps at FF in run13, and the capture-to-storage writes
+# took 294 hold delay cells. In SLVT the gap at the tree step fell from 29.5 to 21.3 ps at FF and
+# the delay cells there from 236 to 20 (runs/run14.rst). The capture tree keeps its LVT cells, so
+# its insertion is unchanged.
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 # Create a placed clock buffer and its output net
 # The net must not share the buffer's name, or a SPEF reader takes its nodes for the buffer's pins.
@@ -177,7 +183,7 @@ foreach half {a b} {
   }
 
   # Drive the gates and the other registers from one buffer at the gates' centre
-  set storage [clock_buffer storage_${half}_root $spine_master $root \
+  set storage [clock_buffer storage_${half}_root $root_master $root \
     [expr {$gate_x / [llength $gates]}] [expr {$gate_y / [llength $gates]}]]
   foreach gate $gates {
     $gate disconnect
