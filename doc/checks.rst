@@ -523,8 +523,32 @@ Seen to fail, each on a copy of run12's build folder:
 
     Error: final_hold.tcl, 102 Final hold: 1 nets lost their wires
 
-The other stops of the three sessions have not been seen to fail on a bad
-input.
+Seen to fail on a copy of run12's build folder, with the bad inputs under
+``tests/cases/flow_stops/``:
+
+* ``eco_tree_edits_no_instance.txt`` copied over ``5_3_eco_tree_edits.txt``,
+  through ``flow/eco_tree_apply.tcl``::
+
+    Error: eco_tree_apply.tcl, 112 ECO tree apply: no instance no_such_buffer
+
+* ``flow/eco_tree.tcl`` with ``SLOW_LIB_FILES`` set on make's command line to
+  one fast-corner library::
+
+    Error: eco_tree.tcl, 37 ECO tree: no slow-corner library name holds _SS_, so no typical library was found
+
+* ``flow/final_hold.tcl`` with ``RXLL_FLOW_SDC`` set to
+  ``final_hold_setup_miss.sdc`` (300 ps of setup uncertainty), which read
+  -268.0 ps of setup at SS before it stopped::
+
+    Error: final_hold.tcl, 37 Final hold: setup is already missed at the slow corner
+
+Not seen to fail on a bad input: the clock-pin slew that does not read as a
+number and the leaf with a driver other than a buffer or with fewer than four
+loads (``flow/eco_tree.tcl``); the driver without an input or output net, the
+twin that cannot be created, legalization moving other cells, and the net
+left without a wire (``flow/eco_tree_apply.tcl``); and the added, removed or
+reshaped cell (``flow/final_hold.tcl``). No bad input was built for these;
+most of them guard the sessions' own edits.
 
 Mutant survivors
 ----------------
