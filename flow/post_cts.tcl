@@ -33,41 +33,86 @@ puts "Found [llength $leaves] register leaves on the core_clk tree"
 # The new buffer is driven from the net one level above that leaf and has the leaf's master, so the
 # SRAM is clocked a little ahead of the registers, which gives its inputs hold margin. It starts
 # 2.5 um out from the pin, past the macro's keep-out, and is legalized from there.
+# A leaf counts only when the driver of that net reaches the new buffer without a macro across the
+# way: u_pay3's clock pin faces the u_pay2-u_pay3 channel, whose leaves are fed from u_pay2's west
+# edge, and the router took that feed round u_pay2's south side, about 170 um, which delayed the
+# SRAM's clock by about 90 ps at FF and left its inputs 13.4 ps short of hold at global route (a
+# probe of run14's first global route). Without such a leaf the nearest leaf serves.
 set offset [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
+set reach [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+# The net that feeds a leaf's SRAM buffer
+proc sram_feed {leaf} {
+  set input [[$leaf findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+  }
+  return $input
+}
+# Whether a macro lies across the box between two points, by more than reach both ways
+proc macro_across {x0 y0 x1 y1 boxes reach} {
+  set lx [expr {min($x0, $x1)}]
+  set hx [expr {max($x0, $x1)}]
+  set ly [expr {min($y0, $y1)}]
+  set hy [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    set ox [expr {min($hx, [$box xMax]) - max($lx, [$box xMin])}]
+    set oy [expr {min($hy, [$box yMax]) - max($ly, [$box yMin])}]
+    if {$ox > $reach && $oy > $reach} { return 1 }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL"} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set site_x [expr {$pin_x + $side * $offset}]
+    set site_y [expr {$pin_y - $offset}]
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     foreach leaf $leaves {
       lassign [$leaf getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+      set feed [[sram_feed $leaf] getFirstOutput]
+      if {$feed eq "NULL"} continue
+      lassign [[$feed getInst] getLocation] feed_x feed_y
+      if {[macro_across $feed_x $feed_y $site_x $site_y $macro_boxes $reach]} continue
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
       }
     }
-    set box [$inst getBBox]
-    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    if {$best eq ""} {
+      set best $nearest
+      set best_distance $nearest_distance
+    }
     set name [string map {\\ ""} [$inst getName]]
     regsub {\.u_ram$} $name "" name
     set net [odb::dbNet_create $block clknet_sram_clock_[lindex [split $name .] end]]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_[lindex [split $name .] end]]
-    set input [[$best findITerm A] getNet]
-    set driver [$input getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set input [[[$driver getInst] findITerm A] getNet]
-    }
+    set input [sram_feed $best]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [expr {$pin_x + $side * $offset}] [expr {$pin_y - $offset}]
+    $buffer setLocation $site_x $site_y
     $buffer setPlacementStatus PLACED
-    puts [format "Hung %s on %s beside %s, %.1f um away" [$inst getName] [$net getName] [$best getName] \
-      [expr {$best_distance / 1000.0}]]
+    puts [format "Hung %s on %s beside %s, %.1f um away, fed from %s%s" [$inst getName] [$net getName] \
+      [$best getName] [expr {$best_distance / 1000.0}] [[[$input getFirstOutput] getInst] getName] \
+      [expr {$best ne $nearest ? " (the nearest leaf, [$nearest getName], is fed across a macro)" : ""}]]
   }
 }
 
