@@ -8,6 +8,7 @@
 # slew misses passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(RXLL_ROOT)/flow/eco_route.tcl
 load_design 5_route.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -101,7 +102,7 @@ foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/5_6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -1,6 +1,7 @@
 # RXLL router marker repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(RXLL_ROOT)/flow/eco_route.tcl
 load_design 5_route.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -76,7 +77,7 @@ foreach net $nets {
   puts "ECO reroute: wire of [$net getName] taken up"
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/5_7_eco_drc.rpt
 foreach fence $fences {
   odb::dbObstruction_destroy $fence
 }

@@ -8,6 +8,7 @@
 # their nets are routed again. Writes 5_3_eco_tree.odb, which the rest of the ECO reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(RXLL_ROOT)/flow/eco_route.tcl
 # The typical corner is loaded for the clock-pin slew reported at the end (see flow/eco_tree.tcl)
 set ::env(CORNERS) "slow fast typ"
 set ::env(TYP_LIB_FILES) [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
@@ -137,7 +138,7 @@ if {[llength $edits]} {
   }
   puts "ECO tree apply: [llength $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt -droute_end_iter 64 -verbose 1
+  eco_detailed_route $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

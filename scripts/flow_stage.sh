@@ -19,7 +19,7 @@ declare -A inputs=(
   [place]="flow/detail_place.tcl"
   [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/core_balance.tcl flow/fclk_balance.tcl flow/cfg_balance.tcl flow/scan_reorder.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [route]="flow/pre_global_route.tcl flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
-  [eco]="flow/eco_tree.tcl flow/eco_tree_apply.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_apply.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [eco]="flow/eco_route.tcl flow/eco_tree.tcl flow/eco_tree_apply.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_apply.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [final]="flow/final_extract.tcl flow/final_hold.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
 )
 declare -A section=(
