@@ -23,6 +23,11 @@ done
 cts_odb=$results/4_cts.odb
 route_odb=$results/5_2_route.odb
 spef=$results/5_4_eco_in.spef
+# The ECO's extraction is of the database that its tree session wrote, where that session ran
+# (from run12 on): run14's 5_2_route.odb read with it left 15 nets without parasitics.
+if [ -f "$results/5_3_eco_tree.odb" ]; then
+  route_odb=$results/5_3_eco_tree.odb
+fi
 for input in "$cts_odb" "$route_odb" "$spef"; do
   [ -f "$input" ] || fail "missing $input"
 done
