@@ -489,6 +489,15 @@ without an error, and the annotation check stops the routed session::
       43831 loaded nets have no parasitics in the SPEF, first at cfg_clk
     HOLD GAP FAIL
 
+The same check stopped the script on run14, whose ECO extraction is of the
+tree session's database while the script read ``5_2_route.odb``::
+
+    hold_gap: routed failed, see build/rxll/hold_gap/routed.log: Error: timing.tcl, 73 hold_gap: 15 loaded nets have no parasitics in the SPEF, first at u_eb_a_entry_6_leaf_4/Y
+    HOLD GAP FAIL
+
+Since commit 7a7bddc it reads ``5_3_eco_tree.odb`` where the tree session
+wrote one (``runs/run14.rst``, Hold gap).
+
 ECO tree session and final hold pass
 ------------------------------------
 
@@ -541,6 +550,34 @@ Seen to fail on a copy of run12's build folder, with the bad inputs under
   -268.0 ps of setup at SS before it stopped::
 
     Error: final_hold.tcl, 37 Final hold: setup is already missed at the slow corner
+
+``flow/eco_route.tcl``, which the tree, buffer and reroute sessions route
+with, routes again when the router stops on a pin without an access point
+(DRT-1231), after taking up the wires of the nets that its log names. It
+stops when the log cannot be read or names no new pin, when a named pin has
+no instance or net, and at a fifth such stop. Its retry ran in run14's tree
+session::
+
+    ECO route: try 1 stopped on DRT-1231 at u_eb_b.entry\[5\].data\[60\]$_DFF_P_/SE; the wires of net10281 are taken up
+
+and the second try routed. None of its stops has been seen to fail on a bad
+input.
+
+``flow/final_hold_buffer.tcl`` stops when its delay cell is missing, when a
+pin to delay has no net or gets no new one, when the new cells do not match
+the insertions, when legalization moves any other cell, and when a signal
+net is left without a wire. The last was seen to fail on the copy of run12's
+``6_1_fill.odb`` whose ``pay3_rdata[223]`` lost its wire (above), in a dry
+run (``FINAL_HOLD_BUFFER_DRY=1``, which stops before routing and writes
+nothing) of the session's first draft, whose line numbers differ::
+
+    Final hold buffer: net pay3_rdata\[223\] has no wire
+    Error: final_hold_buffer.tcl, 132 Final hold buffer: 1 nets have no wire
+
+A dry run on a copy of run14's ECO database (``6_1_fill.odb`` taken from
+``5_route.odb`` after the Vt session, with ``5_5_eco_out.spef``) found 84
+pins under 1 ps and legalized their cells with no other cell moved. Its other
+stops have not been seen to fail.
 
 Not seen to fail on a bad input: the clock-pin slew that does not read as a
 number and the leaf with a driver other than a buffer or with fewer than four

@@ -706,6 +706,10 @@ because the fakeram view asks 50 ps of hold at every corner, and the
 capture-to-storage writes of the elastic buffers 294, because the storage
 flops sit one clock gate and one leaf buffer deeper than the capture flops.
 Each class, and what was done at its cause, is given in ``runs/run9.rst``.
+Run14, whose storage branch is SLVT, holds 55,935 logic cells: 9,252
+sequential, 43,452 combinational, 861 clock, 2,277 hold (scan 649,
+capture to storage 63, SRAM inputs 1,396, other 169) and 93 ECO cells, 90 of
+them delay cells of the final stage (``runs/run14.rst``).
 
 Floorplan
 ---------
@@ -795,6 +799,15 @@ inputs need 50 ps of hold at every corner, so one or two delay cells
 channel. Hold is repaired with these delay cells throughout, which the
 platform bars with its other fractional-drive cells.
 
+Each SRAM clock pin hangs on a buffer of its own beside the pin, fed from
+the net above its nearest register leaf, but only from a net whose driver
+reaches the buffer with no macro lying across the way (``flow/post_cts.tcl``).
+``u_pay3``'s pin faces the ``u_pay2``-``u_pay3`` channel, whose leaves are
+fed from ``u_pay2``'s west edge; in run14's first global route that feed
+went round ``u_pay2``'s south side and left ``u_pay3``'s inputs 13.4 ps short
+of hold (``runs/run14.rst``). It is now fed up the channel from
+``clkbuf_4_11_0``.
+
 The tree builder balances its H-tree levels but not the nets that fan out
 from the last level, and it clusters registers across an SRAM. In run3 one
 such net spread over 45 um round the corner of ``u_pay2`` and its leaves came
@@ -858,6 +871,14 @@ Each forwarded clock has a short tree of its own for its 161 capture flops,
 with a spine along the south band and one leaf buffer per lane. The
 elastic-buffer storage hangs on a second, deeper branch behind its clock
 gates, so the capture flops are clocked ahead of the clock's mean arrival.
+That branch (its root, the ten entry gates and their leaves) is built of
+SLVT cells: in LVT it clocked the storage flops about 35 ps after the
+capture flops at FF and the capture-to-storage writes took 294 hold delay
+cells (run13). Clocking the storage no later than the capture flops' mean
+was tried and not reached within the capture trees' 120 ps
+(``runs/run14.rst``): the clock gate puts the storage one cell deeper than
+the capture flops, and the variants that take a cell off load the clock
+pin's net or a long root net instead.
 The PHY pins are timed against the capture flops, and the sign-off
 configuration lists them as registers clocked apart for pin timing.
 

@@ -38,3 +38,6 @@ run12-tree,27a0b29 (flow cae70d3; stages to route from run9),5_3_eco_tree,-28.2,
 run12-final,27a0b29 (flow cae70d3),6_final (GDS),5.1,0,4.6,0,0,25377,ECO figures after the buffer session; FF hold 4.6 ps under the 5 ps hand-off margin; not signed off
 run13-final,27a0b29 (flow c836d10),6_final (GDS),5.0,0,5.7,0,0,25377,sign-off figures; final-stage hold pass swapped 6 cells; port skew 18.2 ps FF; clock slew 48.5 ps TT; 55859 logic cells; see runs/run13.rst
 run13-release,27a0b29 (flow c836d10; commit a22edf1),6_final (GDS),5.0,0,5.7,0,0,25377,make signoff SIGNOFF_ARGS=--release in a clean clone on a copy of run13: SIGNOFF PASS (30 checks); own checks pass; tag v1.0
+probes14,2cbb0ae with knobs (scratch clone),4_cts (x11),21.4,0,10.3,,,25377,storage-branch variants of capture_tree.tcl at the tree step on run9's placement; SLVT root/gates/leaves took storage hold cells 236 -> 20 and the FF storage-capture gap 29.5 -> 21.3 ps (estimated); gate copies per column and gates on the clock pin were slower or broke the 120 ps capture insertion; see runs/run14.rst
+run14-grt1,2cbb0ae,5_1_grt (stopped),17.8,0,-13.4,0,,25377,global route turned back: u_pay3's SRAM clock fed round u_pay2 (110.5 ps at its buffer at FF); the tree step now feeds it up the channel (68c22b5)
+run14,27a0b29 (flow 56a6826; stages to placement from run9),6_final (GDS),5.4,0,1.5,0,0,25377,sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +1.5 ps under the 5 ps hand-off margin; storage hold cells 294 -> 63; 90 final-stage delay cells on bypass_slots writes; 55935 logic cells; see runs/run14.rst

@@ -9,62 +9,71 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run13](runs/run13_units.png)
+![RXLL placement by unit, run14](runs/run14_units.png)
 
-The picture is run13's final placement coloured by unit (`make picture`): the
+The picture is run14's final placement coloured by unit (`make picture`): the
 SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
-**Status: signed off; release 1.0 is commit a22edf1, tag `v1.0`.** At that
-commit, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clean clone
-(on a copy of run13's build folder, every flow stage up to date) gave
+**Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.**
+At that commit, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clean
+clone (on a copy of run13's build folder, every flow stage up to date) gave
 SIGNOFF PASS with every check passing, and the project's own checks passed
-(`runs/run13_release.txt`). `signoff/pending` is empty. The RTL is frozen (commit 27a0b29). The
-outline is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x
-116.64 um (26,857 um2), which the sign-off goal holds at 26,858 um2 at most.
+(`runs/run13_release.txt`). The RTL is frozen (commit 27a0b29). The outline
+is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um
+(26,857 um2), which the sign-off goal holds at 26,858 um2 at most.
 
-Run13 is run9's synthesis, placement, tree step and routing (`make signoff
-NUM_CORES=8` from an empty build folder, flow 4496726), whose stage inputs
-have not changed since, with the `eco` stage run again at flow cae70d3
-(run12) and the `final` stage at flow c836d10, `make final NUM_CORES=8` in
-clones on copies of the build folder (`runs/run13.rst`). The table gives
-each target against run13.
+**The flow at the head of `main` was last run as run14** (`runs/run14.rst`),
+which changes the tree step (the elastic-buffer storage branch in SLVT, and
+`u_pay3`'s SRAM clock fed up its channel), routes ECOs again where a pin has
+no access point, and adds delay cells in the final stage. Run14 is run9's
+synthesis and placement (`make signoff NUM_CORES=8` from an empty build
+folder, flow 4496726), whose inputs have not changed, with the tree step,
+routing, ECO and final stages run again by `make final NUM_CORES=8` in a clone
+of commit 56a6826 on a copy of the build folder, and a `signoff run --record`
+on it. That run gave **SIGNOFF PASS, 29 checks** (`runs/run14_signoff.txt`), and the own checks passed, but sign-off FF hold is +1.5 ps, under the 5 ps hand-off margin, so run14 is not a release. The table gives each target against run14; `signoff/pending`
+lists what run14 misses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the release run on run13 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run14 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all, on the RTL and both netlists of run13 (gatesim) | same |
+| Bench runs | all pass | all, on the RTL and both netlists of run14 (gatesim) | same |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 55,859 logic cells (9,252 flops, 43,435 combinational, 852 clock, 2,317 hold, 3 ECO), 12% over; the specification gives this size by class (`doc/plan.rst`, Placed size). Run5: 62,772 | run13, `runs/run13_classes.csv` |
-| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run13 |
-| Starting utilization | 52% | 52.9% (56.7% placed) | run13, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.0 ps, FF hold +5.7 ps; shift SS setup +205.9 ps, FF hold +5.7 ps | `signoff run --record` on run13 |
-| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | met in both modes | same |
-| Detailed routing, DRC, LVS, equivalence | no violation | router one marker, 0 after the ECO's reroute; sign-off routing, drc, lvs and equiv pass | same |
-| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | `core_clk` port registers 16.6 / 17.3 / 18.2 ps at SS / TT / FF; clock-pin slew 48.5 ps at TT (run9: 64.9 ps at FF and 65.7 ps, both over) | same |
-| Static IR drop per rail | at most 2.5% | 2.40% VDD (16.8 mV at u_tag0), 2.19% VSS | same |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 294.7 / 31.2 ps at SS, 179.5 / 27.9 ps at FF; SRAM pins at most 14.6 ps early | run13, `runs/run13_measure.csv` |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 105.3 / 1.1 / 5.7 ps at SS | run13 |
-| cfg_clk mean against core_clk mean | within 40 ps | 12.8 ps at SS, 8.3 ps at FF | run13 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 351.5 ps, hold at least 53.9 ps | run13, `runs/run13_lanes.csv` |
-| SLVT share | at most 32% of cells | 13.9% of logic cells | run13 |
-| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run13 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make own-checks` in run13 |
-| Reset X check | no unknown control output | passes | `make own-checks` in run13 |
-| Sign-off (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `rebuilt` and `record` against the committed views and `runs/signoff.csv` included | `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Placed instances | about 50,000 | 55,935 logic cells (9,252 flops, 43,452 combinational, 861 clock, 2,277 hold, 93 ECO), 12% over; the specification gives this size by class (`doc/plan.rst`, Placed size). Run13: 55,859 | run14, `runs/run14_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run14 |
+| Starting utilization | 52% | 52.9% (56.7% placed) | run14, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.4 ps, FF hold +1.5 ps; shift SS setup +196.7 ps, FF hold +1.5 ps | `signoff run --record` on run14 |
+| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | **not met**: FF hold +1.5 ps on five `u_msg_out.bypass_slots` writes (pending row `hold_margin`); run13, release 1.0: +5.7 ps | same |
+| Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing; the ECO's reroute and the final stage's route left none; sign-off routing, drc, lvs and equiv pass | same |
+| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 33.7 ps from the mean; clock-pin slew 53.1 ps at TT; `clocks` 28 of 28 | same |
+| Static IR drop per rail | at most 2.5% | 2.40% VDD, 2.19% VSS | same |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 310.5 / 48.3 ps at SS, 187.9 / 35.3 ps at FF; SRAM pins at most 14.7 ps early | run14, `runs/run14_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 107.6 / 1.4 / 4.7 ps at SS | run14 |
+| cfg_clk mean against core_clk mean | within 40 ps | 13.4 ps at SS, 8.1 ps at FF | run14 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 353.6 ps, hold at least 51.3 ps | run14, `runs/run14_lanes.csv` |
+| SLVT share | at most 32% of cells | 14.1% of logic cells | run14 |
+| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run14 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run14 |
+| Reset X check | no unknown control output | passes | `make xcheck` on run14 |
+| Sign-off | SIGNOFF PASS | run14: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run14, `runs/run14_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
-and in the final database (`make classes`; the first two are run9's):
+and in the final database (`make classes`):
 
 | Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
 |---|---|---|---|---|---|
-| tree step | 598 | 236 | 956 | 90 | 1,880 |
-| after global route | 664 | 294 | 1,213 | 146 | 2,317 |
-| final, run13 | 664 | 294 | 1,213 | 146 | 2,317 |
+| run14, tree step | 583 | 20 | 1,135 | 93 | 1,831 |
+| run14, after global route and final | 649 | 63 | 1,396 | 169 | 2,277 |
+| run9 and run13, tree step | 598 | 236 | 956 | 90 | 1,880 |
+| run9 and run13, after global route and final | 664 | 294 | 1,213 | 146 | 2,317 |
 | run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
+
+Run14's final database also holds 93 ECO cells: the 90 delay cells
+(`eco_hold*`) that its final stage put ahead of register data pins still
+under 1 ps of FF hold, one leaf clock driver and two slew buffers.
 
 Run5 and run6 had 8,914 hold buffers at the tree step, 6,369 of them on scan
 inputs. The chains are now regrouped by clock leaf after the tree, hold is
@@ -83,21 +92,28 @@ of skew at SS before the ECO's threshold-voltage balance, against 101.2 ps in
 run9 (`runs/run13.rst`).
 
 Known weaknesses:
-- The storage flops of each elastic buffer are clocked about 43 ps after
-  its capture flops at FF (one clock gate and one leaf buffer deeper), so the
-  capture-to-storage writes carry 294 delay cells. Clocking the storage no
-  later than the capture flops' mean would remove them, and is not done.
-- The detours are mended in the ECO, not in the tree step: the tree is
-  still built and balanced on straight estimated wires, and the router then
-  takes four trunk nets round `u_pay2`. One of them, to `u_pay3`'s SRAM
-  clock buffer, is not mended, since two of its driver's three loads lie west
-  of the macro; `u_pay3`'s write data have the worst FF hold (5.7 ps).
+- The storage flops of each elastic buffer are still clocked after the
+  capture flops: one clock gate deeper. With the storage branch in SLVT
+  (run14) the capture-to-storage writes carry 63 delay cells, against 294;
+  clocking the storage no later than the capture mean was tried at the tree
+  step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
+- Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
+  is built and balanced on straight estimated wires, and the global router
+  does not take clock nets over the macro. When the ECO moves a driver into
+  the `u_pay2`-`u_pay3` channel, the net above it takes the long way
+  instead: in run14 `clknet_0_u_msg_out.bypass_clk` routed 212 um against
+  59 um estimated, and the writes from `u_fec.c_flit` into
+  `u_msg_out.bypass_slots` took 90 delay cells in the final stage and keep
+  the block's worst FF hold. Why the router avoids M5 to M7 over `u_pay2` is
+  not found.
+- `u_pay3`'s SRAM clock now comes up the channel from a driver 87 um away and
+  reads 25 ps after the core mean at FF on the tree step's estimate, so the
+  SRAM inputs took 1,396 hold cells in run14, against 1,213.
 - Every figure that touches the SRAMs rests on their typical-only views,
   derated by 10%, so those are estimates.
-- Run13's stages up to routing are run9's, reused because their inputs are
-  unchanged; the ECO and final stages ran in clones of later commits on
-  copies of the build folder. No run of this flow has started from an empty
-  build folder since run9.
+- Run14's synthesis and placement are run9's, reused because their inputs are
+  unchanged. No run of this flow has started from an empty build folder
+  since run9, and no `make signoff` ran in one piece on run14.
 
 ## What you need
 
@@ -142,9 +158,14 @@ slew limit, a third session (`flow/eco_buffer.tcl`) splits each such net
 with one buffer halfway to its far loads, legalizes the new buffers with
 every other cell locked, and routes only the split nets again. A last
 session (`flow/eco_reroute.tcl`) fences off any marker that detailed routing
-left, routes its nets again and fails unless none is left. The `final` stage
-then copies the ECO's database, extracts it in a session of its own
-(`flow/final_extract.tcl`) and moves each cell of a path under 5.5 ps of FF
+left, routes its nets again and fails unless none is left. The sessions that
+route do so through `flow/eco_route.tcl`, which routes again when the router
+stops on a pin without an access point, with that pin's net taken up too. The
+`final` stage then copies the ECO's database and extracts it in a session of
+its own (`flow/final_extract.tcl`). Each register data pin still under 1 ps
+of FF hold that keeps 45 ps of SS setup gets one `HB1xp67` delay cell
+(`eco_hold*`, `flow/final_hold_buffer.tcl`), legalized alone and routed alone;
+the stage extracts again and moves each cell of a path under 5.5 ps of FF
 hold to a slower Vt while SS setup holds (`flow/final_hold.tcl`), before the
 report and the GDS.
 
