@@ -8,9 +8,12 @@ no later than the capture flops' mean, so that those writes need none, with
 the capture trees kept within 120 ps of insertion, 20 ps per lane and 50 ps
 per half.
 
-Run14 is ``make final NUM_CORES=8`` in a clean clone of commit 2cbb0ae on a
-copy of run13's build folder with the results of the tree step and later
-removed. Synthesis, floorplan and placement are therefore run9's (``make
+Run14 is ``make final NUM_CORES=8`` in a clean clone on a copy of run13's
+build folder with the results of the tree step and later removed. The clone
+started at commit 2cbb0ae and took 68c22b5 (tree step and routing, after the
+first global route stopped), 99010c7 (ECO, after its first try stopped) and
+56a6826 (final stage) as the run went, each before the stage that it
+changes. Synthesis, floorplan and placement are therefore run9's (``make
 signoff NUM_CORES=8`` from an empty build folder, flow 4496726), whose inputs
 are unchanged; ``scripts/flow_stage.sh`` found them up to date and ran the
 tree step, routing, the ECO and the final stage again.

@@ -30,10 +30,15 @@ which changes the tree step (the elastic-buffer storage branch in SLVT, and
 no access point, and adds delay cells in the final stage. Run14 is run9's
 synthesis and placement (`make signoff NUM_CORES=8` from an empty build
 folder, flow 4496726), whose inputs have not changed, with the tree step,
-routing, ECO and final stages run again by `make final NUM_CORES=8` in a clone
-of commit 56a6826 on a copy of the build folder, and a `signoff run --record`
-on it. That run gave **SIGNOFF PASS, 29 checks** (`runs/run14_signoff.txt`), and the own checks passed, but sign-off FF hold is +1.5 ps, under the 5 ps hand-off margin, so run14 is not a release. The table gives each target against run14; `signoff/pending`
-lists what run14 misses.
+routing, ECO and final stages run again by `make final NUM_CORES=8` in one
+clone on a copy of the build folder. The clone took commit 68c22b5 for the
+tree step and routing, 99010c7 for the ECO and 56a6826 for the final stage as
+the run went; each stage ran on the inputs that it has at the head of `main`.
+A `signoff run --record` on it gave **SIGNOFF PASS, 29 checks**
+(`runs/run14_signoff.txt`), and the own checks passed, but sign-off FF hold
+is +1.5 ps, under the 5 ps hand-off margin, so run14 is not a release. The
+table gives each target against run14; `signoff/pending` lists what run14
+misses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
