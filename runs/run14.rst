@@ -466,8 +466,14 @@ What failed or went unchecked
   first ECO stopped on DRT-1231 before ``flow/eco_route.tcl`` existed.
 * The hand-off hold margin is missed (+1.5 ps against 5 ps), so run14 is not
   a release; release 1.0 stays run13 (a22edf1).
-* No ``make signoff`` ran in one piece on run14, and synthesis and placement
-  are run9's. The ``record`` check was not compared against a later run.
+* Synthesis and placement are run9's; no run started from an empty build
+  folder. After the record run, ``make signoff NUM_CORES=8`` ran in a clean
+  clone of commit a440684 on a copy of run14's build folder, every flow stage
+  up to date (``runs/run14_compare.txt``): SIGNOFF PASS, 30 checks, with
+  ``rebuilt`` (6 of 6) against the committed views and ``record`` (18 of 18)
+  against ``runs/signoff.csv``; the reset X check and the scan shift passed in
+  it. Its ``make measure`` and ``make classes`` had not ended when this was
+  written.
 * The storage-to-capture offset on the sign-off parasitics, and the ten
   worst paths (five were read), were not read.
 * ``make hold-gap``'s margin (12.5 ps clear of the detours) was not fed back

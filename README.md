@@ -63,7 +63,7 @@ misses.
 | Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run14 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run14 |
 | Reset X check | no unknown control output | passes | `make xcheck` on run14 |
-| Sign-off | SIGNOFF PASS | run14: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run14, `runs/run14_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | run14: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff` in a clean clone of a440684 on a copy of run14's build: SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18 against the committed views and `runs/signoff.csv` (`runs/run14_compare.txt`). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run14, `runs/run14_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
