@@ -472,8 +472,8 @@ What failed or went unchecked
   up to date (``runs/run14_compare.txt``): SIGNOFF PASS, 30 checks, with
   ``rebuilt`` (6 of 6) against the committed views and ``record`` (18 of 18)
   against ``runs/signoff.csv``; the reset X check and the scan shift passed in
-  it. Its ``make measure`` and ``make classes`` had not ended when this was
-  written.
+  it, and the run ended with status 0, its ``make measure`` and
+  ``make classes`` included.
 * The storage-to-capture offset on the sign-off parasitics, and the ten
   worst paths (five were read), were not read.
 * ``make hold-gap``'s margin (12.5 ps clear of the detours) was not fed back
