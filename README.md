@@ -118,7 +118,8 @@ Known weaknesses:
   derated by 10%, so those are estimates.
 - Run14's synthesis and placement are run9's, reused because their inputs are
   unchanged. No run of this flow has started from an empty build folder
-  since run9, and no `make signoff` ran in one piece on run14.
+  since run9. Run14's stages ran one by one, and `make signoff` ran whole
+  only afterwards, on a copy of its build folder (`runs/run14_compare.txt`).
 
 ## What you need
 
