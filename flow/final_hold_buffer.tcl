@@ -7,10 +7,18 @@
 # gates were already at the slowest threshold voltage. This session, on the final stage's copy of
 # the routed database (6_1_fill.odb) with its extraction (flow/final_extract.tcl), puts one
 # HB1xp67 delay cell (about 15 ps at FF and 30 ps at SS) ahead of the data pin of each register
-# endpoint with less than buffer_below ps of hold at the fast corner, more than the Vt pass can
-# mend towards hold_target, where the endpoint keeps setup_room ps of setup at the slow corner.
-# It legalizes only the new cells, routes only their nets, and rewrites 6_1_fill.odb when it added
-# a cell. The final stage then extracts again and runs the threshold-voltage pass.
+# endpoint with less than buffer_below ps of hold at the fast corner, where the endpoint keeps
+# setup_room ps of setup at the slow corner. It legalizes only the new cells, routes only their
+# nets, and rewrites 6_1_fill.odb when it added a cell. The final stage then extracts again and
+# runs this session a second time, and after a second extraction the threshold-voltage pass.
+#
+# Run14 buffered only the pins under 1 ps and left the rest to the Vt pass. It ended at +1.5 ps:
+# the writes from u_fec.c_flit into u_msg_out.bypass_slots that stood between 1 and 5.5 ps had
+# launching flops and gates already at the slowest threshold voltage, and the pins that were
+# buffered took load off nets that they shared with unbuffered ones, which then came earlier
+# (the worst read -0.4 ps after the buffers, against -3.2 before). So every register data pin
+# under the hand-off margin and a little more is buffered now, and the second run of this session
+# takes the pins that the first one's edits made earlier.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RXLL_ROOT)/flow/eco_route.tcl
@@ -26,8 +34,9 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
 
 # 5 ps of margin and half a picosecond for the difference from sign-off, as in final_hold.tcl
 set hold_target 5.5
-# Misses from 1 ps up are left to the Vt pass, which gains about that much on a path
-set buffer_below 1.0
+# Every register data pin under the margin, and 1.5 ps more for the load taken off shared nets;
+# the Vt pass then takes what is left over the remaining paths (SRAM inputs and tight setup)
+set buffer_below [expr {$hold_target + 1.5}]
 set setup_room 45.0
 set delay_cell HB1xp67_ASAP7_75t_R
 
@@ -38,7 +47,7 @@ foreach corner {slow fast} {
 
 # Gather the misses first, since an edit, or a query that searches again, frees the paths found
 set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20000 \
                 -endpoint_path_count 1 -slack_max $buffer_below] {
   lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
