@@ -17,8 +17,8 @@
 # launching flops and gates already at the slowest threshold voltage, and the pins that were
 # buffered took load off nets that they shared with unbuffered ones, which then came earlier
 # (the worst read -0.4 ps after the buffers, against -3.2 before). So every register data pin
-# under the hand-off margin and a little more is buffered now, and the second run of this session
-# takes the pins that the first one's edits made earlier.
+# under the hand-off margin is buffered now, and the second run of this session takes the pins
+# that the first one's edits made earlier.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RXLL_ROOT)/flow/eco_route.tcl
@@ -34,9 +34,10 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
 
 # 5 ps of margin and half a picosecond for the difference from sign-off, as in final_hold.tcl
 set hold_target 5.5
-# Every register data pin under the margin, and 1.5 ps more for the load taken off shared nets;
-# the Vt pass then takes what is left over the remaining paths (SRAM inputs and tight setup)
-set buffer_below [expr {$hold_target + 1.5}]
+# Every register data pin under the 5 ps margin itself. The ECO's Vt pass stops at 5 ps, so many
+# endpoints stand just above it; those between 5 and hold_target are left to the final Vt pass.
+# Pins that the first round's edits make earlier are taken by the second round.
+set buffer_below 5.0
 set setup_room 45.0
 set delay_cell HB1xp67_ASAP7_75t_R
 
