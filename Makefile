@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 
 STAGE = BUILD=$(CURDIR)/$(BUILD) ORFS="$(ORFS)" bash scripts/flow_stage.sh
 
-.PHONY: all synth floorplan gplace place cts route eco final views update-views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks classes picture hold-gap
+.PHONY: all synth floorplan gplace place cts route eco final views update-views ci-flow check-flow congestion signoff test clean model xcheck scan measure own-checks classes picture hold-gap worst-paths
 
 all: final
 
@@ -133,6 +133,18 @@ scan: final
 
 measure: final
 	python3 scripts/measure/measure.py --odb $(BUILD)/final.odb
+
+# The ten worst setup paths at SS (func) and hold paths at FF (func and shift) of the final
+# netlist, on the views' extraction, one corner a session, for the run records
+WORST = $(BUILD)/worst
+worst-paths: views
+	@mkdir -p $(WORST)
+	for run in "SS func slow" "FF func fast" "FF shift fast"; do set -- $$run; \
+	  WORST_NETLIST=$(VIEWS)/rxll.v WORST_SDC=$(VIEWS)/rxll_$$2.sdc WORST_SPEF=$(VIEWS)/rxll_$$3.spef \
+	  WORST_CORNER=$$1 WORST_COUNT=10 WORST_OUT=$(WORST)/$$2_$$1.csv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(STA) -no_splash -threads $(NUM_CORES) -exit scripts/worst_ten.tcl || exit 1; \
+	done
+	cat $(WORST)/func_SS.csv; tail -n +2 $(WORST)/func_FF.csv; tail -n +2 $(WORST)/shift_FF.csv
 
 # Placement picture coloured by unit
 picture: final

@@ -579,6 +579,15 @@ A dry run on a copy of run14's ECO database (``6_1_fill.odb`` taken from
 pins under 1 ps and legalized their cells with no other cell moved. Its other
 stops have not been seen to fail.
 
+``scripts/worst_ten.tcl`` (``make worst-paths``, the ten worst paths of the
+run records) stops on an unset variable, a corner other than SS or FF, a file
+it cannot read, a library set other than the kit's 15 of that corner, a
+parasitics report that it cannot read or that names a driver without
+parasitics, and fewer paths than asked. Seen to fail once, run by hand from
+the checkout, where ``views/`` holds no netlist::
+
+    worst_ten: cannot read views/rxll.v
+
 Not seen to fail on a bad input: the clock-pin slew that does not read as a
 number and the leaf with a driver other than a buffer or with fewer than four
 loads (``flow/eco_tree.tcl``); the driver without an input or output net, the
