@@ -12,9 +12,7 @@
 #    port-register window by up to 20 ps. A trunk net whose wire delay to a load passes
 #    trunk_wire_ps at the slow corner has its driver, and the driver's dummy loads, moved to the
 #    place its loads give (see target below), so that the long wire carries one pin instead of
-#    thirteen. The place is chosen so that the driver's own feed crosses no macro either (see
-#    target below): in run14 the moved drivers' feeds were routed round u_pay2 in their turn.
-#    Only the core_clk tree is searched: the forwarded-clock trees are built by hand
+#    thirteen. Only the core_clk tree is searched: the forwarded-clock trees are built by hand
 #    along their bands and balanced lane by lane, and cfg_clk's is balanced against core_clk.
 # 2. A register clock pin whose slew at the typical corner passes pin_slew_ps. Run9's leaf net
 #    of elastic buffer A entry 6 spread 27 flops over 20 um from one buffer at its north-east
@@ -52,10 +50,6 @@ namespace eval eco_tree {
   variable trunk_clocks {core_clk}
   # The specification holds register clock pins to 60 ps at typical; 5 ps are kept in hand.
   variable pin_slew_ps 55.0
-  # A way crosses a macro when it passes more than this far inside the macro's edge, and a moved
-  # driver stands this far out from a macro's edge, past the 1.5 um keep-out of its rows
-  variable reach_um 5.0
-  variable edge_clear_um 3.0
   variable edits {}
   variable edits_out {}
 
@@ -197,7 +191,7 @@ namespace eval eco_tree {
         lappend xs [expr {double($x) / $dbu}]
         lappend ys [expr {double($y) / $dbu}]
       }
-      lassign [target $net $xs $ys] x y why
+      lassign [target $net $xs $ys] x y
       lassign [$driver getAvgXY] found old_x old_y
       place_at $inst $x $y
       set step [expr {[[$inst getMaster] getWidth] / double($dbu)}]
@@ -208,130 +202,15 @@ namespace eval eco_tree {
         place_at $load [expr {$x + $step}] $y
       }
       incr count
-      note [format "%s: %.1f ps of wire to %s at the slow corner; driver %s moved from (%.1f, %.1f) to (%.1f, %.1f) among its %d loads (%s)" \
-        [$net getName] $worst $worst_pin [$inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $x $y [llength $loads] $why]
+      note [format "%s: %.1f ps of wire to %s at the slow corner; driver %s moved from (%.1f, %.1f) to (%.1f, %.1f) among its %d loads" \
+        [$net getName] $worst $worst_pin [$inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $x $y [llength $loads]]
     }
     return $count
   }
 
-  # Whether a way between two points (um) must cross a macro: both L-shaped ways between them pass
-  # through a macro shrunk by reach_um on every side, so that a way along a macro's edge is free
-  proc macro_across {x0 y0 x1 y1} {
-    variable reach_um
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] / double($dbu) + $reach_um}] [expr {[$box yMin] / double($dbu) + $reach_um}] \
-        [expr {[$box xMax] / double($dbu) - $reach_um}] [expr {[$box yMax] / double($dbu) - $reach_um}]]
-    }
-    # The two ways: across then up, and up then across, each as two segments
-    foreach way [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]] {
-      lassign $way ax ay bx by cx cy
-      set hit 0
-      foreach segment [list [list $ax $ay $bx $by] [list $bx $by $cx $cy]] {
-        lassign $segment sx0 sy0 sx1 sy1
-        set lx [expr {min($sx0, $sx1)}]
-        set hx [expr {max($sx0, $sx1)}]
-        set ly [expr {min($sy0, $sy1)}]
-        set hy [expr {max($sy0, $sy1)}]
-        foreach box $boxes {
-          lassign $box bx0 by0 bx1 by1
-          if {$bx0 >= $bx1 || $by0 >= $by1} continue
-          if {$hx > $bx0 && $lx < $bx1 && $hy > $by0 && $ly < $by1} { set hit 1; break }
-        }
-        if {$hit} break
-      }
-      if {!$hit} { return 0 }
-    }
-    return 1
-  }
-
-  # Whether a point (um) lies on a macro or within edge_clear_um of it
-  proc inside_macro {x y} {
-    variable edge_clear_um
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      if {$x > [$box xMin] / double($dbu) - $edge_clear_um + 0.01 && $x < [$box xMax] / double($dbu) + $edge_clear_um - 0.01 &&
-          $y > [$box yMin] / double($dbu) - $edge_clear_um + 0.01 && $y < [$box yMax] / double($dbu) + $edge_clear_um - 0.01} {
-        return 1
-      }
-    }
-    return 0
-  }
-
-  # Where a moved trunk driver goes: the median of its loads in x and in y, unless the net that
-  # feeds the driver would then cross a macro. Run14's session moved three drivers from u_pay2's
-  # west edge into the u_pay2-u_pay3 channel; the router then took two of their feeds round
-  # u_pay2 (clknet_0_u_msg_out.bypass_clk: 212 um routed against 59 estimated), which made the
-  # u_msg_out.bypass_slots clock late and left those writes 1.5 ps of hold at FF. The channels
-  # between the SRAMs open to the south, so a driver at a channel's mouth is fed under no macro
-  # and reaches its loads up the channel. Where the median's feed or its way to a load crosses a
-  # macro, the candidates are the median with x or y moved just past the edges of each macro; of
-  # those whose feed and whose ways to every load cross no macro, the one with the least feed
-  # length plus farthest load wins. Without one, the median stands and the note says so.
+  # Where a moved trunk driver goes: the median of its loads in x and in y
   proc target {net xs ys} {
-    variable edge_clear_um
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set mx [median $xs]
-    set my [median $ys]
-    set driver [driver_of $net]
-    set feed_at {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set feed_driver [driver_of [$iterm getNet]]
-      if {$feed_driver ne "NULL"} {
-        lassign [$feed_driver getAvgXY] found fx fy
-        set feed_at [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]]
-      }
-    }
-    if {![llength $feed_at]} { return [list $mx $my "no feed driver found; median"] }
-    lassign $feed_at fx fy
-    set cand_x [list $mx]
-    set cand_y [list $my]
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      lappend cand_x [expr {[$box xMin] / double($dbu) - $edge_clear_um}] [expr {[$box xMax] / double($dbu) + $edge_clear_um}]
-      lappend cand_y [expr {[$box yMin] / double($dbu) - $edge_clear_um}] [expr {[$box yMax] / double($dbu) + $edge_clear_um}]
-    }
-    set core [[ord::get_db_block] getCoreArea]
-    # The median stands wherever its feed and its ways to the loads are clear
-    set clear [expr {![macro_across $fx $fy $mx $my]}]
-    foreach x $xs y $ys {
-      if {!$clear} break
-      if {[macro_across $mx $my $x $y]} { set clear 0 }
-    }
-    if {$clear} {
-      return [list $mx $my [format "median, fed from (%.1f, %.1f) clear of the macros" $fx $fy]]
-    }
-    set best {}
-    set best_cost ""
-    foreach cx $cand_x {
-      foreach cy $cand_y {
-        # Only the median and points that differ from it in one coordinate
-        if {$cx != $mx && $cy != $my} continue
-        if {$cx * $dbu < [$core xMin] || $cx * $dbu > [$core xMax] || $cy * $dbu < [$core yMin] || $cy * $dbu > [$core yMax]} continue
-        if {[macro_across $fx $fy $cx $cy] || [inside_macro $cx $cy]} continue
-        set far 0.0
-        set clear 1
-        foreach x $xs y $ys {
-          if {[macro_across $cx $cy $x $y]} { set clear 0; break }
-          set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
-        }
-        if {!$clear} continue
-        set cost [expr {abs($fx - $cx) + abs($fy - $cy) + $far}]
-        if {$best_cost eq "" || $cost < $best_cost} { set best_cost $cost; set best [list $cx $cy] }
-      }
-    }
-    if {![llength $best]} {
-      return [list $mx $my [format "no place clear of the macros for feed at (%.1f, %.1f); median" $fx $fy]]
-    }
-    lassign $best bx by
-    return [list $bx $by [format "the median (%.1f, %.1f) is fed from (%.1f, %.1f) or reaches a load across a macro" $mx $my $fx $fy]]
+    return [list [median $xs] [median $ys]]
   }
 
   # 2. Register clock pins over the slew limit at typical: a second driver for the far loads
