@@ -12,7 +12,9 @@
 #    port-register window by up to 20 ps. A trunk net whose wire delay to a load passes
 #    trunk_wire_ps at the slow corner has its driver, and the driver's dummy loads, moved to the
 #    place its loads give (see target below), so that the long wire carries one pin instead of
-#    thirteen. Only the core_clk tree is searched: the forwarded-clock trees are built by hand
+#    thirteen. The apply session routes the moved nets again without the tree's non-default
+#    rule, which the global router found no room for over the macro on the routed database (see
+#    flow/eco_tree_apply.tcl). Only the core_clk tree is searched: the forwarded-clock trees are built by hand
 #    along their bands and balanced lane by lane, and cfg_clk's is balanced against core_clk.
 # 2. A register clock pin whose slew at the typical corner passes pin_slew_ps. Run9's leaf net
 #    of elastic buffer A entry 6 spread 27 flops over 20 um from one buffer at its north-east

@@ -132,8 +132,20 @@ if {[llength $edits]} {
       [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
   }
 
-  # Route the touched nets again
+  # Route the touched nets again, without the tree's non-default rule
+  # The tree builder gives its upper nets a rule of double spacing, and the clock nets keep to M5
+  # to M7, so M6 is their only horizontal layer. On the routed database the incremental global
+  # route found no M6 room for the rule over u_pay2 and took such a feed round the macro: probes
+  # on run15's routed database, moving clkbuf_2_3_0_u_msg_out.bypass_clk into the u_pay2-u_pay3
+  # channel, gave 279 um of guides for clknet_0_u_msg_out.bypass_clk with the rule and 140 um
+  # without it, straight over u_pay2 on M6 (run14 routed that net 212 um against 59 estimated,
+  # and its bypass_slots writes kept 1.5 ps of FF hold). Allowing M4 for clocks did not help
+  # (282 um). The nets that this session routes again therefore lose the rule.
   foreach net $touched {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "ECO tree apply: [$net getName] routed again without its non-default rule [[$net getNonDefaultRule] getName]"
+      $net setNonDefaultRule NULL
+    }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "ECO tree apply: [llength $touched] nets to route again"
