@@ -583,10 +583,24 @@ stops have not been seen to fail.
 run records) stops on an unset variable, a corner other than SS or FF, a file
 it cannot read, a library set other than the kit's 15 of that corner, a
 parasitics report that it cannot read or that names a driver without
-parasitics, and fewer paths than asked. Seen to fail once, run by hand from
-the checkout, where ``views/`` holds no netlist::
+parasitics while it drives a load (drivers of nothing, the tree's dummy
+loads and unread SRAM outputs, are counted apart), and fewer paths than
+asked. Seen to fail, run by hand:
+
+* from the checkout, where ``views/`` holds no netlist::
 
     worst_ten: cannot read views/rxll.v
+
+* on a netlist and extraction written from run15's routed database before
+  its ECO (``5_3_fillcell.odb``), with the extraction cut before its 20,000th
+  net::
+
+    worst_ten: 37354 drivers without parasitics, 453 of them driving nothing
+    worst_ten: 36901 drivers with loads have no parasitics, first cfg_clk
+
+With the whole extraction it wrote its table (453 drivers of nothing, no
+other driver without parasitics); those figures are of the database before
+the ECO and are not a run's result.
 
 Not seen to fail on a bad input: the clock-pin slew that does not read as a
 number and the leaf with a driver other than a buffer or with fewer than four

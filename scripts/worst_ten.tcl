@@ -22,7 +22,13 @@ foreach file [list $::env(WORST_NETLIST) $::env(WORST_SDC) $::env(WORST_SPEF)] {
 
 suppress_msg 1212
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
-set libraries [lsort [glob -nocomplain $nldm/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]]
+# The platform's dated files (config.mk's *_NLDM_LIB_FILES_T); the kit holds a later SIMPLE too
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    lappend libraries {*}[glob -nocomplain $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib*]
+  }
+}
 if {[llength $libraries] != 15} {
   puts "worst_ten: found [llength $libraries] of the 15 $corner libraries in $nldm"
   exit 1
@@ -36,14 +42,40 @@ read_sdc $::env(WORST_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(WORST_SPEF)
 puts "worst_ten: $corner, [llength [get_cells *]] instances"
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
+# Drivers without parasitics count unless they drive nothing (the tree's dummy loads, unread
+# SRAM outputs)
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts "worst_ten: the parasitic annotation report was not read"
   exit 1
 }
-if {$unannotated > 0} {
-  puts "worst_ten: $unannotated drivers have no parasitics"
+set dangling 0
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "worst_ten: unannotated driver $name is not a pin or port"
+    exit 1
+  }
+  set loads 0
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} { incr dangling } else { lappend missing $name }
+}
+puts "worst_ten: $unannotated drivers without parasitics, $dangling of them driving nothing"
+if {$dangling + [llength $missing] != $unannotated} {
+  puts "worst_ten: read [expr {$dangling + [llength $missing]}] of the $unannotated unannotated drivers"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "worst_ten: [llength $missing] drivers with loads have no parasitics, first [lindex $missing 0]"
   exit 1
 }
 
