@@ -103,14 +103,19 @@ Known weaknesses:
   clocking the storage no later than the capture mean was tried at the tree
   step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
 - Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
-  is built and balanced on straight estimated wires, and the global router
-  does not take clock nets over the macro. When the ECO moves a driver into
-  the `u_pay2`-`u_pay3` channel, the net above it takes the long way
-  instead: in run14 `clknet_0_u_msg_out.bypass_clk` routed 212 um against
-  59 um estimated, and the writes from `u_fec.c_flit` into
-  `u_msg_out.bypass_slots` took 90 delay cells in the final stage and keep
-  the block's worst FF hold. Why the router avoids M5 to M7 over `u_pay2` is
-  not found.
+  is built and balanced on straight estimated wires. When the ECO moved a
+  driver into the `u_pay2`-`u_pay3` channel, the net above it took the long
+  way instead: in run14 `clknet_0_u_msg_out.bypass_clk` routed 212 um
+  against 59 um estimated, and the writes from `u_fec.c_flit` into
+  `u_msg_out.bypass_slots` kept the block's worst FF hold (+1.5 ps). Probes
+  on run15's routed database found the cause: the tree's double-spacing rule
+  on that net, for which the incremental global route finds no room on M6
+  (the clocks' only horizontal layer) over the macro once the signal wires
+  are in; without the rule it goes straight over (140 um of guides against
+  279 um). The ECO tree session now routes its nets without the rule
+  (`runs/run15.rst`). Other clock nets of the tree keep the rule, and the
+  first global route can still take a net round a macro (run14's `u_pay3`
+  SRAM clock feed).
 - `u_pay3`'s SRAM clock now comes up the channel from a driver 87 um away and
   reads 25 ps after the core mean at FF on the tree step's estimate, so the
   SRAM inputs took 1,396 hold cells in run14, against 1,213.
@@ -168,12 +173,16 @@ left, routes its nets again and fails unless none is left. The sessions that
 route do so through `flow/eco_route.tcl`, which routes again when the router
 stops on a pin without an access point, with that pin's net taken up too. The
 `final` stage then copies the ECO's database and extracts it in a session of
-its own (`flow/final_extract.tcl`). Each register data pin still under 1 ps
-of FF hold that keeps 45 ps of SS setup gets one `HB1xp67` delay cell
-(`eco_hold*`, `flow/final_hold_buffer.tcl`), legalized alone and routed alone;
-the stage extracts again and moves each cell of a path under 5.5 ps of FF
-hold to a slower Vt while SS setup holds (`flow/final_hold.tcl`), before the
-report and the GDS.
+its own (`flow/final_extract.tcl`). Each register data pin still under the
+5 ps hand-off margin of FF hold that keeps 45 ps of SS setup gets one
+`HB1xp67` delay cell (`eco_hold*`, `flow/final_hold_buffer.tcl`), legalized
+alone and routed alone; after a second extraction the same session runs
+again for the pins that the first one's edits made earlier (up to run14 one
+round, for pins under 1 ps). The stage extracts once more and moves each cell
+of a path under 5.5 ps of FF hold to a slower Vt while SS setup holds
+(`flow/final_hold.tcl`), before the report and the GDS. The ECO's tree
+session routes the nets that it changes without the tree's double-spacing
+rule (`flow/eco_tree_apply.tcl`, `runs/run15.rst`).
 
 The block is one flat level, so no flat timing across a hierarchy is
 reported. The specification is `doc/plan.rst`, the ports and registers are in
