@@ -208,8 +208,23 @@ buffers, -0.4 ps after).
 What failed or went unchecked
 -----------------------------
 
-* The probes are single-net experiments; the other two drivers that the tree
-  session moves (``clkbuf_5_29__f_core_clk_regs`` and
-  ``clkbuf_2_3__f_u_window.hold_clk``) have feeds without the rule, and run14
-  still routed ``clknet_1_1_0_u_window.hold_clk`` 109 um against 13 um
-  estimated, so the rule is not the only cause of long clock routes.
+* Run15 did not reach its final stage in this session. When this record was
+  written the ECO's slew buffer session (``flow/eco_buffer.tcl``, 38 pins
+  over their slew limit, one net split) was in its detailed route, which took
+  about 20 minutes an iteration on this machine. The final stage, with its
+  two delay-cell rounds, the sign-off run, the views and the own checks were
+  not run, so run15 has no sign-off figure and the README's table stays
+  run14's. The figures above are the flow's own timer on its own extraction.
+* The final stage's change (every register data pin under 5 ps, two rounds)
+  has not run on any database; its dry run was not repeated.
+* The probes are single-net experiments outside the flow. Of the three feeds
+  of the moved drivers only ``clknet_0_u_msg_out.bypass_clk`` had the rule;
+  the other two have none and routed shorter than in run14 all the same
+  (``clknet_1_1_0_u_window.hold_clk`` 64.5 um against 108.8), so the rule is
+  not the only cause of long clock routes. The first global route, which took
+  run14's ``u_pay3`` SRAM clock feed round ``u_pay2``, routes nets without the
+  rule (``clknet_4_14_0_core_clk_regs`` has none): that cause is not found.
+* ``make hold-gap`` was not run on run15; ``HOLD_SLACK_MARGIN`` stays 11 ps.
+* ``u_pay3``'s SRAM clock is still fed up its channel from 87 um away (the
+  tree step is unchanged), and the storage flops are still clocked after the
+  capture flops.

@@ -40,6 +40,16 @@ is +1.5 ps, under the 5 ps hand-off margin, so run14 is not a release. The
 table gives each target against run14; `signoff/pending` lists what run14
 misses.
 
+**Run15** (`runs/run15.rst`) is `make final NUM_CORES=8` from an empty build
+folder at the present flow. It gave run14's figures through detailed routing
+(1,831 hold cells at the tree step; global route +9.1 ps setup, +9.9 ps
+hold; no routing marker). Its ECO, whose tree session now routes the nets it
+changes without the tree's double-spacing rule, read +5.1 ps of SS setup and
++5.2 ps of FF hold after the Vt swaps on the flow's own extraction (run14:
+-2.6 ps), with the bypass clock feed routed 114.7 um (run14: 212.0 um). Run15
+had not reached its final stage or sign-off when this was written, so no
+figure in the table is run15's.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run14 |
@@ -122,9 +132,12 @@ Known weaknesses:
 - Every figure that touches the SRAMs rests on their typical-only views,
   derated by 10%, so those are estimates.
 - Run14's synthesis and placement are run9's, reused because their inputs are
-  unchanged. No run of this flow has started from an empty build folder
-  since run9. Run14's stages ran one by one, and `make signoff` ran whole
+  unchanged. Run15 started from an empty build folder and gave the same
+  figures through routing, but it has not been taken through the final stage
+  and sign-off. Run14's stages ran one by one, and `make signoff` ran whole
   only afterwards, on a copy of its build folder (`runs/run14_compare.txt`).
+- The final stage's delay-cell rounds at the 5 ps margin (commit 2ca8fc3)
+  have not run on a database yet.
 
 ## What you need
 
