@@ -34,12 +34,13 @@ specification.
    * - ``rxll_pins.csv``
      - pin order, one row for each pin
 
-The views in ``views/`` at the head of ``main`` are run14's (``runs/run14.rst``),
-whose sign-off passed with +1.5 ps of FF hold, under the block's 5 ps
-hand-off margin; release 1.0 (tag ``v1.0``) carries run13's views. The figures
-on this page were not read again on run14, save where a row names it; run14's
-clock and lane figures are in ``runs/run14_measure.csv`` and
-``runs/run14_lanes.csv``, and its worst hold paths in ``runs/run14.rst``.
+The views in ``views/`` at the head of ``main`` are run15's (``runs/run15.rst``),
+whose sign-off passed with +5.6 ps of FF hold and +5.1 ps of SS setup, which
+meets the block's hand-off margins; run15 is not a release, and release 1.0
+(tag ``v1.0``) carries run13's views. The figures on this page were not read
+again on run15, save where a row names it; run15's clock and lane figures are
+in ``runs/run15_measure.csv`` and ``runs/run15_lanes.csv``, and its ten worst
+setup and hold paths in ``runs/run15_worst.csv``.
 
 Figures on this page come from run13, recorded in ``runs/run13.rst``: run9's
 database up to routing (``make signoff`` from a clean checkout, flow

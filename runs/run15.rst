@@ -18,7 +18,9 @@ How it ran
 712 s against 385 s, detailed route 6,358 s against 4,493 s). The clone took
 later commits before the stage that each changes: 7d70245 and 5ebd231 (final
 stage) while detailed routing ran, and 7df4adb (ECO tree session) for the ECO,
-which was stopped once in its tree session and started again (below). The
+which was stopped once in its tree session and started again (below);
+``scripts/flow_stage.sh`` hashes each stage's inputs when the stage starts,
+so each stage ran on the inputs that it has at commit 7df4adb and later. The
 first stages gave the figures of run14, whose synthesis and placement were
 run9's::
 
@@ -205,18 +207,126 @@ at the slowest Vt already, and the 90 buffered pins took load off nets that
 they shared with unbuffered ones, which then came earlier (-3.2 ps before the
 buffers, -0.4 ps after).
 
+In run15 (ECO stage 8,068 s, final stage 1,055 s) no pin was under 5 ps, so
+neither round added a cell and the Vt pass took the last three endpoints
+under 5.5 ps::
+
+   Final hold buffer before: fast setup 183.7 ps, hold 5.2 ps
+   Final hold buffer: 0 register data pins to delay
+   Final hold, pass 1: 3 endpoints with hold slack under 5.5 ps
+   Final hold after: slow setup 5.1 ps, hold 14.5 ps
+   Final hold after: fast setup 183.7 ps, hold 5.5 ps
+   Final hold: 2 cells swapped to a slower threshold voltage
+
+Worst paths
+-----------
+
+``make worst-paths``' script (``scripts/worst_ten.tcl``), run by hand in
+run15's clone on its views (the final netlist, the hand-off SDC of each mode
+and the views' own extraction of each corner, one corner a session), gave
+the ten worst endpoints of each (``runs/run15_worst.csv``). Setup at SS,
+``func``: all ten are the CRC residue cone, from ``u_fec.l_err_val`` and
+``u_fec.l_err_pos`` into ``u_fec.u_crc.c_residue``, +5.1 to +7.3 ps. Hold at
+FF, ``func`` and ``shift`` alike: seven capture-to-storage writes
+(``u_capture_*.lane[*].data_q`` into ``u_eb_*.entry[*].data``) from +5.6 ps,
+the scan input ``u_msg_out.pl_msg_data[245]/SI`` from
+``u_seq_check.tl_replay_seq[11]`` at +6.0 ps and ``scan_in[12]`` into
+``u_flit_assembly.flit_a[467]/SI`` at +6.2 ps. No ``bypass_slots`` write is
+among them.
+
+Next on each class within 10 ps: the CRC cone has been the setup limit
+since run9 (its residue update is one cycle of XOR over the error value and
+position); a retimed or split residue update is an RTL change, and the RTL is
+frozen, so the next step there is placement (the cone's flops together). The
+capture-to-storage writes are the storage clock's one gate of depth (run14's
+record); they would gain from the storage clock no later than the capture
+mean. The two scan inputs can take a delay cell each in the final stage if
+their margin falls.
+
+Sign-off
+--------
+
+In run15's clone, ``make views NUM_CORES=8`` (471 s, ``check_views.py`` and
+``check_sdc.tcl`` passing for both modes) and ``make update-views``, then
+``signoff run signoff/rxll.toml -j 8 --record`` (``runs/run15_signoff.txt``)::
+
+   figures: ... setup_slack_ns=0.005062 hold_slack_ns=0.005567 ... power_mw=68.706 ...
+   SIGNOFF PASS rxll: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run14
+     - Run15
+   * - Setup, func SS
+     - +5.4 ps
+     - +5.1 ps (``u_fec.l_err_val[5]`` to ``u_fec.u_crc.c_residue[12]``)
+   * - Hold, FF, func and shift
+     - +1.5 ps
+     - **+5.6 ps** (``u_capture_a.lane[1].data_q[11]`` to ``u_eb_a.entry[8].data[27]``)
+   * - Setup, shift SS
+     - +196.7 ps
+     - +193.6 ps
+   * - Power, workload, TT
+     - 68.7 mW
+     - 68.7 mW
+   * - IR drop, VDD / VSS
+     - 2.40 / 2.19%
+     - 2.40 / 2.19%
+   * - Port registers from their mean, worst
+     - 33.7 ps
+     - 26.3 ps (``rx_fclk_b``, SS)
+   * - Clock-pin slew, TT
+     - 53.1 ps
+     - 53.1 ps
+   * - ``core_clk`` insertion / skew, SS (``make measure``)
+     - 310.5 / 48.3 ps
+     - 298.2 / 35.7 ps
+   * - ``core_clk`` insertion / skew, FF
+     - 187.9 / 35.3 ps
+     - 177.4 / 26.9 ps
+   * - Forwarded-clock insertion / worst lane / half, SS
+     - 107.6 / 1.4 / 4.7 ps
+     - 107.9 / 1.4 / 4.8 ps
+   * - Lanes in budget, SS and FF
+     - 20; setup at least 353.6, hold at least 51.3
+     - 20; setup at least 353.8, hold at least 51.0 (``runs/run15_lanes.csv``)
+   * - SLVT share of logic cells
+     - 14.1%
+     - 14.1%
+   * - Logic cells (``runs/run15_classes.csv``)
+     - 55,935
+     - 55,844: 9,252 sequential, 43,452 combinational, 861 clock, 2,277 hold, 2 ECO
+
+Hold cells by class are run14's at every stage: scan 649, capture to storage
+63, SRAM inputs 1,396, other 169 (583, 20, 1,135 and 93 at the tree step).
+The two ECO cells are ``eco_leaf_1`` and the slew buffer ``eco_slew_1``; the
+final stage added no delay cell.
+
+``make own-checks NUM_CORES=4`` in the same clone passed (reset X check, scan
+shift through the 21 chains, ``make measure``, ``make classes``). It started
+with the sign-off run, and ``make measure`` reads sign-off's extraction, so
+``make measure`` was run again once sign-off had ended; it gave the same
+figures (``runs/run15_measure.csv``).
+
+On sign-off's extraction (``build/measure/sinks_*.csv``) the storage flops of
+each half (1,600) arrive 26.2 ps (A) and 25.5 ps (B) after the mean of its
+capture flops (160) at FF, and 36.9 and 35.2 ps at SS; the earliest storage
+flop is 17.3 ps after that mean at FF.
+
 What failed or went unchecked
 -----------------------------
 
-* Run15 did not reach its final stage in this session. When this record was
-  written the ECO's slew buffer session (``flow/eco_buffer.tcl``, 38 pins
-  over their slew limit, one net split) was in its detailed route, which took
-  about 20 minutes an iteration on this machine. The final stage, with its
-  two delay-cell rounds, the sign-off run, the views and the own checks were
-  not run, so run15 has no sign-off figure and the README's table stays
-  run14's. The figures above are the flow's own timer on its own extraction.
-* The final stage's change (every register data pin under 5 ps, two rounds)
-  has not run on any database; its dry run was not repeated.
+* Run15's ECO was stopped once in its tree session, whose first version
+  (commit c42f6a2) placed the moved drivers at the channel's mouth; it was
+  reverted on the probe's evidence before that session wrote a database, and
+  the ECO started again from the routed database at 7df4adb.
+* No ``make signoff`` from a clean clone of the landing commit and no
+  ``--release`` run were made on run15; its sign-off is the ``--record`` run
+  in its own clone, so ``record`` was not compared. Release 1.0 stays run13.
+* The final stage's delay-cell rounds found no pin under 5 ps, so they added
+  no cell; they have not been seen to add one on any database.
 * The probes are single-net experiments outside the flow. Of the three feeds
   of the moved drivers only ``clknet_0_u_msg_out.bypass_clk`` had the rule;
   the other two have none and routed shorter than in run14 all the same
@@ -227,4 +337,7 @@ What failed or went unchecked
 * ``make hold-gap`` was not run on run15; ``HOLD_SLACK_MARGIN`` stays 11 ps.
 * ``u_pay3``'s SRAM clock is still fed up its channel from 87 um away (the
   tree step is unchanged), and the storage flops are still clocked after the
-  capture flops.
+  capture flops (above).
+* The worst paths are read on the views' own extraction, not sign-off's;
+  their worst setup and hold equal sign-off's (+5.1 and +5.6 ps).
+* Every figure that touches the SRAMs rests on their typical-only views.

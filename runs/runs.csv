@@ -42,4 +42,4 @@ probes14,2cbb0ae with knobs (scratch clone),4_cts (x11),21.4,0,10.3,,,25377,stor
 run14-grt1,2cbb0ae,5_1_grt (stopped),17.8,0,-13.4,0,,25377,global route turned back: u_pay3's SRAM clock fed round u_pay2 (110.5 ps at its buffer at FF); the tree step now feeds it up the channel (68c22b5)
 run14,27a0b29 (flow 56a6826; stages to placement from run9),6_final (GDS),5.4,0,1.5,0,0,25377,sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +1.5 ps under the 5 ps hand-off margin; storage hold cells 294 -> 63; 90 final-stage delay cells on bypass_slots writes; 55935 logic cells; see runs/run14.rst
 probes15,4be82ff (scratch clone),5_1_grt / 5_route (x9),,,,,,25377,incremental global route of clknet_0_u_msg_out.bypass_clk after the ECO tree session's driver move: 124.8 um of guides on the global-route database; on the routed database 278.9 um with the tree's double-spacing rule (round the macro) and 139.6 um without it (straight over u_pay2 on M6); clock layers from M4 or M2 and a move to the channel mouth did not help; see runs/run15.rst
-run15,27a0b29 (flow e0f69bc to route; 7df4adb ECO; empty build folder),5_4_eco (final stage not reached),5.1,,5.2,0,0,25377,first run from an empty build folder since run9; run14's figures through routing (1831 tree-step hold cells; GRT +9.1/+9.9 ps); ECO tree session without the rule on its nets: bypass feed 114.7 um routed (run14 212.0); routed core skew 57.4 ps before the Vt balance and 36.2 after; ECO's own extraction SS setup +5.1 ps and FF hold +5.2 ps; not signed off; see runs/run15.rst
+run15,27a0b29 (flow 7df4adb; empty build folder),6_final (GDS),5.1,0,5.6,0,0,25377,first run from an empty build folder since run9; run14's figures through routing; ECO tree session routes its nets without the tree's double-spacing rule: bypass feed 114.7 um (run14 212.0); sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +5.6 ps in both modes and SS setup +5.1 ps: hand-off margins met; no final-stage delay cell; 55844 logic cells; see runs/run15.rst

@@ -9,9 +9,9 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run14](runs/run14_units.png)
+![RXLL placement by unit, run15](runs/run15_units.png)
 
-The picture is run14's final placement coloured by unit (`make picture`): the
+The picture is run15's final placement coloured by unit (`make picture`): the
 SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
@@ -24,71 +24,63 @@ SIGNOFF PASS with every check passing, and the project's own checks passed
 is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um
 (26,857 um2), which the sign-off goal holds at 26,858 um2 at most.
 
-**The flow at the head of `main` was last run as run14** (`runs/run14.rst`),
-which changes the tree step (the elastic-buffer storage branch in SLVT, and
-`u_pay3`'s SRAM clock fed up its channel), routes ECOs again where a pin has
-no access point, and adds delay cells in the final stage. Run14 is run9's
-synthesis and placement (`make signoff NUM_CORES=8` from an empty build
-folder, flow 4496726), whose inputs have not changed, with the tree step,
-routing, ECO and final stages run again by `make final NUM_CORES=8` in one
-clone on a copy of the build folder. The clone took commit 68c22b5 for the
-tree step and routing, 99010c7 for the ECO and 56a6826 for the final stage as
-the run went; each stage ran on the inputs that it has at the head of `main`.
-A `signoff run --record` on it gave **SIGNOFF PASS, 29 checks**
-(`runs/run14_signoff.txt`), and the own checks passed, but sign-off FF hold
-is +1.5 ps, under the 5 ps hand-off margin, so run14 is not a release. The
-table gives each target against run14; `signoff/pending` lists what run14
-misses.
-
-**Run15** (`runs/run15.rst`) is `make final NUM_CORES=8` from an empty build
-folder at the present flow. It gave run14's figures through detailed routing
-(1,831 hold cells at the tree step; global route +9.1 ps setup, +9.9 ps
-hold; no routing marker). Its ECO, whose tree session now routes the nets it
-changes without the tree's double-spacing rule, read +5.1 ps of SS setup and
-+5.2 ps of FF hold after the Vt swaps on the flow's own extraction (run14:
--2.6 ps), with the bypass clock feed routed 114.7 um (run14: 212.0 um). Run15
-had not reached its final stage or sign-off when this was written, so no
-figure in the table is run15's.
+**The flow at the head of `main` was last run as run15** (`runs/run15.rst`):
+`make final NUM_CORES=8` in a clean clone with an empty build folder, the
+first since run9. The clone started at commit e0f69bc and took 7d70245 and
+5ebd231 (final stage) and 7df4adb (ECO) before the stages that they change;
+each stage ran on the inputs that it has at the head of `main`. Run15 gave
+run14's figures through routing; its ECO tree session routed the nets it
+changes without the tree's double-spacing rule, which took the bypass clock
+feed from 212 um to 114.7 um, and the hold misses that run14 left on the
+`u_msg_out.bypass_slots` writes are gone. After `make views` and
+`make update-views`, a `signoff run -j 8 --record` on it gave
+**SIGNOFF PASS, 29 checks** (`runs/run15_signoff.txt`), with **+5.6 ps of FF
+hold in both modes and +5.1 ps of SS setup**, so the hand-off margins of
+`doc/plan.rst` are met and `signoff/pending` is empty. The own checks passed
+(`make own-checks` in the same clone). Run15 is not a release: no `--release`
+run and no `make signoff` from a clean clone of the landing commit were made
+on it. The table gives each target against run15.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run14 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run15 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all, on the RTL and both netlists of run14 (gatesim) | same |
+| Bench runs | all pass | all, on the RTL and both netlists of run15 (gatesim) | same |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 55,935 logic cells (9,252 flops, 43,452 combinational, 861 clock, 2,277 hold, 93 ECO), 12% over; the specification gives this size by class (`doc/plan.rst`, Placed size). Run13: 55,859 | run14, `runs/run14_classes.csv` |
-| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run14 |
-| Starting utilization | 52% | 52.9% (56.7% placed) | run14, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.4 ps, FF hold +1.5 ps; shift SS setup +196.7 ps, FF hold +1.5 ps | `signoff run --record` on run14 |
-| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | **not met**: FF hold +1.5 ps on five `u_msg_out.bypass_slots` writes (pending row `hold_margin`); run13, release 1.0: +5.7 ps | same |
-| Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing; the ECO's reroute and the final stage's route left none; sign-off routing, drc, lvs and equiv pass | same |
-| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 33.7 ps from the mean; clock-pin slew 53.1 ps at TT; `clocks` 28 of 28 | same |
+| Placed instances | about 50,000 | 55,844 logic cells (9,252 flops, 43,452 combinational, 861 clock, 2,277 hold, 2 ECO), 12% over; the specification gives this size by class (`doc/plan.rst`, Placed size). Run14: 55,935 | run15, `runs/run15_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run15 |
+| Starting utilization | 52% | 52.9% (56.7% placed) | run15, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +5.6 ps; shift SS setup +193.6 ps, FF hold +5.6 ps | `signoff run --record` on run15 |
+| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | met: FF hold +5.6 ps (`u_capture_a.lane[1].data_q[11]` to `u_eb_a.entry[8].data[27]`), SS setup +5.1 ps; ten worst of each in `runs/run15_worst.csv`. Run14: +1.5 ps | same |
+| Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing and after each ECO route; sign-off routing, drc, lvs and equiv pass | same |
+| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 26.3 ps from the mean; clock-pin slew 53.1 ps at TT; `clocks` 28 of 28 | same |
 | Static IR drop per rail | at most 2.5% | 2.40% VDD, 2.19% VSS | same |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 310.5 / 48.3 ps at SS, 187.9 / 35.3 ps at FF; SRAM pins at most 14.7 ps early | run14, `runs/run14_measure.csv` |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 107.6 / 1.4 / 4.7 ps at SS | run14 |
-| cfg_clk mean against core_clk mean | within 40 ps | 13.4 ps at SS, 8.1 ps at FF | run14 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 353.6 ps, hold at least 51.3 ps | run14, `runs/run14_lanes.csv` |
-| SLVT share | at most 32% of cells | 14.1% of logic cells | run14 |
-| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run14 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run14 |
-| Reset X check | no unknown control output | passes | `make xcheck` on run14 |
-| Sign-off | SIGNOFF PASS | run14: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff` in a clean clone of a440684 on a copy of run14's build: SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18 against the committed views and `runs/signoff.csv` (`runs/run14_compare.txt`). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run14, `runs/run14_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 298.2 / 35.7 ps at SS, 177.4 / 26.9 ps at FF; SRAM pins at most 11.5 ps early | run15, `runs/run15_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 107.9 / 1.4 / 4.8 ps at SS | run15 |
+| cfg_clk mean against core_clk mean | within 40 ps | 16.3 ps at SS, 10.2 ps at FF | run15 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 353.8 ps, hold at least 51.0 ps | run15, `runs/run15_lanes.csv` |
+| SLVT share | at most 32% of cells | 14.1% of logic cells | run15 |
+| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run15 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run15 |
+| Reset X check | no unknown control output | passes | `make xcheck` on run15 |
+| Sign-off | SIGNOFF PASS | run15: SIGNOFF PASS, 29 checks, `rebuilt` 6 of 6 against the renewed views (`record` writes, so not compared). No compare run and no `--release` run on run15. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run15, `runs/run15_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
 
 | Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
 |---|---|---|---|---|---|
-| run14, tree step | 583 | 20 | 1,135 | 93 | 1,831 |
-| run14, after global route and final | 649 | 63 | 1,396 | 169 | 2,277 |
+| run14 and run15, tree step | 583 | 20 | 1,135 | 93 | 1,831 |
+| run14 and run15, after global route and final | 649 | 63 | 1,396 | 169 | 2,277 |
 | run9 and run13, tree step | 598 | 236 | 956 | 90 | 1,880 |
 | run9 and run13, after global route and final | 664 | 294 | 1,213 | 146 | 2,317 |
 | run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
 
-Run14's final database also holds 93 ECO cells: the 90 delay cells
-(`eco_hold*`) that its final stage put ahead of register data pins still
-under 1 ps of FF hold, one leaf clock driver and two slew buffers.
+Run15's final database also holds 2 ECO cells: one leaf clock driver and
+one slew buffer; its final stage found no register data pin under 5 ps of FF
+hold and added no delay cell. Run14's held 93: 90 delay cells (`eco_hold*`)
+on the `bypass_slots` writes, one leaf clock driver and two slew buffers.
 
 Run5 and run6 had 8,914 hold buffers at the tree step, 6,369 of them on scan
 inputs. The chains are now regrouped by clock leaf after the tree, hold is
@@ -108,9 +100,11 @@ run9 (`runs/run13.rst`).
 
 Known weaknesses:
 - The storage flops of each elastic buffer are still clocked after the
-  capture flops: one clock gate deeper. With the storage branch in SLVT
-  (run14) the capture-to-storage writes carry 63 delay cells, against 294;
-  clocking the storage no later than the capture mean was tried at the tree
+  capture flops: one clock gate deeper. On run15's sign-off parasitics their
+  mean arrives 26 ps after the capture flops' mean at FF (36 ps at SS), and
+  the capture-to-storage writes carry 63 delay cells (294 before the storage
+  branch went to SLVT in run14) and hold the block's worst FF hold, +5.6 ps.
+  Clocking the storage no later than the capture mean was tried at the tree
   step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
 - Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
   is built and balanced on straight estimated wires. When the ECO moved a
@@ -123,21 +117,24 @@ Known weaknesses:
   (the clocks' only horizontal layer) over the macro once the signal wires
   are in; without the rule it goes straight over (140 um of guides against
   279 um). The ECO tree session now routes its nets without the rule
-  (`runs/run15.rst`). Other clock nets of the tree keep the rule, and the
-  first global route can still take a net round a macro (run14's `u_pay3`
-  SRAM clock feed).
-- `u_pay3`'s SRAM clock now comes up the channel from a driver 87 um away and
+  (`runs/run15.rst`); in run15 the net routed 114.7 um. Other clock nets of
+  the tree keep the rule, and the first global route can still take a net
+  round a macro (run14's `u_pay3` SRAM clock feed, which has no rule; that
+  cause is not found).
+- `u_pay3`'s SRAM clock comes up the channel from a driver 87 um away and
   reads 25 ps after the core mean at FF on the tree step's estimate, so the
-  SRAM inputs took 1,396 hold cells in run14, against 1,213.
+  SRAM inputs take 1,396 hold cells (run14 and run15), against 1,213 in
+  run13.
 - Every figure that touches the SRAMs rests on their typical-only views,
   derated by 10%, so those are estimates.
-- Run14's synthesis and placement are run9's, reused because their inputs are
-  unchanged. Run15 started from an empty build folder and gave the same
-  figures through routing, but it has not been taken through the final stage
-  and sign-off. Run14's stages ran one by one, and `make signoff` ran whole
-  only afterwards, on a copy of its build folder (`runs/run14_compare.txt`).
-- The final stage's delay-cell rounds at the 5 ps margin (commit 2ca8fc3)
-  have not run on a database yet.
+- Run15 ran from an empty build folder through sign-off, but its sign-off
+  run is the `--record` run in its own clone; no `make signoff` from a clean
+  clone of the landing commit and no `--release` run were made on it, so
+  release 1.0 stays run13. The final stage's delay-cell rounds at the 5 ps
+  margin found no pin to delay in run15, so they have not added a cell on
+  any database yet.
+- The setup margin is +5.1 ps at SS on the CRC residue cone, which has been
+  the setup limit since run9 (`runs/run15.rst`, Worst paths).
 
 ## What you need
 
