@@ -322,9 +322,14 @@ What failed or went unchecked
   (commit c42f6a2) placed the moved drivers at the channel's mouth; it was
   reverted on the probe's evidence before that session wrote a database, and
   the ECO started again from the routed database at 7df4adb.
-* No ``make signoff`` from a clean clone of the landing commit and no
-  ``--release`` run were made on run15; its sign-off is the ``--record`` run
-  in its own clone, so ``record`` was not compared. Release 1.0 stays run13.
+* No ``--release`` run was made on run15, so release 1.0 stays run13. After
+  the record run, ``make signoff NUM_CORES=8`` ran in a clean clone of commit
+  e2574d7 on a copy of run15's build folder (its views and sign-off folder
+  removed, every flow stage up to date): SIGNOFF PASS, 30 checks, with
+  ``rebuilt`` (6 of 6) against the committed views and ``record`` (18 of 18)
+  against ``runs/signoff.csv`` (``runs/run15_compare.txt``). Its own checks
+  (reset X check, scan shift, ``make measure``, ``make classes``) passed and
+  it ended with status 0.
 * The final stage's delay-cell rounds found no pin under 5 ps, so they added
   no cell; they have not been seen to add one on any database.
 * The probes are single-net experiments outside the flow. Of the three feeds

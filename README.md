@@ -37,9 +37,11 @@ feed from 212 um to 114.7 um, and the hold misses that run14 left on the
 **SIGNOFF PASS, 29 checks** (`runs/run15_signoff.txt`), with **+5.6 ps of FF
 hold in both modes and +5.1 ps of SS setup**, so the hand-off margins of
 `doc/plan.rst` are met and `signoff/pending` is empty. The own checks passed
-(`make own-checks` in the same clone). Run15 is not a release: no `--release`
-run and no `make signoff` from a clean clone of the landing commit were made
-on it. The table gives each target against run15.
+(`make own-checks` in the same clone). Then `make signoff NUM_CORES=8` in a
+clean clone of commit e2574d7, on a copy of run15's build folder, gave
+SIGNOFF PASS with 30 checks, `rebuilt` and `record` included
+(`runs/run15_compare.txt`). Run15 is not a release: no `--release` run was
+made on it. The table gives each target against run15.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,7 +66,7 @@ on it. The table gives each target against run15.
 | Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run15 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run15 |
 | Reset X check | no unknown control output | passes | `make xcheck` on run15 |
-| Sign-off | SIGNOFF PASS | run15: SIGNOFF PASS, 29 checks, `rebuilt` 6 of 6 against the renewed views (`record` writes, so not compared). No compare run and no `--release` run on run15. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run15, `runs/run15_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | run15: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff NUM_CORES=8` in a clean clone of e2574d7 on a copy of run15's build: SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18 (`runs/run15_compare.txt`). No `--release` run on run15. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run15, `runs/run15_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
@@ -127,10 +129,9 @@ Known weaknesses:
   run13.
 - Every figure that touches the SRAMs rests on their typical-only views,
   derated by 10%, so those are estimates.
-- Run15 ran from an empty build folder through sign-off, but its sign-off
-  run is the `--record` run in its own clone; no `make signoff` from a clean
-  clone of the landing commit and no `--release` run were made on it, so
-  release 1.0 stays run13. The final stage's delay-cell rounds at the 5 ps
+- Run15 ran from an empty build folder through sign-off, and `make signoff`
+  passed in a clean clone of e2574d7 on a copy of its build folder, but no
+  `--release` run was made on it, so release 1.0 stays run13. The final stage's delay-cell rounds at the 5 ps
   margin found no pin to delay in run15, so they have not added a cell on
   any database yet.
 - The setup margin is +5.1 ps at SS on the CRC residue cone, which has been
