@@ -663,13 +663,13 @@ handed off with these margins beyond its own constraints:
      - Margin
    * - Hold, every endpoint in ``func`` and ``shift``, SRAM inputs included
      - FF
-     - at least 5 ps of slack, beyond the 10 ps hold uncertainty
+     - at least 6 ps of slack, beyond the 10 ps hold uncertainty
    * - Setup, every endpoint in ``func`` and ``shift``
      - SS
      - at least 0 ps of slack, beyond the 27 ps setup uncertainty (50 ps on
        ``cfg_clk``) and the 5% OCV of sign-off
 
-The ECO stage mends hold up to the 5 ps margin with slower threshold
+The ECO stage mends hold up to the 6 ps margin with slower threshold
 voltages, as long as the slow corner keeps its setup.
 
 Placed size

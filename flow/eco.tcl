@@ -79,9 +79,9 @@ lassign [report_eco_slack "after the clock swaps"] setup hold
 # timing is repaired on the extracted parasitics themselves. Routing again after a repair with new
 # buffers rerouted every net of the block here, with a million markers in its first pass.
 set swaps $::env(RESULTS_DIR)/5_4_eco_swaps.txt
-# Hold is mended up to 5 ps at the fast corner. A block's hold read 4 to 6 ps worse in flat timing
-# at a top than alone, so the block keeps that much for its integration.
-set hold_target 5.0
+# Mend hold up to the 6 ps hand-off margin at the fast corner
+# Flat timing at a top reads a block's hold 4 to 6 ps worse than the block alone.
+set hold_target 6.0
 if {$setup >= 0.0 && $hold >= $hold_target} {
   puts "ECO: timing met, no data-path cell is swapped"
 } else {

@@ -1,11 +1,10 @@
 # RXLL final stage: hold margin pass on the routed database
 #
-# The ECO mends FF hold up to 5 ps (flow/eco.tcl), but its later sessions move wires: run12's
-# buffer session took the worst FF hold from 4.9 ps to 4.6 ps, under the hand-off margin of
-# doc/plan.rst. This pass, on the copy of the ECO's database that the final stage starts from
-# (6_1_fill.odb) and its own extraction (flow/final_extract.tcl), moves each cell of a path
-# with less than hold_target ps at the fast corner to the next slower threshold voltage, the
-# launching register included, while the slow corner keeps its setup; a swap that breaks
+# The ECO mends FF hold up to the 6 ps hand-off margin (flow/eco.tcl), but its later sessions
+# and the final delay cells move wires. This pass, on the final stage's copy of the routed
+# database (6_1_fill.odb) and its own extraction (flow/final_extract.tcl), moves each cell of a
+# path with less than hold_target ps at the fast corner to the next slower threshold voltage,
+# the launching register included, while the slow corner keeps its setup; a swap that breaks
 # setup is taken back. A swap keeps the outline, pins and wires. It repeats until no path
 # gains, and rewrites 6_1_fill.odb only when a cell changed.
 
@@ -20,9 +19,9 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_1_hold_in.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
 
-# 5 ps of margin, and half a picosecond for the difference between this timer's reading and
-# sign-off's
-set hold_target 5.5
+# Take the 6 ps margin, and half a picosecond for the difference between this timer's reading
+# and sign-off's
+set hold_target 6.5
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
 proc report_slack {label} {

@@ -1,24 +1,12 @@
 # RXLL final stage: delay cells on the hold misses that a threshold voltage cannot mend
 #
-# The ECO mends FF hold by threshold voltage alone (flow/eco.tcl), and the final hold pass
-# (flow/final_hold.tcl) does the same on the final wires. In run14 the ECO left FF hold at -2.6 ps
-# on about 40 writes from u_fec.c_flit into u_msg_out.bypass_slots: their capture clock comes
-# through a bypass_clk branch whose routed wire took 51 ps at FF, and their launching flops and
-# gates were already at the slowest threshold voltage. This session, on the final stage's copy of
-# the routed database (6_1_fill.odb) with its extraction (flow/final_extract.tcl), puts one
-# HB1xp67 delay cell (about 15 ps at FF and 30 ps at SS) ahead of the data pin of each register
-# endpoint with less than buffer_below ps of hold at the fast corner, where the endpoint keeps
-# setup_room ps of setup at the slow corner. It legalizes only the new cells, routes only their
-# nets, and rewrites 6_1_fill.odb when it added a cell. The final stage then extracts again and
-# runs this session a second time, and after a second extraction the threshold-voltage pass.
-#
-# Run14 buffered only the pins under 1 ps and left the rest to the Vt pass. It ended at +1.5 ps:
-# the writes from u_fec.c_flit into u_msg_out.bypass_slots that stood between 1 and 5.5 ps had
-# launching flops and gates already at the slowest threshold voltage, and the pins that were
-# buffered took load off nets that they shared with unbuffered ones, which then came earlier
-# (the worst read -0.4 ps after the buffers, against -3.2 before). So every register data pin
-# under the hand-off margin is buffered now, and the second run of this session takes the pins
-# that the first one's edits made earlier.
+# On the final stage's copy of the routed database (6_1_fill.odb) and its extraction
+# (flow/final_extract.tcl), this session puts one HB1xp67 delay cell (about 15 ps at FF and 30 ps
+# at SS) ahead of the data pin of each register endpoint under the 6 ps hand-off margin of FF hold
+# that keeps setup_room ps of setup at SS. It legalizes only the new cells, routes only their
+# nets, and rewrites 6_1_fill.odb when it added a cell. The final stage runs it twice, with an
+# extraction between, because a buffered pin takes load off a net that it shares with unbuffered
+# pins, which then come earlier. Other endpoints are left to the Vt pass (flow/final_hold.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RXLL_ROOT)/flow/eco_route.tcl
@@ -32,12 +20,12 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_1_hold_in.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
 
-# 5 ps of margin and half a picosecond for the difference from sign-off, as in final_hold.tcl
-set hold_target 5.5
-# Every register data pin under the 5 ps margin itself. The ECO's Vt pass stops at 5 ps, so many
-# endpoints stand just above it; those between 5 and hold_target are left to the final Vt pass.
-# Pins that the first round's edits make earlier are taken by the second round.
-set buffer_below 5.0
+# Take the 6 ps margin, and half a picosecond for the difference from sign-off, as in final_hold.tcl
+set hold_target 6.5
+# Delay every register data pin under the margin itself
+# The ECO's Vt pass stops at 6 ps, so many endpoints stand just above it. Those between 6 ps and
+# hold_target are left to the final Vt pass.
+set buffer_below 6.0
 set setup_room 45.0
 set delay_cell HB1xp67_ASAP7_75t_R
 
