@@ -84,13 +84,15 @@ Reset of one domain alone
   clear. After it, a port stays down, with ``tl_ack_valid``,
   ``tl_replay_valid`` and the message bus low for that port, until the link is
   started (``CTRL.START`` seen high) and each PHY half of the port has been in
-  reset and released again. A half reset that ends after the core reset
-  counts, whether it ends before or after link start, so a port whose resets
-  follow the power-up order comes up as soon as ``CTRL.START`` is seen. The
-  remote transmitter then starts again at
-  sequence 0. In x20 mode port A needs both halves, in x10 mode port A needs
-  half A and port B half B. While ``core_rst_n`` is low the block ignores
-  ``pl_crd_valid`` and holds ``tl_crd_valid`` low.
+  reset and released again. A PHY half's reset must end at least four
+  ``core_clk`` cycles after ``core_rst_n`` ends. An earlier release is not
+  seen, and the port stays down until that half is reset again. A later
+  release counts whether it ends before or after link start, so a port whose
+  resets follow the power-up order comes up as soon as ``CTRL.START`` is seen.
+  The remote transmitter then starts again at sequence 0. In x20 mode port A
+  needs both halves, in x10 mode port A needs half A and port B half B. While
+  ``core_rst_n`` is low the block ignores ``pl_crd_valid`` and holds
+  ``tl_crd_valid`` low.
 
 ``cfg_rst_n``
   A configuration reset alone returns the configuration registers to their
@@ -373,8 +375,9 @@ For a flit of port ``p`` in stage K, judged after the same cycle's drain:
      - parked
 
 A flit that is delivered or parked is accepted. Its header credit return (a
-non-zero count) is forwarded once, on ``tl_rmt_crd_*``, in the cycle after
-stage K. A duplicate never forwards it again.
+non-zero count) is forwarded once, on ``tl_rmt_crd_*``, with the stage K
+decision (cycle 4 of the pipeline table), two cycles before the first bus
+cycle of a flit delivered by bypass. A duplicate never forwards it again.
 
 The remote acknowledge of every passing flit, accepted or duplicate, is
 forwarded on ``tl_rmt_ack_*`` when it is newer than ``last_rmt_ack``, that is
