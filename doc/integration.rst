@@ -96,6 +96,10 @@ at SS). A lane can therefore change at most 53 ps before the window opens,
 or end at most 351 ps after it closes. The window is the same for every lane,
 so the PHY's lane-to-lane skew (25 ps either way) must lie inside it.
 
+In x20 both halves come from one transmitter. Their forwarded clocks have one
+frequency and differ only in phase, and the beats of one flit reach the two
+halves' pins at most two beats apart.
+
 .. list-table:: Clock figures of run13
    :header-rows: 1
 
@@ -171,7 +175,8 @@ running for the release to take effect.
      - restarts the link. Every port returns to sequence 0 with an empty
        window, and the credit and error counters clear. Each port stays down
        until link start and until each of its PHY halves has been reset and
-       released again.
+       released again. The transmit link layer restarts at sequence 0 with
+       it, because the remote acknowledge starts again from 255.
    * - ``rx_rst_a_n``, ``rx_rst_b_n``
      - ``rx_fclk_a``, ``rx_fclk_b``
      - retrains that half. The port keeps its sequence state, and the flits

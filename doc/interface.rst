@@ -192,6 +192,8 @@ to a read-only field is ignored. ``s_axi_wstrb`` selects the bytes written.
 Registers
 ---------
 
+Bits that the table does not list read as 0, and writes to them are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -220,10 +222,13 @@ Registers
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
-     - bit 0 port A running, bit 1 port B running, bit 2 port A receiving
-       (aligned), bit 3 port B receiving, bit 4 half A in reset, bit 5 half B
-       in reset, bit 6 link started, bit 7 sampled ``X20``
+     - 0 while ``core_rst_n`` is low, then bits 4 and 5 follow the halves
+     - bit 0 port A running, bit 1 port B running, bit 2 port A receiving,
+       bit 3 port B receiving, bit 4 half A in reset, bit 5 half B in reset,
+       bit 6 link started, bit 7 sampled ``X20``. A port is receiving while it
+       is running and framed on flits, from the first flit after a null until
+       a half reset, a framing mismatch or a misalignment sends its read side
+       back to the hunt.
    * - 0x010
      - ``ERROR``
      - RW1C

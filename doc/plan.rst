@@ -46,11 +46,14 @@ Clocks and resets
      - AXI4-Lite slave and configuration registers
 
 The forwarded clocks run at 1.125 GHz within 300 ppm and are asynchronous to
-``core_clk`` and to each other. The constraints use the fastest forwarded
-period (1.125 GHz plus 300 ppm). Every path between a forwarded clock and
-``core_clk`` is a listed crossing through a two-flop synchronizer or behind a
-synchronized Gray pointer, bounded by ``set_max_delay -ignore_clock_latency``
-of one forwarded period with the hold check removed.
+``core_clk`` and to each other. In x20 both halves come from one transmitter.
+Their forwarded clocks have one frequency and differ only in phase, and the
+beats of one flit reach the two halves' pins at most two beats apart. The
+constraints use the fastest forwarded period (1.125 GHz plus 300 ppm). Every
+path between a forwarded clock and ``core_clk`` is a listed crossing through a
+two-flop synchronizer or behind a synchronized Gray pointer, bounded by
+``set_max_delay -ignore_clock_latency`` of one forwarded period with the hold
+check removed.
 
 ``cfg_clk`` is ``core_clk`` divided by two and phase aligned at the pins, so
 paths between the two are ordinary synchronous paths. A ``cfg_clk`` register
@@ -72,11 +75,11 @@ Reset of one domain alone
   side of that half while the half shows reset through its synchronized status
   bit. In x20 mode the core flushes both read sides and hunts for a flit that
   both halves mark as first after a null, so the other half needs no reset of
-  its own and no reset crosses between the forwarded domains. The port
-  keeps its sequence state (expected number, window, requests). Flits in
-  flight are lost and are recovered by replay once later flits show the gap.
-  The first beats after the reset ends are discarded until a null flit has
-  been seen.
+  its own and no reset crosses between the forwarded domains. The port stays
+  running, with ``tl_ack_valid`` high, and keeps its sequence state (expected
+  number, window, requests). Flits in flight are lost and are recovered by
+  replay once later flits show the gap. The first beats after the reset ends
+  are discarded until a null flit has been seen.
 
 ``core_rst_n``
   A core reset alone is a link restart. Every port state returns to sequence
@@ -84,15 +87,16 @@ Reset of one domain alone
   clear. After it, a port stays down, with ``tl_ack_valid``,
   ``tl_replay_valid`` and the message bus low for that port, until the link is
   started (``CTRL.START`` seen high) and each PHY half of the port has been in
-  reset and released again. A PHY half's reset must end at least four
-  ``core_clk`` cycles after ``core_rst_n`` ends. An earlier release is not
-  seen, and the port stays down until that half is reset again. A later
-  release counts whether it ends before or after link start, so a port whose
-  resets follow the power-up order comes up as soon as ``CTRL.START`` is seen.
-  The remote transmitter then starts again at sequence 0. In x20 mode port A
-  needs both halves, in x10 mode port A needs half A and port B half B. While
-  ``core_rst_n`` is low the block ignores ``pl_crd_valid`` and holds
-  ``tl_crd_valid`` low.
+  reset and released again. While a port is down its read side discards every
+  beat, so nothing it receives is counted or forwarded on ``tl_rmt_*``. A PHY
+  half's reset must end at least four ``core_clk`` cycles after ``core_rst_n``
+  ends. An earlier release is not seen, and the port stays down until that
+  half is reset again. A later release counts whether it ends before or after
+  link start, so a port whose resets follow the power-up order comes up as
+  soon as ``CTRL.START`` is seen. The remote transmitter then starts again at
+  sequence 0. In x20 mode port A needs both halves, in x10 mode port A needs
+  half A and port B half B. While ``core_rst_n`` is low the block ignores
+  ``pl_crd_valid`` and holds ``tl_crd_valid`` low.
 
 ``cfg_rst_n``
   A configuration reset alone returns the configuration registers to their
@@ -193,8 +197,8 @@ each interleave at most once and is corrected.
 
 A null flit is sent as valid low on every beat of one flit time (two beats in
 x20 on both halves, four in x10). It is never written into the elastic buffer.
-The transmitter sends a null at least once every 512 flits on each port, and
-in x20 on both halves in the same flit time.
+The transmitter sends at most 511 data flits between two nulls on each port,
+and in x20 sends each null on both halves in the same flit time.
 
 Receive path
 ------------
@@ -318,10 +322,12 @@ zero.
 
 In-order latency runs from the edge that reads a flit's first beat to the
 edge that puts its last two slots on the bus: 8 cycles in x20 and 10 in x10,
-against the limit of 12. At the pins the bench sees this plus the capture
-flop, the synchronizer and the phase wait, and holds pin-to-bus latency of a
-flit that arrives in order, with no contention, to at most 17 cycles in x20
-and 19 in x10.
+against the limit of 12. Pin-to-bus latency runs from the forwarded-clock
+edge that captures a flit's first beat (in x20 the later of the two halves)
+to the core edge that puts its slots 2 and 3 on the bus. It adds the capture
+flop, the synchronizer and the phase wait to the in-order latency. For a flit
+that arrives in order with no contention, the testbench holds it to at most
+17 cycles in x20 and 19 in x10.
 
 Sequence check, replay and the reorder window
 ---------------------------------------------
@@ -524,8 +530,9 @@ Credits
 ``rxll_credit`` holds 24 counters of 8 bits, one for each port, virtual
 network and message class. Each cycle the protocol layer may return one
 credit on each of its two lanes (``pl_crd_*``). A lane with a class above 5
-is ignored and sets ``ERROR.CRD_CLASS``. A counter at 255 holds and sets
-``ERROR.CRD_OVF``.
+is ignored and sets ``ERROR.CRD_CLASS``. A counter holds at 255, and sets
+``ERROR.CRD_OVF``, only when its value plus that cycle's returns less the
+count taken passes 255.
 
 The return arbiter offers one non-zero counter at a time on ``tl_crd_*``,
 round robin over the 24 counters, with ``tl_crd_count`` the counter's value
@@ -559,7 +566,8 @@ Configuration
 
 The configuration registers live on ``cfg_clk``. The core samples
 ``CTRL.X20`` and ``REPLAY_TIMEOUT`` when it first sees ``CTRL.START`` high
-after its reset (link start). The status and error counters live on
+after its reset (link start). Clearing ``START`` after link start has no
+effect until the next core reset. The status and error counters live on
 ``core_clk`` and are cleared by ``core_rst_n``. The register map is in
 ``doc/interface.rst``.
 
