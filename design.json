@@ -44,7 +44,6 @@
       "+test=replay",
       "+test=r2",
       "+test=ppm +ppm=300",
-      "+test=ppm +ppm=-300",
       "+test=reset_half",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -106,6 +106,7 @@ module rxll_tb;
   real   core_period = 0.8889;
   real   fclk_period [2];
   real   fclk_phase [2];
+  bit    fclk_ready = 0;
   int    errors = 0;
   int    core_cycle = 0;
   bit    x20 = 1;
@@ -388,6 +389,7 @@ module rxll_tb;
     #0.0005;
     fclk_period[0] = core_period;
     fclk_period[1] = core_period;
+    fclk_ready = 1;
     fork
       forwarded_clock(0);
       forwarded_clock(1);
@@ -2310,25 +2312,28 @@ module rxll_tb;
     finish_phase("r2 failure at a take");
   endtask
 
-  // Forwarded clocks off frequency, nulls at the widest spacing
+  // Forwarded clocks off frequency, nulls at the widest spacing, the given
+  // offset and then its opposite
   task automatic test_ppm(input real ppm);
-    set_ppm(0, ppm);
-    set_ppm(1, ppm);
-    link_start(1, 256, 1);
-    traffic(0, 1, 1000, 0, 0, 0, 0);
-    progress($sformatf("ppm %0.0f: x20 for 1600 flits, forwarded period %0.5f ns", ppm, fclk_period[0]));
-    wait_sent(0, 1600, 8000);
-    finish_phase($sformatf("ppm %0.0f x20", ppm));
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+      set_ppm(0, sign * ppm);
+      set_ppm(1, sign * ppm);
+      link_start(1, 256, sign == 1);
+      traffic(0, 1, 1000, 0, 0, 0, 0);
+      progress($sformatf("ppm %0.0f: x20 for 1600 flits, forwarded period %0.5f ns", sign * ppm, fclk_period[0]));
+      wait_sent(0, 1600, 8000);
+      finish_phase($sformatf("ppm %0.0f x20", sign * ppm));
 
-    // x10 halves off in opposite directions
-    set_ppm(1, -ppm);
-    link_start(0, 256, 0);
-    traffic(0, 1, 1000, 0, 0, 0, 0);
-    traffic(1, 1, 1000, 0, 0, 0, 0);
-    progress($sformatf("ppm: x10 for 1300 flits per port, half A period %0.5f ns, half B %0.5f ns",
-                       fclk_period[0], fclk_period[1]));
-    wait_sent(0, 1300, 12000);
-    finish_phase("ppm x10");
+      // x10 halves off in opposite directions
+      set_ppm(1, -sign * ppm);
+      link_start(0, 256, 0);
+      traffic(0, 1, 1000, 0, 0, 0, 0);
+      traffic(1, 1, 1000, 0, 0, 0, 0);
+      progress($sformatf("ppm: x10 for 1300 flits per port, half A period %0.5f ns, half B %0.5f ns",
+                         fclk_period[0], fclk_period[1]));
+      wait_sent(0, 1300, 12000);
+      finish_phase("ppm x10");
+    end
   endtask
 
   // Half reset in mid-traffic
@@ -3027,7 +3032,7 @@ module rxll_tb;
       "fec":        watchdog_ns = 30000.0;
       "replay":     watchdog_ns = 60000.0;
       "r2":         watchdog_ns = 15000.0;
-      "ppm":        watchdog_ns = 30000.0;
+      "ppm":        watchdog_ns = 50000.0;
       "reset_half": watchdog_ns = 20000.0;
       "reset_core": watchdog_ns = 20000.0;
       "reset_cfg":  watchdog_ns = 10000.0;
@@ -3040,6 +3045,9 @@ module rxll_tb;
     progress($sformatf("test %s, core period %0.4f ns", test_name, core_period));
     init_tables();
     self_check();
+
+    // start once the forwarded clocks hold their nominal period, which a test may then change
+    wait (fclk_ready);
 
     case (test_name)
       "workload":   test_workload();
