@@ -47,7 +47,8 @@
       "+test=reset_half",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=realign"
     ]
   },
   "spec": "doc/plan.rst",

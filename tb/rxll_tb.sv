@@ -106,7 +106,9 @@ module rxll_tb;
   real   core_period = 0.8889;
   real   fclk_period [2];
   real   fclk_phase [2];
+  real   fclk_delay [2];
   bit    fclk_ready = 0;
+  real   last_rise [2];
   int    errors = 0;
   int    core_cycle = 0;
   bit    x20 = 1;
@@ -172,12 +174,22 @@ module rxll_tb;
   int         credit_pool [2][2][6];
   int         pool_extra [2][2][6];
   bit         one_half_null = 0;
+  int         half_null_side = 0;
+  int         half_null_data = 5;
+  int         half_null_txn = -1;
   int         slip_beats = 0;
   bit         misaligned [2];
+  bit         align_grace = 0;
+  bit         optional_flits [2];
+  // -1 idle, 0 in a retrain, 1 after its first null, 2 after the next, 3 flit after that noted
+  int         retrain_stage [2];
+  int         retrain_must_txn [2];
+  bit         beat_valid_before [2];
   logic [1:0] cut_halves = 2'b00;
   int         drop_mode [2];
   int         nulls_sent [2];
   int         null_marks [2][$];
+  int         null_txns [2][$];
   int         flits_sent [2];
   bit         ack_sent [2][256];
   logic [7:0] last_good_ack [2];
@@ -207,6 +219,8 @@ module rxll_tb;
   logic [7:0] txn_ack [TXN_RING];
   real        txn_capture [TXN_RING];
   bit         txn_discard [TXN_RING];
+  bit         txn_optional [TXN_RING];
+  int         txn_halves [TXN_RING];
 
   // Receive side
   int         bus_serial [2];
@@ -286,6 +300,10 @@ module rxll_tb;
       return_staged_lane[i] = -1;
       return_staged_counted[i] = 0;
       misaligned[i] = 0;
+      optional_flits[i] = 0;
+      retrain_stage[i] = -1;
+      retrain_must_txn[i] = -1;
+      beat_valid_before[i] = 0;
       drop_mode[i] = DROP_NONE;
       last_good_ack[i] = 8'd255;
       reset_port_state(i);
@@ -296,6 +314,8 @@ module rxll_tb;
       txn_error[i] = ERR_NONE;
       txn_capture[i] = 0.0;
       txn_discard[i] = 0;
+      txn_optional[i] = 0;
+      txn_halves[i] = 0;
     end
     clear_credit_model();
   endfunction
@@ -349,10 +369,6 @@ module rxll_tb;
     return x20 ? 0 : half;
   endfunction
 
-  function automatic bit port_window_on(int port);
-    return x20 ? (window_on[0] || window_on[1]) : window_on[port];
-  endfunction
-
   // Clocks
   initial begin : core_clock
     real next_edge;
@@ -372,12 +388,15 @@ module rxll_tb;
     #0.001;
     next_edge = fclk_phase[half];
     forever begin
-      next_edge += fclk_period[half] / 2.0;
+      next_edge += fclk_period[half] / 2.0 + fclk_delay[half];
+      fclk_delay[half] = 0.0;
       #(next_edge - $realtime);
       if (half == 0)
         rx_fclk_a = ~rx_fclk_a;
       else
         rx_fclk_b = ~rx_fclk_b;
+      if ((half == 0) ? rx_fclk_a : rx_fclk_b)
+        last_rise[half] = $realtime;
     end
   endtask
 
@@ -386,6 +405,10 @@ module rxll_tb;
     fclk_period[1] = 0.8889;
     fclk_phase[0] = 0.1 + 0.001 * $urandom_range(700);
     fclk_phase[1] = 0.1 + 0.001 * $urandom_range(700);
+    fclk_delay[0] = 0.0;
+    fclk_delay[1] = 0.0;
+    last_rise[0] = 0.0;
+    last_rise[1] = 0.0;
     #0.0005;
     fclk_period[0] = core_period;
     fclk_period[1] = core_period;
@@ -521,12 +544,16 @@ module rxll_tb;
     slip_beats = 0;
 
     nulls_sent[port]++;
+    optional_flits[port] = align_grace && misaligned[port];
     misaligned[port] = 0;
     if (drop_mode[port] == DROP_TO_NULL)
       drop_mode[port] = DROP_NONE;
     null_marks[port].push_back(next_serial[port]);
     if (null_marks[port].size() > 64)
       void'(null_marks[port].pop_front());
+    null_txns[port].push_back(txn_count);
+    if (null_txns[port].size() > 64)
+      void'(null_txns[port].pop_front());
   endfunction
 
   function automatic void transmit(int port, int serial, bit is_replay);
@@ -564,6 +591,8 @@ module rxll_tb;
     txn_ack[txn] = rmt_ack_now[port];
     txn_capture[txn] = 0.0;
     txn_discard[txn] = 0;
+    txn_optional[txn] = 0;
+    txn_halves[txn] = 0;
     txn_count++;
     if (hist_first_txn[port][index] < 0)
       hist_first_txn[port][index] = txn;
@@ -581,7 +610,7 @@ module rxll_tb;
     for (int beat = 0; beat < beats_per_flit(); beat++) begin
       for (int half = 0; half < half_count(); half++) begin
         item.beat = beat;
-        item.valid = !(one_half_null && half == 0) && !(beat > 0 && cut[half]);
+        item.valid = !(one_half_null && half == half_null_side) && !(beat > 0 && cut[half]);
         item.data = flit_beat(flit, x20, half, beat);
         half_queue[x20 ? half : port].push_back(item);
       end
@@ -593,11 +622,15 @@ module rxll_tb;
     if (one_half_null || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
       txn_discard[txn] = 1;
       hist_discards[port][index]++;
+    end else if (optional_flits[port]) begin
+      txn_optional[txn] = 1;
     end
     if (one_half_null || (x20 && cut != 2'b00 && cut != 2'b11)) begin
       misaligned[port] = 1;
-      since_null[port] = null_gap_max[port] - 6;
+      since_null[port] = null_gap_max[port] - 1 - half_null_data;
     end
+    if (one_half_null)
+      half_null_txn = txn_count - 1;
     one_half_null = 0;
     if (x20)
       cut_halves = 2'b00;
@@ -651,31 +684,54 @@ module rxll_tb;
     int txn;
     int port;
     int index;
+    int other = 1 - half;
     bit in_reset = (half == 0) ? !rx_rst_a_n : !rx_rst_b_n;
+    bit lost;
 
-    if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= 1)
+    // first null after a release, then the null after it
+    if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= 1) begin
       window_on[half] = 0;
+      if (retrain_stage[half] == 0)
+        retrain_stage[half] = 1;
+    end else if (retrain_stage[half] == 1 && !item.valid && beat_valid_before[half]) begin
+      retrain_stage[half] = 2;
+    end
+    beat_valid_before[half] = item.valid;
     if (!item.valid || item.txn < 0 || item.beat != 0)
       return;
 
     txn = item.txn;
     port = txn_port[txn];
     index = txn_serial[txn] % HIST;
+    if (retrain_stage[half] == 2) begin
+      retrain_must_txn[half] = txn;
+      retrain_stage[half] = 3;
+    end
     if ($realtime > txn_capture[txn])
       txn_capture[txn] = $realtime;
-    if (port_window_on(port) && !txn_discard[txn]) begin
+
+    // Each x20 half judges its own copy of the beat, because the halves may
+    // be up to two beats apart and a release ends only its own hunt.
+    lost = x20 ? (window_on[half] || (window_on[other] && !released[other])) : window_on[port];
+    if (lost && !txn_discard[txn]) begin
       txn_discard[txn] = 1;
       discards_total[port]++;
       if (hist_serial[port][index] == txn_serial[txn])
         hist_discards[port][index]++;
     end
-    if (!txn_discard[txn] && txn_error[txn] != ERR_FAIL) begin
+    if (retrain_stage[half] == 1 && !txn_discard[txn])
+      txn_optional[txn] = 1;
+    txn_halves[txn]++;
+    if (txn_halves[txn] < half_count())
+      return;
+
+    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL) begin
       last_good_ack[port] = txn_ack[txn];
       any_good_ack[port] = 1;
     end
 
     // note good copies, and when one must have reached the port state
-    if (!txn_discard[txn] && txn_error[txn] != ERR_FAIL && hist_serial[port][index] == txn_serial[txn]) begin
+    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL && hist_serial[port][index] == txn_serial[txn]) begin
       hist_good_seen[port][index] = 1;
       if (hist_settled_at[port][index] < 0.0)
         hist_settled_at[port][index] = $realtime + SETTLE_CYCLES * core_period;
@@ -737,11 +793,14 @@ module rxll_tb;
 
   // Keep both queues ahead of their drivers. The feeder may run after a
   // driver on the same edge, so it keeps at least two flit times queued.
+  // Half B is also watched in x20, for when its clock runs earlier than half
+  // A's by up to two beats and its queue is that much shorter.
   always @(posedge rx_fclk_a or posedge rx_fclk_b) begin
     int port;
     port = 0;
     while (port < port_count()) begin
-      while (half_queue[x20 ? 0 : port].size() < 2 * beats_per_flit() + 2)
+      while (half_queue[x20 ? 0 : port].size() < 2 * beats_per_flit() + 2 ||
+             (x20 && half_queue[1].size() < 2 * beats_per_flit()))
         produce(port);
       port++;
     end
@@ -1373,6 +1432,30 @@ module rxll_tb;
     #0.01;
   endtask
 
+  // Skew between the x20 halves. Each half pops one queued beat at every
+  // rising edge of its clock, and both queues end in the same beat.
+  bit  skew_wanted = 0;
+  real wanted_skew = 0.0;
+
+  function automatic real half_skew();
+    return (last_rise[1] + half_queue[1].size() * fclk_period[1]) -
+           (last_rise[0] + half_queue[0].size() * fclk_period[0]);
+  endfunction
+
+  // Delay one forwarded clock once, so that a beat reaches half B skew_ns after half A
+  task automatic set_half_skew(input real skew_ns);
+    real change = skew_ns - half_skew();
+    real error;
+    if (change > 0.0)
+      fclk_delay[1] = change;
+    else
+      fclk_delay[0] = -change;
+    core_cycles(8);
+    error = half_skew() - skew_ns;
+    if (error > 0.005 || error < -0.005)
+      fail($sformatf("bench: half B skew %0.3f ns, wanted %0.3f ns", half_skew(), skew_ns));
+  endtask
+
   // Link bring-up and teardown
   function automatic void reset_port_state(int port);
     down_reported[port] = 0;
@@ -1567,6 +1650,8 @@ module rxll_tb;
     reset_port_state(1);
     second_pending = -1;
     core_cycles(24);
+    if (skew_wanted && mode_x20)
+      set_half_skew(wanted_skew);
     release_half(0, 0, 0.0);
     release_half(1, 0, 0.0);
     wait_released(0);
@@ -2399,6 +2484,254 @@ module rxll_tb;
     finish_phase("x20 staggered release");
   endtask
 
+  // x20 pairing after a one-half null or a retrain. After the event the
+  // port must pair the halves at the first null that both carry, or at the
+  // latest at the null after it, so flits between those two nulls may go
+  // either way, and those after the second must be taken. The lost flits
+  // come back only through replay requests, since this transmitter has no
+  // resend timer of its own.
+  localparam int EVENT_HALF_NULL = 0;
+  localparam int EVENT_HALF_NULL_DATA = 1;
+  localparam int EVENT_RETRAIN = 2;
+  localparam int REALIGN_MISSES_TO_STOP = 3;
+
+  int realign_events = 0;
+  int realign_missed = 0;
+
+  // Number of the first transmission after the second null run that follows another
+  function automatic int second_null_txn(int after_txn);
+    int runs = 0;
+    int last_mark = -1;
+    foreach (null_txns[0][i]) begin
+      if (null_txns[0][i] > after_txn && null_txns[0][i] != last_mark) begin
+        runs++;
+        last_mark = null_txns[0][i];
+        if (runs == 2)
+          return last_mark;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic realign_event(input int kind, input int half, input string scenario);
+    string what;
+    int event_cycle = core_cycle;
+    int requests_before = replay_log_seq[0].size();
+    int lowest = ack_serial[0] + 1;
+    int must = -1;
+    int must_count = -1;
+    int must_serial;
+    int cycles = 0;
+    bit requested = 0;
+    bit missed = 0;
+    real deadline;
+
+    // make the event
+    if (kind == EVENT_RETRAIN) begin
+      what = $sformatf("retrain of half %s", half ? "B" : "A");
+      retrain_stage[half] = 0;
+      retrain_must_txn[half] = -1;
+      assert_half_reset(half);
+      core_cycles(16 + $urandom_range(24));
+      release_half(half, 0, 0.0);
+      wait_released(half);
+      while (retrain_stage[half] != 3 && cycles < 1000) begin
+        core_cycles(1);
+        cycles++;
+      end
+      must = retrain_must_txn[half];
+      retrain_stage[half] = -1;
+    end else begin
+      half_null_side = half;
+      half_null_data = (kind == EVENT_HALF_NULL) ? 0 : $urandom_range(1, 12);
+      what = $sformatf("half %s valid low for one flit, then %0d flits and a null",
+                       half ? "B" : "A", half_null_data);
+      one_half_null = 1;
+      while (one_half_null && cycles < 200) begin
+        core_cycles(1);
+        cycles++;
+      end
+      cycles = 0;
+      while (!one_half_null && second_null_txn(half_null_txn) < 0 && cycles < 1000) begin
+        core_cycles(1);
+        cycles++;
+      end
+      if (!one_half_null)
+        must_count = second_null_txn(half_null_txn);
+      cycles = 0;
+      while (must_count >= 0 && txn_count <= must_count && cycles < 200) begin
+        core_cycles(1);
+        cycles++;
+      end
+      if (must_count >= 0 && txn_count > must_count)
+        must = must_count % TXN_RING;
+    end
+    if (must < 0) begin
+      fail($sformatf("bench: %s, %s: no flit sent after the second null", scenario, what));
+      return;
+    end
+
+    // wait for that flit on both halves
+    cycles = 0;
+    while (txn_halves[must] < 2) begin
+      core_cycles(1);
+      if (++cycles > 1000) begin
+        fail($sformatf("bench: %s, %s: the flit after the second null never reached both halves", scenario, what));
+        return;
+      end
+    end
+    must_serial = txn_serial[must];
+    realign_events++;
+
+    // a request for a lost flit shows that the port took a later one
+    deadline = txn_capture[must] + (SETTLE_CYCLES + 8) * core_period;
+    while (!requested && $realtime < deadline) begin
+      for (int i = requests_before; i < replay_log_seq[0].size(); i++)
+        if (((replay_log_seq[0][i] - lowest) & 255) < ((must_serial - lowest) & 255))
+          requested = 1;
+      if (!requested)
+        core_cycles(1);
+    end
+    if (!requested) begin
+      fail($sformatf("%s, %s (core cycle %0d): no replay request for seq %0d to %0d within %0d cycles of seq %0d, the first flit after the second null, reaching the pins, so the halves were not paired again",
+                     scenario, what, event_cycle, lowest & 255, (must_serial - 1) & 255, SETTLE_CYCLES + 8, must_serial & 255));
+      missed = 1;
+    end
+
+    // receiving again, and ALIGN set by the misalignment
+    while ($realtime < deadline)
+      core_cycles(1);
+    axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+    if (axi_rresp != 2'b00 || !axi_rdata[2]) begin
+      fail($sformatf("%s, %s: STATUS reads %02h after the second null, port A not receiving",
+                     scenario, what, axi_rdata[7:0]));
+      missed = 1;
+    end
+    if (kind != EVENT_RETRAIN)
+      check_reg(ADDR_ERROR, 32'h4, 32'h4, $sformatf("%s, %s: ERROR.ALIGN", scenario, what));
+    write_reg(ADDR_ERROR, 32'h4);
+
+    // every lost flit requested and delivered in order
+    cycles = 0;
+    while (!missed && ack_serial[0] < must_serial && cycles < 4000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (!missed && ack_serial[0] < must_serial) begin
+      fail($sformatf("%s, %s: acknowledge at seq %0d, 4000 cycles after the event, short of seq %0d; the lost flits were not all requested",
+                     scenario, what, ack_serial[0] & 255, must_serial & 255));
+      missed = 1;
+    end
+
+    // A copy that passed after the second null must be kept, so a later
+    // request for its number means that the port dropped it.
+    for (int i = requests_before; i < replay_log_seq[0].size() && !missed; i++) begin
+      if (replay_log_seq[0][i] == (must_serial & 255) &&
+          replay_log_cycle[0][i] * core_period > txn_capture[must] + SETTLE_CYCLES * core_period) begin
+        fail($sformatf("%s, %s: seq %0d, the first flit after the second null, was requested again at core cycle %0d after it passed, so the halves were not paired at that null",
+                       scenario, what, must_serial & 255, replay_log_cycle[0][i]));
+        missed = 1;
+      end
+    end
+
+    // start afresh after a miss, since the remote would only resend on its own timer
+    if (missed) begin
+      realign_missed++;
+      tx_on[0] = 0;
+      hold_replays[0] = 1;
+      core_cycles(200);
+      link_start(1, 256, 0);
+      realign_traffic();
+    end
+  endtask
+
+  task automatic realign_traffic();
+    traffic(0, 1, 1000, 0, 0, 0, 0);
+    null_gap_max[0] = 30;
+    core_cycles(60);
+  endtask
+
+  // Hold new flits until the port has taken every one sent, then run for a
+  // while. With edge_half set, both forwarded clocks are moved, skew kept, so
+  // that this half's rising edge crosses a core_clk rising edge the given
+  // number of cycles after the run resumes. With the forwarded clocks fast
+  // that edge makes one more beat of the half visible a cycle early, and
+  // after a one-half null this locked the hunt of both halves.
+  task automatic realign_catch_up(input int edge_half, input int crossing, input int lead);
+    real drift = core_period - fclk_period[0];
+    real phase;
+    real shift;
+    int cycles = 0;
+
+    tx_on[0] = 0;
+    while (ack_serial[0] + 1 < next_serial[0] && cycles < 4000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (ack_serial[0] + 1 < next_serial[0])
+      fail($sformatf("realign: acknowledge stuck at seq %0d with seq %0d sent", ack_serial[0] & 255, (next_serial[0] - 1) & 255));
+
+    // place the edge while only nulls flow
+    if (edge_half >= 0) begin
+      phase = last_rise[edge_half] - core_period / 2.0;
+      phase = phase - core_period * $floor(phase / core_period);
+      shift = (lead + crossing) * drift - phase;
+      shift = shift - core_period * $floor(shift / core_period);
+      fclk_delay[0] = shift;
+      fclk_delay[1] = shift;
+      core_cycles(4);
+    end
+    tx_on[0] = 1;
+    core_cycles(lead - 4);
+  endtask
+
+  task automatic test_realign();
+    real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
+    real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
+    string scenario;
+
+    counters_exact = 0;
+    ack_end_check = 0;
+    align_grace = 1;
+    skew_wanted = 1;
+
+    // each event with an edge crossing during the hunt
+    set_ppm(0, 250.0);
+    set_ppm(1, 250.0);
+    for (int s = 0; s < 5 && realign_missed < REALIGN_MISSES_TO_STOP; s++) begin
+      wanted_skew = skews[s] * core_period;
+      scenario = $sformatf("realign 250 ppm, half B %0.3f ns after A", wanted_skew);
+      link_start(1, 256, s == 0);
+      progress($sformatf("%s: each event on each half, an edge crossing 30 cycles after it", scenario));
+      realign_traffic();
+      for (int half = 0; half < 2; half++)
+        for (int kind = 0; kind < 3 && realign_missed < REALIGN_MISSES_TO_STOP; kind++) begin
+          realign_catch_up(half, 30, 40);
+          realign_event(kind, half, scenario);
+        end
+      finish_phase(scenario);
+    end
+
+    // random events, phases and skews
+    for (int s = 0; s < 4 && realign_missed < REALIGN_MISSES_TO_STOP; s++) begin
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = 0.001 * $urandom_range(3500) - 1.75;
+      scenario = $sformatf("realign %0.0f ppm, half B %0.3f ns after A", ppms[s], wanted_skew);
+      link_start(1, 256, 0);
+      progress($sformatf("%s: random events", scenario));
+      realign_traffic();
+      for (int e = 0; e < 8 && realign_missed < REALIGN_MISSES_TO_STOP; e++) begin
+        realign_catch_up(-1, 0, $urandom_range(20, 120));
+        realign_event($urandom_range(2), $urandom_range(1), scenario);
+      end
+      finish_phase(scenario);
+    end
+    progress($sformatf("realign: %0d events, %0d without pairing by the second null", realign_events, realign_missed));
+    if (realign_events == 0)
+      fail("realign: no event was judged");
+  endtask
+
   // Core reset alone: link restart at sequence 0
   task automatic core_reset_case(input bit next_x20);
     int cycles;
@@ -3037,6 +3370,7 @@ module rxll_tb;
       "reset_core": watchdog_ns = 20000.0;
       "reset_cfg":  watchdog_ns = 10000.0;
       "regs":       watchdog_ns = 30000.0;
+      "realign":    watchdog_ns = 100000.0;
       default: begin
         $display("unknown test '%s'", test_name);
         stop_run("BENCH FAIL");
@@ -3060,6 +3394,7 @@ module rxll_tb;
       "reset_core": test_reset_core();
       "reset_cfg":  test_reset_cfg();
       "regs":       test_regs();
+      "realign":    test_realign();
       default: ;
     endcase
 
