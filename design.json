@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=regs",
-      "+test=realign"
+      "+test=realign",
+      "+test=reset_core_axi"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2852,6 +2852,148 @@ module rxll_tb;
     core_cycles(10);
   endtask
 
+  // AXI4-Lite during a core reset. STATUS, ERROR and the counters live on
+  // core_clk, so a transfer to them must not be taken while core_rst_n is
+  // low, or must be refused with SLVERR. The release is swept across the
+  // handshake one core cycle at a time. A refused write changes nothing, a
+  // write answered OKAY holds when read back, and a read answered OKAY
+  // returns the live value.
+  localparam int CORE_RESET_CFG_CYCLES = 12;
+
+  // Core reset in mid-traffic, with a transfer offered offset cfg cycles from
+  // the release. The pin rises a quarter core cycle after a core edge, in the
+  // first or the second core cycle of the cfg cycle before release_edge.
+  task automatic core_reset_with_transfer(input int offset, input int release_phase,
+                                          input bit write, input logic [11:0] write_address, input logic [31:0] data,
+                                          input bit read, input logic [11:0] read_address,
+                                          output int release_edge);
+    int reset_edge;
+    bit posted = 0;
+
+    // reset, then step cfg edges
+    @(posedge cfg_clk);
+    #0.05;
+    assert_core_reset();
+    reset_edge = cfg_edge_count;
+    core_cycles(2);
+    port_live[0] = 0;
+    release_edge = reset_edge + CORE_RESET_CFG_CYCLES;
+    while (cfg_edge_count < release_edge + 8) begin
+      @(posedge cfg_clk);
+      #0.05;
+      if (!posted && cfg_edge_count >= release_edge + offset - 1) begin
+        axi_post(write, read, write_address, read_address, data, 4'hF);
+        posted = 1;
+      end
+      if (cfg_edge_count == release_edge - 1) begin
+        #(core_period * (release_phase + 0.25) - 0.05);
+        core_rst_n = 1;
+        core_live_edge = core_cycle + 3;
+      end
+    end
+
+    // the engine gives up after 200 cfg cycles and fails the transfer
+    wait (axi_completed == axi_issued);
+    #0.01;
+    core_cycles(16);
+  endtask
+
+  // Bring the port up again after a core reset, and run traffic
+  task automatic resume_link();
+    restart_ports(1);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    core_cycles(40 + $urandom_range(40));
+  endtask
+
+  function automatic string response_name(logic [1:0] response);
+    return (response == 2'b00) ? "OKAY" : (response == 2'b10) ? "SLVERR" : $sformatf("response %0d", response);
+  endfunction
+
+  // Handshake and response of one transfer, with what is wrong with it
+  function automatic string judge_transfer(string what, int edge_taken, int release_edge, logic [1:0] response,
+                                           inout string problems);
+    if (edge_taken < release_edge && response == 2'b00)
+      problems = {problems, $sformatf("; %s taken while core_rst_n was low and answered OKAY", what)};
+    return $sformatf("%s taken at %0d %s", what, edge_taken - release_edge, response_name(response));
+  endfunction
+
+  task automatic test_reset_core_axi();
+    int release_edge;
+    logic [31:0] written;
+    logic [31:0] value;
+    string where;
+    string problems;
+    string seen;
+
+    counters_exact = 0;
+    link_start(1, 256, 1);
+    traffic(0, 1, 1000, 0, 10, 0, 0);
+    core_cycles(100);
+
+    // ID, CTRL and REPLAY_TIMEOUT go on during the core reset
+    progress("core reset: ID, CTRL and REPLAY_TIMEOUT while core_rst_n is low");
+    core_reset_with_transfer(-CORE_RESET_CFG_CYCLES + 2, 0, 1, ADDR_TIMEOUT, 32'h0000_0140, 1, ADDR_ID, release_edge);
+    if (axi_write_edge >= release_edge || axi_bresp != 2'b00)
+      fail($sformatf("write of REPLAY_TIMEOUT during a core reset taken at cfg edge %0d of the release, %s",
+                     axi_write_edge - release_edge, response_name(axi_bresp)));
+    if (axi_read_edge >= release_edge || axi_rresp != 2'b00 || axi_rdata != 32'h52584C4C)
+      fail($sformatf("read of ID during a core reset taken at cfg edge %0d of the release, %s, data %08h",
+                     axi_read_edge - release_edge, response_name(axi_rresp), axi_rdata));
+    replay_timeout_cycles = 32'h140;
+    check_reg(ADDR_TIMEOUT, 32'h140, 32'hFFFF, "REPLAY_TIMEOUT written during a core reset");
+    resume_link();
+    core_reset_with_transfer(-CORE_RESET_CFG_CYCLES + 2, 0, 0, 0, 0, 1, ADDR_CTRL, release_edge);
+    if (axi_read_edge >= release_edge || axi_rresp != 2'b00 || axi_rdata[1:0] != 2'b11)
+      fail($sformatf("read of CTRL during a core reset taken at cfg edge %0d of the release, %s, data %08h",
+                     axi_read_edge - release_edge, response_name(axi_rresp), axi_rdata));
+    resume_link();
+
+    // counters, ERROR and STATUS, with the release swept across the handshake
+    progress("core reset: DUP_A and ERROR written, FAIL_B and STATUS read, offered from 4 cfg cycles before the release to 4 after");
+    for (int release_phase = 0; release_phase < 2; release_phase++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        where = $sformatf("offered at cfg cycle %0d of a release in core cycle %0d", offset, release_phase);
+        problems = "";
+
+        // write a counter, read a counter
+        written = 32'h0000_A500 + 2 * (offset + 4) + release_phase;
+        core_reset_with_transfer(offset, release_phase, 1, ADDR_DUP, written, 1, ADDR_FAIL + 4, release_edge);
+        seen = judge_transfer("DUP_A write", axi_write_edge, release_edge, axi_bresp, problems);
+        seen = {seen, ", ", judge_transfer("FAIL_B read", axi_read_edge, release_edge, axi_rresp, problems)};
+        if (axi_rresp == 2'b00 && axi_rdata != 0)
+          problems = {problems, $sformatf("; FAIL_B read returned %08h, but the counter is 0", axi_rdata)};
+        if (axi_bresp == 2'b00 || axi_bresp == 2'b10) begin
+          read_reg(ADDR_DUP, value);
+          seen = {seen, $sformatf(", DUP_A then %08h", value)};
+          if (axi_bresp == 2'b00 && value != written)
+            problems = {problems, $sformatf("; DUP_A write answered OKAY, but DUP_A reads %08h, not %08h", value, written)};
+          else if (axi_bresp == 2'b10 && value != 0)
+            problems = {problems, $sformatf("; DUP_A write refused, but DUP_A reads %08h, not 0", value)};
+        end
+        resume_link();
+
+        // clear ERROR, read STATUS
+        core_reset_with_transfer(offset, release_phase, 1, ADDR_ERROR, 32'h7, 1, ADDR_STATUS, release_edge);
+        seen = {seen, "; ", judge_transfer("ERROR write", axi_write_edge, release_edge, axi_bresp, problems)};
+        seen = {seen, ", ", judge_transfer("STATUS read", axi_read_edge, release_edge, axi_rresp, problems)};
+
+        // live STATUS after a core reset: ports down, link started in x20 or not yet
+        if (axi_rresp == 2'b00 && axi_rdata[7:0] != 8'h00 && axi_rdata[7:0] != 8'hC0)
+          problems = {problems, $sformatf("; STATUS read returned %02h, expected 00 or c0", axi_rdata[7:0])};
+        read_reg(ADDR_ERROR, value);
+        if (value[2:0] != 0)
+          problems = {problems, $sformatf("; ERROR reads %0h afterwards", value[2:0])};
+        progress($sformatf("core reset: %s: %s", where, seen));
+        if (problems != "")
+          fail($sformatf("AXI %s%s", where, problems));
+        resume_link();
+      end
+
+    // traffic after the last restart, checked to the end
+    wait_sent(0, 200, 2000);
+    finish_phase("after the core resets");
+  endtask
+
   // Configuration reset alone: the link runs on
   task automatic test_reset_cfg();
     int delivered_before;
@@ -3371,6 +3513,7 @@ module rxll_tb;
       "reset_cfg":  watchdog_ns = 10000.0;
       "regs":       watchdog_ns = 30000.0;
       "realign":    watchdog_ns = 100000.0;
+      "reset_core_axi": watchdog_ns = 60000.0;
       default: begin
         $display("unknown test '%s'", test_name);
         stop_run("BENCH FAIL");
@@ -3395,6 +3538,7 @@ module rxll_tb;
       "reset_cfg":  test_reset_cfg();
       "regs":       test_regs();
       "realign":    test_realign();
+      "reset_core_axi": test_reset_core_axi();
       default: ;
     endcase
 
