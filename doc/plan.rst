@@ -255,14 +255,24 @@ to 3 only when the head does not; a mismatch discards up to the next
 ``first``.
 
 In x20 the two halves must hold the same flit. While hunting, the read side
-starts a flit only when both heads hold ``first`` in the same read. A
-``first`` beat that has waited four cycles at its head without a ``first`` on
-the other half is discarded, and the read side hunts on. Note that a rule on
-the other half's idle cycles would not serve, because both halves are idle
-during every null. If, at beat 0 of a
-running link, one head holds ``first`` and the other does not, the halves are
-misaligned: both are discarded up to the next ``first``, and the
-``ERROR.ALIGN`` bit is set. Every null thus checks the alignment again.
+starts a flit only when both heads hold ``first`` in the same read, and
+discards every head that does not hold ``first``. If, at beat 0 of a running
+link, one head holds ``first`` and the other does not, the halves are
+misaligned: the head without ``first`` is discarded, the head with ``first``
+is kept, the read side hunts, and the ``ERROR.ALIGN`` bit is set. A ``first``
+that has waited four cycles at its head without a ``first`` on the other half
+flushes the read sides of both halves, and the hunt goes on with the beats
+written after the flush. So does a lone ``first`` whose half already shows
+``EB_DEPTH - 4`` beats, kept at a misalignment or waiting, because up to four
+more beats can be written before they are visible and a longer wait would let
+the writer overrun the head. Discarding the lone ``first`` alone would not serve,
+because the wait stalls only its own half: the halves' read positions would
+part by four reads, and their marks would then time out at every null. A rule
+on the other half's idle cycles would not serve either, because both halves
+are idle during every null. So after a misalignment the halves pair at the
+first null that both carry, or at the one after it, and the sequence check
+requests the flits lost in between. Every null thus checks the alignment
+again.
 
 Least elastic-buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,7 @@ module rxll_elastic_buffer #(
   output logic [159:0] rd_data,
   output logic         rd_sof,
   output logic         rd_first,
+  output logic         rd_deep,
   output logic         wr_in_reset_sync,
 
   // test
@@ -72,6 +73,7 @@ module rxll_elastic_buffer #(
   logic [PTR_BITS-1:0]        rd_ptr_next;
   logic [PTR_BITS-1:0]        rd_code;
   logic [PTR_BITS-1:0]        flush_ptr;
+  logic [PTR_BITS-1:0]        visible_count;
   logic [INDEX_BITS-1:0]      rd_index;
   logic [161:0]               rd_word;
 
@@ -173,6 +175,12 @@ module rxll_elastic_buffer #(
   assign rd_visible = rd_code != wr_code_sync;
   assign rd_ptr_next = (rd_ptr == PTR_LAST) ? PTR_FIRST : rd_ptr + 1'b1;
   assign flush_ptr = to_binary(wr_code_sync ^ GRAY_FIRST);
+
+  // Flag a head that can wait no longer
+  // Up to four more beats can be written but not yet visible, so a reader that holds its head
+  // with DEPTH - 4 beats visible would let the writer overrun it within a cycle.
+  assign visible_count = flush_ptr >= rd_ptr ? flush_ptr - rd_ptr : flush_ptr - rd_ptr - PTR_BITS'(2 ** PTR_BITS - 2 * DEPTH);
+  assign rd_deep = visible_count >= PTR_BITS'(DEPTH - 4);
 
   // Advance or flush the read pointer
   always_ff @(posedge rd_clk) begin

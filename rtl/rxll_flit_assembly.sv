@@ -13,6 +13,7 @@ module rxll_flit_assembly (
   input  logic [159:0] rd_a_data,
   input  logic         rd_a_sof,
   input  logic         rd_a_first,
+  input  logic         rd_a_deep,
 
   // elastic buffer of half B
   output logic         rd_b_flush,
@@ -21,6 +22,7 @@ module rxll_flit_assembly (
   input  logic [159:0] rd_b_data,
   input  logic         rd_b_sof,
   input  logic         rd_b_first,
+  input  logic         rd_b_deep,
 
   input  logic [1:0]   half_in_reset,
 
@@ -38,6 +40,8 @@ module rxll_flit_assembly (
   logic [1:0]            visible;
   logic [1:0]            sof;
   logic [1:0]            first;
+  logic [1:0]            deep;
+  logic [1:0]            held_out;
   logic [1:0][159:0]     data;
   logic [1:0]            phase;
   logic [1:0][1:0]       port_phase;
@@ -60,6 +64,7 @@ module rxll_flit_assembly (
   assign visible = {rd_b_visible, rd_a_visible};
   assign sof = {rd_b_sof, rd_a_sof};
   assign first = {rd_b_first, rd_a_first};
+  assign deep = {rd_b_deep, rd_a_deep};
   assign data = {rd_b_data, rd_a_data};
 
   // Run the phase counter
@@ -89,6 +94,10 @@ module rxll_flit_assembly (
     end
   end
 
+  // End the wait of a lone first mark after four cycles, or before its half overruns
+  assign held_out[0] = alone[0] && (wait_count[0] == 2'd3 || deep[0]);
+  assign held_out[1] = alone[1] && (wait_count[1] == 2'd3 || deep[1]);
+
   // Schedule the reads
   always_comb begin
     flush = 2'b00;
@@ -109,17 +118,26 @@ module rxll_flit_assembly (
           load[0] = 1'b1;
           hunting_next[0] = 1'b0;
           beat_next[0] = 2'd1;
+        end else if (held_out != 2'b00) begin
+          // Flush both halves when a lone first mark can wait no longer.
+          // Dropping the lone mark alone would leave the halves' read positions
+          // apart, and a lag of four reads then times out at every null.
+          flush = 2'b11;
         end else begin
-          // Drop a first mark that has waited four cycles, so that a lone
-          // mark cannot hold its half while the other half runs on
           for (int h = 0; h < 2; h++) begin
-            discard[h] = visible[h] && (!first[h] || (alone[h] && wait_count[h] == 2'd3));
+            discard[h] = visible[h] && !first[h];
           end
         end
       end else if (visible == 2'b11) begin
         if (beat[0] == 2'd0) begin
           if (first[0] != first[1]) begin
-            discard = 2'b11;
+            // Keep the head that holds first, the pairing point of this null,
+            // unless its half is too full to wait
+            if ((first & deep) != 2'b00) begin
+              flush = 2'b11;
+            end else begin
+              discard = ~first;
+            end
             misaligned = 1'b1;
             hunting_next[0] = 1'b1;
           end else if (sof == 2'b11) begin
