@@ -185,8 +185,10 @@ AXI4-Lite
 32-bit data, with the five channels AW, W, B, AR and R and no protection
 signals. It accepts a write only when AW and W are both valid, in the same
 cycle, and one write and one read may be outstanding at a time. The response
-is OKAY (0) for an address in the table below and SLVERR (2) otherwise. A read
-of an unmapped address returns 0, and a write there changes nothing. A write
+is OKAY (0) for an address in the table below and SLVERR (2) otherwise. A
+transfer to ``STATUS``, ``ERROR`` or a counter is also answered SLVERR while
+the core logic is in reset (see Requests that meet). A read answered SLVERR
+returns 0, and a write answered SLVERR changes nothing. A write
 to a read-only field is ignored. ``s_axi_wstrb`` selects the bytes written.
 
 Registers
@@ -295,6 +297,12 @@ Requests that meet
    * - an AXI transfer offered while ``cfg_rst_n`` is low, or in the first
        ``cfg_clk`` cycle after its synchronized release
      - not accepted (ready low); accepted from the next cycle
+   * - an AXI transfer to ``STATUS``, ``ERROR`` or a counter whose handshake
+       falls while ``core_rst_n`` is low, or on one of the first three
+       ``core_clk`` edges after it rises (the reset synchronizer and one
+       cycle)
+     - accepted and answered SLVERR, and the register is not changed; a
+       transfer to ``ID``, ``CTRL`` or ``REPLAY_TIMEOUT`` is answered as usual
    * - ``pl_crd_valid`` while ``core_rst_n`` is low
      - ignored
    * - a credit return in the first core cycle after the synchronized release

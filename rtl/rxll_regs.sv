@@ -66,6 +66,10 @@ module rxll_regs (
     return (address & 12'hfe3) == ADDR_COUNTER;
   endfunction
 
+  function automatic logic is_core(input logic [11:0] address);
+    return address == ADDR_STATUS || address == ADDR_ERROR || is_counter(address);
+  endfunction
+
   function automatic logic is_mapped(input logic [11:0] address);
     return address == ADDR_ID || address == ADDR_CTRL || address == ADDR_REPLAY_TIMEOUT || address == ADDR_STATUS || address == ADDR_ERROR || is_counter(address);
   endfunction
@@ -84,6 +88,7 @@ module rxll_regs (
   logic [3:0]  write_strobe;
 
   // Core side state
+  logic        core_ready;
   logic        toggle_seen;
   logic        core_write;
   logic [5:0]  status;
@@ -114,7 +119,7 @@ module rxll_regs (
       s_axi_bresp <= RESP_OKAY;
     end else if (write_fire) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= is_mapped(s_axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
+      s_axi_bresp <= is_mapped(s_axi_awaddr) && (core_ready || !is_core(s_axi_awaddr)) ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
@@ -148,9 +153,9 @@ module rxll_regs (
       write_counter <= '0;
     end else if (write_fire) begin
       write_toggle <= !write_toggle;
-      write_error <= s_axi_awaddr == ADDR_ERROR;
+      write_error <= core_ready && s_axi_awaddr == ADDR_ERROR;
       for (int i = 0; i < COUNTERS; i++) begin
-        write_counter[i] <= is_counter(s_axi_awaddr) && s_axi_awaddr[4:2] == 3'(i);
+        write_counter[i] <= core_ready && is_counter(s_axi_awaddr) && s_axi_awaddr[4:2] == 3'(i);
       end
     end
   end
@@ -196,10 +201,21 @@ module rxll_regs (
       s_axi_rdata <= 32'd0;
     end else if (read_fire) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rresp <= is_mapped(s_axi_araddr) ? RESP_OKAY : RESP_SLVERR;
+      s_axi_rresp <= is_mapped(s_axi_araddr) && (core_ready || !is_core(s_axi_araddr)) ? RESP_OKAY : RESP_SLVERR;
       s_axi_rdata <= read_value;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  // Mark the core registers out of reset
+  // A transfer to a core register is refused with SLVERR until the first core edge after the
+  // synchronized release, because the core reset would win over a handed-over write.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
     end
   end
 
