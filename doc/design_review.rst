@@ -102,8 +102,8 @@ First review
      - x10 at ``EB_DEPTH`` 6 needs more than six entries.
      - medium
      - The specification derives the least depth (10).
-     - bench runs ``test=ppm +ppm=300`` and ``test=ppm +ppm=-300`` at ten
-       entries
+     - bench run ``test=ppm +ppm=300``, which runs +300 ppm and then
+       -300 ppm, x20 and x10 each, at ten entries
    * - R11
      - The outline was sized from area after scan and repair, giving 42 to
        46% at the start.

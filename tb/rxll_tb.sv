@@ -1627,7 +1627,7 @@ module rxll_tb;
     core_cycles(16);
     cfg_rst_n = 1;
     release_core_reset();
-    core_cycles(4);
+    core_cycles(5);
     rx_rst_a_n = 1;
     rx_rst_b_n = 1;
     core_cycles(16);

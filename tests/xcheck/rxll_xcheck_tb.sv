@@ -529,7 +529,7 @@ module rxll_xcheck_tb;
     #211 cfg_rst_n = 1'b1;
     run_cycles(3);
     #97 core_rst_n = 1'b1;
-    run_cycles(3);
+    run_cycles(4);
     #305 rx_rst_a_n = 1'b1;
     #173 rx_rst_b_n = 1'b1;
     run_cycles(SETTLE_CYCLES);
