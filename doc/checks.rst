@@ -613,22 +613,25 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` (commit 5eeacd8 and later) catches 28 of 30
-drawn mutants and 19 of 20 control mutants. Three survive, all in
-``rtl/rxll_seq_check.sv``. Each was run through all 11 bench runs on a copy
-of the RTL and passed. The table gives the reason, argued from the
-specification and not proved, why no bench can show it.
+The mutant check of ``signoff`` on the RTL of commit d80a45c catches 27 of
+30 drawn mutants and 19 of 20 control mutants. Four survive, three in
+``rtl/rxll_seq_check.sv`` and one in ``rtl/rxll_elastic_buffer.sv``. Each
+was run through every bench run on a copy of the RTL and passed (the
+elastic-buffer one with the write side's hunt removed in both halves, and
+``test=realign``, ``test=reset_half`` and ``test=x10`` also with seeds 2 to
+5). The table gives the reason, argued from the specification and not
+proved, why no bench can show it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no bench can see it
-   * - 24, line 127, ``flit_set`` stuck at 0 in ``flit_present``
+   * - 23, line 127, ``flit_set`` stuck at 0 in ``flit_present``
      - The term matters only for a flit in stage K in the cycle right after a
        park. The pipeline takes one flit every two core cycles, so stage K
        never holds flits in two cycles in a row.
-   * - 31, line 306, ``!take[p]`` stuck at 1, in port B's copy
+   * - 30, line 306, ``!take[p]`` stuck at 1, in port B's copy
      - Port B runs only in x10, where every stage K cycle and every commit
        fall on the same cycle parity and a request takes its count on the
        other parity. The same fault on port A is caught by the last phase of
@@ -636,3 +639,10 @@ specification and not proved, why no bench can show it.
    * - 99, line 180, ``drain_turn`` stuck at 0
      - The order of the two ports' drains in one cycle is free in the
        specification (Drain), so either order is correct.
+   * - 31, ``rtl/rxll_elastic_buffer.sv`` line 93, ``u_eb_b.hunting`` stuck
+       at 0
+     - Without its hunt the write side also writes the beats before its
+       first null, but none of them carries ``first``, and the read side
+       discards every such beat while it hunts. The read side hunts after
+       every half reset, and it discards a beat in every cycle in which one is
+       visible, so the extra beats neither reach a port nor fill the buffer.
