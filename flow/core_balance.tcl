@@ -118,6 +118,8 @@ namespace eval core_balance {
   variable journal {}
   # Leaves whose change was taken back, which no later round touches
   variable frozen {}
+  # Skew at the start of the last round, before its changes
+  variable last_skew ""
 
   proc stats {latencies} {
     set values [dict values $latencies]
@@ -149,10 +151,14 @@ namespace eval core_balance {
       dict lappend leaves $leaf $latency
     }
 
-    # Review the last round's buffers: one that left its leaves further from the mean than before is
-    # taken back, and its leaves are left alone from then on
+    # Take back the whole last round when the skew rose
+    # A buffer hung from a trunk net also loads that net, which can delay every register below it;
+    # the review of each buffer's own leaves does not see that.
     variable journal
     variable frozen
+    variable last_skew
+    set skew [expr {$high - $low}]
+    set worse [expr {[llength $journal] && $last_skew ne "" && $skew > $last_skew}]
     set reverted 0
     foreach entry [lreverse $journal] {
       lassign $entry inst origins output before
@@ -166,7 +172,13 @@ namespace eval core_balance {
         if {[dict exists $leaves $load]} { lappend values {*}[dict get $leaves $load] }
         # A delayed leaf's sinks hang from the leaf itself
       }
-      if {![llength $values]} continue
+      if {![llength $values] && !$worse} continue
+      if {$worse} {
+        remove_buffer $inst $origins $output
+        lappend frozen {*}$served
+        incr reverted
+        continue
+      }
       set after [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
       if {abs($after) > abs($before) - 2.0} {
         remove_buffer $inst $origins $output
@@ -175,6 +187,10 @@ namespace eval core_balance {
       }
     }
     set journal {}
+    if {$worse} {
+      puts [format "core_clk balance, round %d: skew rose from %.1f to %.1f ps, every change of the last round taken back" \
+        $number $last_skew $skew]
+    }
     if {$reverted} {
       puts "core_clk balance, round $number: $reverted changes of the last round taken back"
       estimate_parasitics -placement
@@ -191,7 +207,8 @@ namespace eval core_balance {
         $number $low $high $mean [expr {$high - $low}]]
     }
 
-    if {$review_only} { return 0 }
+    if {$review_only || $worse} { return 0 }
+    set last_skew [expr {$high - $low}]
 
     # Typical stage delay: from a leaf's parent output to its own
     set stages {}
