@@ -241,13 +241,13 @@ namespace eval core_balance {
       while {1} {
         set net [input_net $node]
         set above [driver $net]
-        if {$above eq ""} break
+        # Hang nothing on a clock gate's output: a far buffer there delays the gate's whole subtree
+        if {$above eq "" || ![is_buffer $above]} break
         set predicted [expr {[output_arrival $above] + $stage + $below - $mean}]
         if {abs($predicted) < $best_error - 5.0} {
           set best $net
           set best_error [expr {abs($predicted)}]
         }
-        if {![is_buffer $above]} break
         set node $above
       }
       if {$best ne ""} { dict lappend moves $best [list $leaf $error] }
