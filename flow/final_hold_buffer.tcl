@@ -2,8 +2,8 @@
 #
 # On the final stage's copy of the routed database (6_1_fill.odb) and its extraction
 # (flow/final_extract.tcl), this session puts one HB1xp67 delay cell (about 15 ps at FF and 30 ps
-# at SS) ahead of the data pin of each register endpoint under the 6 ps hand-off margin of FF hold
-# that keeps setup_room ps of setup at SS. It legalizes only the new cells, routes only their
+# at SS) ahead of each register or SRAM data pin under the 6 ps hand-off margin of FF hold that
+# keeps setup_room ps of setup at SS. It legalizes only the new cells, routes only their
 # nets, and rewrites 6_1_fill.odb when it added a cell. The final stage runs it twice, with an
 # extraction between, because a buffered pin takes load off a net that it shares with unbuffered
 # pins, which then come earlier. Other endpoints are left to the Vt pass (flow/final_hold.tcl).
@@ -22,7 +22,7 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
 
 # Take the 6 ps margin, and half a picosecond for the difference from sign-off, as in final_hold.tcl
 set hold_target 6.5
-# Delay every register data pin under the margin itself
+# Delay every register and SRAM data pin under the margin itself
 # The ECO's Vt pass stops at 6 ps, so many endpoints stand just above it. Those between 6 ps and
 # hold_target are left to the final Vt pass.
 set buffer_below 6.0
@@ -44,8 +44,12 @@ set ends {}
 foreach miss $misses {
   lassign $miss name slack
   set pin [get_pins $name]
-  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ni {D SI}} {
-    puts [format "Final hold buffer: %s at %.1f ps is not a register data pin, left to the Vt pass" $name $slack]
+  set port [get_property $pin lib_pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+  set data_pin [expr {$port in {D SI} || ($macro && ![string match clk* $port])}]
+  if {[get_property $pin direction] ne "input" || !$data_pin} {
+    puts [format "Final hold buffer: %s at %.1f ps is not a register or SRAM data pin, left to the Vt pass" $name $slack]
     continue
   }
   set setup [get_property $pin slack_max]
@@ -55,7 +59,7 @@ foreach miss $misses {
   }
   lappend ends [list $name $slack]
 }
-puts "Final hold buffer: [llength $ends] register data pins to delay"
+puts "Final hold buffer: [llength $ends] register and SRAM data pins to delay"
 
 if {[llength $ends]} {
   if {[get_lib_cells -quiet */$delay_cell] eq ""} { error "Final hold buffer: no cell $delay_cell" }
