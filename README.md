@@ -154,7 +154,7 @@ Known weaknesses:
 | `make test` | what CI runs: `signoff` lock, design, bench, coverage and mutants, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | the two Murphi models of the replay rules |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint. Run5's models (before commit 97ec952) carried the port driver in their clock arcs, 12 ps fast and 34 ps slow |
+| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint |
 | `make update-views` | copies the text views (LEF, both Liberty models, both SDCs, the pin table) into `views/`, which sign-off compares with `build/rxll/views` |
 | `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts (reset X check, scan shift, `measure.py`, `make classes`); `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
 | `make classes` | placed cells and hold cells by class at the tree step, after global route and in the final database (`scripts/cell_classes.tcl`) |
@@ -172,7 +172,7 @@ routed again. The stage then extracts the routed database and changes only
 threshold voltages, which keep every cell's outline, pins and wires: first the core
 clock tree's buffers, a subtree whose registers all lie late or early at the
 slow corner moving to a faster or slower Vt (`flow/eco_clock.tcl`), then the
-cells of setup misses (faster), of hold misses under 5 ps (slower) and the
+cells of setup misses (faster), of hold misses under 6 ps (slower) and the
 drivers of pins over their slew limit (faster, `flow/eco_slew.tcl`). A
 second session applies the list to the routed database with odb alone and
 checks that every signal net keeps its wire. Where pins are still over their
@@ -184,16 +184,15 @@ left, routes its nets again and fails unless none is left. The sessions that
 route do so through `flow/eco_route.tcl`, which routes again when the router
 stops on a pin without an access point, with that pin's net taken up too. The
 `final` stage then copies the ECO's database and extracts it in a session of
-its own (`flow/final_extract.tcl`). Each register data pin still under the
-5 ps hand-off margin of FF hold that keeps 45 ps of SS setup gets one
+its own (`flow/final_extract.tcl`). Each register or SRAM data pin still
+under the 6 ps hand-off margin of FF hold that keeps 45 ps of SS setup gets one
 `HB1xp67` delay cell (`eco_hold*`, `flow/final_hold_buffer.tcl`), legalized
-alone and routed alone; after a second extraction the same session runs
-again for the pins that the first one's edits made earlier (up to run14 one
-round, for pins under 1 ps). The stage extracts once more and moves each cell
-of a path under 5.5 ps of FF hold to a slower Vt while SS setup holds
-(`flow/final_hold.tcl`), before the report and the GDS. The ECO's tree
-session routes the nets that it changes without the tree's double-spacing
-rule (`flow/eco_tree_apply.tcl`, `runs/run15.rst`).
+alone and routed alone. After a second extraction the same session runs
+again for the pins that the first one's edits made earlier. The stage
+extracts once more and moves each cell of a path under 6.5 ps of FF hold to
+a slower Vt while SS setup holds (`flow/final_hold.tcl`), before the report
+and the GDS. The ECO's tree session routes the nets that it changes without
+the tree's double-spacing rule (`flow/eco_tree_apply.tcl`).
 
 The block is one flat level, so no flat timing across a hierarchy is
 reported. The specification is `doc/plan.rst`, the ports and registers are in
