@@ -4,13 +4,17 @@
 # buffer of the core tree, from the root down, moves to the next faster Vt when every register and
 # SRAM below it lies more than window ps after the mean at the slow corner, and to the next slower
 # Vt when every one lies more than window ps before it. A Vt swap keeps the outline and the pins, so
-# the routed wires stay as they are. The latencies are taken again after each level.
+# the routed wires stay as they are. The latencies are taken again after each level. A swap that
+# lowers the worst setup slack at the slow corner is taken back: balance can take away skew that a
+# setup path needs, such as the CRC residue cone's, which Vt swaps on the data path cannot give back.
 
 namespace eval eco_clock {
   variable clock core_clk
   variable corner slow
   variable window 5.0
   variable passes 3
+  # A swap may lower the worst setup slack at the slow corner by no more than this many ps
+  variable setup_loss 0.5
   variable faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
   variable slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
@@ -67,8 +71,10 @@ namespace eval eco_clock {
     variable passes
     variable faster
     variable slower
+    variable setup_loss
     lassign [tree] levels below
     set swapped 0
+    set kept_back 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
       set times [latencies]
       set values [dict values $times]
@@ -95,7 +101,16 @@ namespace eval eco_clock {
             continue
           }
           if {$next eq $master || [get_lib_cells -quiet */$next] eq ""} continue
+          set setup [sta::worst_slack -max -corner slow]
           replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+          set after [sta::worst_slack -max -corner slow]
+          if {$after < $setup - $setup_loss} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+            puts [format "ECO clock: %s kept as %s, since %s takes the worst slow setup from %.1f to %.1f ps" \
+              [$inst getName] $master $next $setup $after]
+            incr kept_back
+            continue
+          }
           puts [format "ECO clock: %s %s to %s, %d pins %.1f to %.1f ps from the mean" [$inst getName] \
             $master $next [llength $errors] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
           incr changed
@@ -118,7 +133,7 @@ namespace eval eco_clock {
     }
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    puts [format "ECO clock: %d buffers swapped, %.1f to %.1f ps, skew %.1f ps at the slow corner" \
-      $swapped $low $high [expr {$high - $low}]]
+    puts [format "ECO clock: %d buffers swapped, %d kept for setup, %.1f to %.1f ps, skew %.1f ps at the slow corner" \
+      $swapped $kept_back $low $high [expr {$high - $low}]]
   }
 }
