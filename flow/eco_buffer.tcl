@@ -3,8 +3,9 @@
 # Run after eco_apply.tcl when pins are still over their slew limit on the extracted wires: a Vt
 # swap at the driver did not mend run4's two long placement-buffer nets (13 and 12 pins over
 # 70 um). Each such net gets one buffer halfway between its driver and its far loads, which takes
-# those loads over. Only the new buffers move in legalization, the fillers around them are
-# removed and put back, and only the wires of the split nets are routed again. A database without
+# those loads over; a net with one load gets its buffer halfway to that load. Only the new buffers
+# move in legalization, the fillers around them are removed and put back, and only the wires of
+# the split nets are routed again. A database without
 # slew misses passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -58,8 +59,9 @@ foreach net $nets {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
   }
-  if {[llength $loads] < 2} { error "ECO buffer: [$net getName] has [llength $loads] loads" }
+  if {![llength $loads]} { error "ECO buffer: [$net getName] has no load" }
   set loads [lsort -integer -index 0 $loads]
+  # A net with one load gets its buffer halfway along, ahead of that load
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   set sum_x 0
   set sum_y 0

@@ -1,8 +1,9 @@
 # RXLL slew repair by threshold voltage on a routed database
 #
 # Sourced by eco.tcl on the extracted wires. Each pin over its slew limit has its net's driver
-# moved to the next faster Vt, which keeps the outline and pins; a swap that breaks hold at the
-# fast corner or setup at the slow corner is taken back. The misses are read from
+# moved to the next faster Vt, which keeps the outline and pins; a swap that takes the worst hold
+# slack at the fast corner or the worst setup slack at the slow corner below zero, or lower where
+# it is below zero already, is taken back. The misses are read from
 # report_check_types, and a line of its list that does not parse stops the ECO.
 
 namespace eval eco_slew {
@@ -48,8 +49,10 @@ namespace eval eco_slew {
         set cell [get_property $inst ref_name]
         set next [string map $faster $cell]
         if {$next eq $cell || [get_lib_cells -quiet */$next] eq ""} continue
+        set hold [sta::worst_slack -min -corner fast]
+        set setup [sta::worst_slack -max -corner slow]
         replace_cell $inst [lindex [get_lib_cells */$next] 0]
-        if {[sta::worst_slack -min -corner fast] < 0.0 || [sta::worst_slack -max -corner slow] < 0.0} {
+        if {[sta::worst_slack -min -corner fast] < min($hold, 0.0) || [sta::worst_slack -max -corner slow] < min($setup, 0.0)} {
           replace_cell $inst [lindex [get_lib_cells */$cell] 0]
           puts "ECO slew: [get_full_name $inst] kept as $cell, since $next breaks hold or setup"
           continue
