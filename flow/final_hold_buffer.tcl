@@ -19,6 +19,10 @@ source $::env(RXLL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_1_hold_in.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_hold_in.spef
+# Port budgets count from the register nearest the mean clock arrival, which sign-off chooses with
+# its extracted wires read: source the SDC again once they are, to time the ports as it does.
+source $::env(RXLL_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Take the 6 ps margin, and half a picosecond for the difference from sign-off, as in final_hold.tcl
 set hold_target 6.5
