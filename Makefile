@@ -74,8 +74,8 @@ STA ?= sta
 views: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow RXLL_VIEWS=$(CURDIR)/$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast RXLL_VIEWS=$(CURDIR)/$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_func CORNERS=slow RXLL_MODE=func RXLL_VIEWS=$(CURDIR)/$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift CORNERS=slow RXLL_MODE=shift RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_func CORNERS='slow fast' RXLL_MODE=func RXLL_VIEWS=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift CORNERS='slow fast' RXLL_MODE=shift RXLL_VIEWS=$(CURDIR)/$(VIEWS)
 	PIN_ODB=$$(readlink -f $(BUILD)/final.odb) PIN_CSV=$(CURDIR)/$(VIEWS)/rxll_pins.csv \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/pin_order.tcl RUN_LOG_NAME_STEM=views_pins
 	cp $(BUILD)/final.gds $(VIEWS)/rxll.gds

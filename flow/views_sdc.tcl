@@ -12,12 +12,15 @@ close $none_out
 load_design 6_final.odb $none_sdc
 file delete $::env(RESULTS_DIR)/$none_sdc
 
-# Read the SS parasitics that the slow view wrote
-read_spef $views/rxll_slow.spef
+# Read the parasitics that the slow and fast views wrote, one for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $views/rxll_$corner.spef
+}
 
 # Read the block constraints
-# The port budgets name the register nearest the mean clock arrival. With the SS parasitics
-# loaded, that is the register that sign-off picks at SS.
+# The port budgets name the register nearest the mean clock arrival, which write_sdc writes out.
+# With both corners loaded it is the register nearest the mean at both; sign-off picks one again
+# at each corner, and with the SS parasitics alone the pick could lie several ps off the FF mean.
 set ::clock_tree_built 1
 set constraints_in [open $::env(RXLL_ROOT)/constraints/rxll_$mode.sdc]
 set constraints [read $constraints_in]
