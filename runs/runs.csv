@@ -43,3 +43,8 @@ run14-grt1,2cbb0ae,5_1_grt (stopped),17.8,0,-13.4,0,,25377,global route turned b
 run14,27a0b29 (flow 56a6826; stages to placement from run9),6_final (GDS),5.4,0,1.5,0,0,25377,sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +1.5 ps under the 5 ps hand-off margin; storage hold cells 294 -> 63; 90 final-stage delay cells on bypass_slots writes; 55935 logic cells; see runs/run14.rst
 probes15,4be82ff (scratch clone),5_1_grt / 5_route (x9),,,,,,25377,incremental global route of clknet_0_u_msg_out.bypass_clk after the ECO tree session's driver move: 124.8 um of guides on the global-route database; on the routed database 278.9 um with the tree's double-spacing rule (round the macro) and 139.6 um without it (straight over u_pay2 on M6); clock layers from M4 or M2 and a move to the channel mouth did not help; see runs/run15.rst
 run15,27a0b29 (flow 7df4adb; empty build folder),6_final (GDS),5.1,0,5.6,0,0,25377,first run from an empty build folder since run9; run14's figures through routing; ECO tree session routes its nets without the tree's double-spacing rule: bypass feed 114.7 um (run14 212.0); sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +5.6 ps in both modes and SS setup +5.1 ps: hand-off margins met; no final-stage delay cell; 55844 logic cells; see runs/run15.rst
+run16,859f230 + an x20 mend without the overrun guard (uncommitted),5_4_eco (stopped),20.7,,11.0,0,0,25377,global-route slack; stopped in its ECO once the bench failed test=realign seed 8 with that mend; see runs/run17.rst
+run17,d80a45c (flow 859f230; empty build folder),6_1 final delay cells (stopped),-10.0,,-11.4,0,0,25377,tree balance raised core_clk skew 89.8 -> 151.2 ps (late leaves hung on a clock gate's output); ECO after: SS setup -10.0 ps and FF hold -11.4 ps (func); stopped in the final stage; see runs/run17.rst
+run18,8ba4eb5 (placement copied from run17),ECO (machine shut down),16.6,,11.0,0,0,25377,global-route slack; tree at 89.8 ps (round 1 taken back whole); detailed route 0 violations; build folder lost with the machine; see runs/run17.rst
+run19,d80a45c (flow 8ba4eb5 to routing; ECO at 3cdd133; final at 35e97c2; empty build folder),6_final (GDS),5.1,0,6.7,0,0,25377,sign-off figures (signoff run --record: SIGNOFF PASS 29 checks); FF hold +6.7 ps in both modes and SS setup +5.1 ps: 6 ps hand-off margin met; tree step 89.8 ps (balance round taken back whole); ECO clock balance keeps setup (9 swaps kept back); final stage 15 delay cells; core_clk skew 34.8 ps SS; 56516 logic cells; see runs/run19.rst
+run20,8ba4eb5 + the balance review of runs/run19_unapplied.patch (run19's build copied through placement),5_2_route (killed by the kernel for memory),17.4,,11.0,0,,25377,global-route slack; tree-step balance with each buffer reviewed: 55.2 ps at the tree step against run19's 89.8; 1950 hold buffers at the tree step; its router was stopped when it and run19's ECO filled the 47 GB; see runs/run19.rst

@@ -9,80 +9,79 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run15](runs/run15_units.png)
+![RXLL placement by unit, run19](runs/run19_units.png)
 
-The picture is run15's final placement coloured by unit (`make picture`): the
+The picture is run19's final placement coloured by unit (`make picture`): the
 SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
-**Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.**
-At that commit, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clean
-clone (on a copy of run13's build folder, every flow stage up to date) gave
-SIGNOFF PASS with every check passing, and the project's own checks passed
-(`runs/run13_release.txt`). The RTL is frozen (commit 27a0b29). The outline
-is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um
-(26,857 um2), which the sign-off goal holds at 26,858 um2 at most.
+**Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.
+The head of `main` is run19, signed off and not released.** The RTL of run19
+is that of commit d80a45c: the x20 hunt keeps the head that holds `first` at
+a misalignment and flushes both halves when a lone `first` can wait no longer
+(`+test=realign` on the bench), and the register block answers SLVERR for
+`STATUS`, `ERROR` and the counters until the core is out of reset
+(`+test=reset_core_axi`). The hand-off hold margin is 6 ps at FF
+(`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
+112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
+the sign-off goal holds at 26,858 um2 at most.
 
-**The flow at the head of `main` was last run as run15** (`runs/run15.rst`):
-`make final NUM_CORES=8` in a clean clone with an empty build folder, the
-first since run9. The clone started at commit e0f69bc and took 7d70245 and
-5ebd231 (final stage) and 7df4adb (ECO) before the stages that they change;
-each stage ran on the inputs that it has at the head of `main`. Run15 gave
-run14's figures through routing; its ECO tree session routed the nets it
-changes without the tree's double-spacing rule, which took the bypass clock
-feed from 212 um to 114.7 um, and the hold misses that run14 left on the
-`u_msg_out.bypass_slots` writes are gone. After `make views` and
-`make update-views`, a `signoff run -j 8 --record` on it gave
-**SIGNOFF PASS, 29 checks** (`runs/run15_signoff.txt`), with **+5.6 ps of FF
-hold in both modes and +5.1 ps of SS setup**, so the hand-off margins of
-`doc/plan.rst` are met and `signoff/pending` is empty. The own checks passed
-(`make own-checks` in the same clone). Then `make signoff NUM_CORES=8` in a
-clean clone of commit e2574d7, on a copy of run15's build folder, gave
-SIGNOFF PASS with 30 checks, `rebuilt` and `record` included
-(`runs/run15_compare.txt`). Run15 is not a release: no `--release` run was
-made on it. The table gives each target against run15.
+**Run19** (`runs/run19.rst`): `make final NUM_CORES=10` in a clean clone with
+an empty build folder, from commit 8ba4eb5 through detailed routing; the ECO
+stage ran again at 3cdd133 and the final stage at 35e97c2, each on the
+inputs that it has at the head of `main`, so `make final` there finds every
+stage up to date on run19's build folder. After `make views` and
+`make update-views`, `signoff run signoff/rxll.toml -j 10 --record` gave
+**SIGNOFF PASS, 29 checks** (`runs/run19_signoff.txt`), with **+6.7 ps of FF
+hold in both modes and +5.1 ps of SS setup**, so the hand-off margins are
+met. `make xcheck scan classes measure` passed in the same clone. No
+`--release` run and no `make signoff` compare run in a clean clone were made
+on run19. The table gives each target against run19; run15, the last layout
+before the RTL changes, is in `runs/run15.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run15 |
-| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.4 (x20), 14.4 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all, on the RTL and both netlists of run15 (gatesim) | same |
-| Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | same |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors are argued unobservable in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 55,844 logic cells (9,252 flops, 43,452 combinational, 861 clock, 2,277 hold, 2 ECO), 12% over; the specification gives this size by class (`doc/plan.rst`, Placed size). Run14: 55,935 | run15, `runs/run15_classes.csv` |
-| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run15 |
-| Starting utilization | 52% | 52.9% (56.7% placed) | run15, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +5.6 ps; shift SS setup +193.6 ps, FF hold +5.6 ps | `signoff run --record` on run15 |
-| Hand-off margins (`doc/plan.rst`) | hold at least 5 ps at FF, setup met at SS | met: FF hold +5.6 ps (`u_capture_a.lane[1].data_q[11]` to `u_eb_a.entry[8].data[27]`), SS setup +5.1 ps; ten worst of each in `runs/run15_worst.csv`. Run14: +1.5 ps | same |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run19 |
+| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.37 (x20), 14.38 (x10) against 17 and 19 | same |
+| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run19 | same |
+| Line and branch coverage | at least 90% | 99.1% lines, 99.0% branches | same |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; the survivors (23, 30, 31; 99) are argued in `doc/checks.rst` | same |
+| Placed instances | about 50,000 | 56,516 logic cells (9,253 flops, 44,464 combinational, 770 clock, 2,009 hold, 20 ECO), 13% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run19, `runs/run19_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run19 |
+| Starting utilization | 52% | 53.1% (57.1% placed) | run19, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.7 ps; shift SS setup +170.6 ps, FF hold +6.7 ps | `signoff run --record` on run19 |
+| Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.7 ps (`u_window.hold_slots[496]` to `u_window.u_pay3` `wd_in[240]`, an estimate on the SRAM's typical view), SS setup +5.1 ps (`tl_crd_ready` to `u_credit.offered[0]`); ten worst of each in `runs/run19_worst.csv` | same |
 | Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing and after each ECO route; sign-off routing, drc, lvs and equiv pass | same |
-| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 26.3 ps from the mean; clock-pin slew 53.1 ps at TT; `clocks` 28 of 28 | same |
-| Static IR drop per rail | at most 2.5% | 2.40% VDD, 2.19% VSS | same |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 298.2 / 35.7 ps at SS, 177.4 / 26.9 ps at FF; SRAM pins at most 11.5 ps early | run15, `runs/run15_measure.csv` |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 107.9 / 1.4 / 4.8 ps at SS | run15 |
-| cfg_clk mean against core_clk mean | within 40 ps | 16.3 ps at SS, 10.2 ps at FF | run15 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 353.8 ps, hold at least 51.0 ps | run15, `runs/run15_lanes.csv` |
-| SLVT share | at most 32% of cells | 14.1% of logic cells | run15 |
-| Power, workload | reported | 68.7 mW at TT | `signoff run --record` on run15 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run15 |
-| Reset X check | no unknown control output | passes | `make xcheck` on run15 |
-| Sign-off | SIGNOFF PASS | run15: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff NUM_CORES=8` in a clean clone of e2574d7 on a copy of run15's build: SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18 (`runs/run15_compare.txt`). No `--release` run on run15. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run15, `runs/run15_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 29.0 ps from the mean (`rx_fclk_b`, SS); clock-pin slew 51.4 ps at TT; `clocks` 28 of 28 | same |
+| Static IR drop per rail | at most 2.5% | 2.39% VDD, 2.18% VSS | same |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 289.1 / 34.8 ps at SS, 172.2 / 30.0 ps at FF; SRAM pins at most 13.0 ps early | run19, `runs/run19_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 110.4 / 1.2 / 6.6 ps at SS | run19 |
+| cfg_clk mean against core_clk mean | within 40 ps | 24.1 ps at SS, 14.3 ps at FF | run19 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 361.5 ps, hold at least 46.2 ps | run19, `runs/run19_lanes.csv` |
+| SLVT share | at most 32% of cells | 16.0% of logic cells | run19 |
+| Power, workload | reported | 69.3 mW at TT | `signoff run --record` on run19 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run19 |
+| Reset X check | no unknown control output | passes | `make xcheck` at run19's commit |
+| Sign-off | SIGNOFF PASS | run19: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run19, `runs/run19_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
 
 | Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
 |---|---|---|---|---|---|
+| run19, tree step | 604 | 24 | 788 | 122 | 1,538 |
+| run19, after global route and final | 674 | 58 | 1,052 | 225 | 2,009 |
 | run14 and run15, tree step | 583 | 20 | 1,135 | 93 | 1,831 |
 | run14 and run15, after global route and final | 649 | 63 | 1,396 | 169 | 2,277 |
-| run9 and run13, tree step | 598 | 236 | 956 | 90 | 1,880 |
-| run9 and run13, after global route and final | 664 | 294 | 1,213 | 146 | 2,317 |
 | run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
 
-Run15's final database also holds 2 ECO cells: one leaf clock driver and
-one slew buffer; its final stage found no register data pin under 5 ps of FF
-hold and added no delay cell. Run14's held 93: 90 delay cells (`eco_hold*`)
-on the `bypass_slots` writes, one leaf clock driver and two slew buffers.
+Run19's final database also holds 20 ECO cells: three leaf clock drivers
+(`eco_leaf_*`), two slew buffers (`eco_slew_*`) and 15 delay cells
+(`eco_hold*`) that the final stage put ahead of SRAM and register data pins
+under 6 ps of FF hold. The class rules for hold cells count only cells that
+the flow's hold repair made (`scripts/cell_classes.tcl`); the `eco_hold*`
+cells are counted as ECO cells.
 
 Run5 and run6 had 8,914 hold buffers at the tree step, 6,369 of them on scan
 inputs. The chains are now regrouped by clock leaf after the tree, hold is
@@ -92,50 +91,52 @@ PHY pins, and the margin of the tree step follows from run5's estimated
 against routed hold (11 ps). `runs/run9.rst` gives the causes, the
 experiments and the figures before and after.
 
-Run9's release run failed on two clock items: four `core_clk` trunk nets
-that the router took round `u_pay2` to their loads in the `u_pay2`-`u_pay3`
-channel (up to 94 ps of wire), and one elastic-buffer leaf with 65.7 ps of
-clock slew. The ECO now starts with a tree session that moves such a trunk
-driver to its loads and splits such a leaf; the routed core tree read 57.5 ps
-of skew at SS before the ECO's threshold-voltage balance, against 101.2 ps in
-run9 (`runs/run13.rst`).
+Every ECO of run19 is a step of the flow's `eco` and `final` stages; no
+script or patch outside the flow was applied to it. Two changes that run19's
+probes found and that the flow of `main` does not hold are kept as patches
+against commit 35e97c2, outside the build and CI (`runs/run19_unapplied.patch`,
+made by `git diff`; `runs/run19.rst` gives their figures): the tree step's
+balance review, which took run19's tree-step skew from 84.8 to 51.0 ps on a
+probe, and sourcing the SDC after the SPEF in the ECO's own sessions.
 
 Known weaknesses:
+- The tree step's `core_clk` balance took its first round back whole in
+  run19, because late leaves that it hung higher up overshot to the early
+  side, so the tree went to routing at 89.8 ps of estimated skew; the ECO's
+  threshold-voltage balance then brought the routed tree to 34.8 ps. The
+  review that takes back only the overshooting buffers is in
+  `runs/run19_unapplied.patch` and not in the flow.
+- The ECO's own sessions (`flow/eco.tcl`, `eco_apply.tcl`,
+  `eco_buffer.tcl`) source the SDC before they read the routed parasitics,
+  so they pick the register from which the port budgets count on wires not
+  yet extracted. In run19 that register lay 34 ps after the routed mean and
+  the ECO read -14.4 ps of SS setup on `u_credit.offered[0]` where sign-off
+  reads +5.1 ps. The final stage's sessions read the parasitics first, as
+  sign-off does.
 - The storage flops of each elastic buffer are still clocked after the
-  capture flops: one clock gate deeper. On run15's sign-off parasitics their
-  mean arrives 26 ps after the capture flops' mean at FF (36 ps at SS), and
-  the capture-to-storage writes carry 63 delay cells (294 before the storage
-  branch went to SLVT in run14) and hold the block's worst FF hold, +5.6 ps.
-  Clocking the storage no later than the capture mean was tried at the tree
-  step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
+  capture flops: one clock gate deeper. The capture-to-storage writes carry
+  58 hold cells and, with the `u_pay3` SRAM writes, hold the block's worst
+  FF hold (+6.7 ps in sign-off). Clocking the storage no later than the
+  capture mean was tried at the tree step and not reached within the capture
+  trees' 120 ps (`runs/run14.rst`).
 - Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
-  is built and balanced on straight estimated wires. When the ECO moved a
-  driver into the `u_pay2`-`u_pay3` channel, the net above it took the long
-  way instead: in run14 `clknet_0_u_msg_out.bypass_clk` routed 212 um
-  against 59 um estimated, and the writes from `u_fec.c_flit` into
-  `u_msg_out.bypass_slots` kept the block's worst FF hold (+1.5 ps). Probes
-  on run15's routed database found the cause: the tree's double-spacing rule
-  on that net, for which the incremental global route finds no room on M6
-  (the clocks' only horizontal layer) over the macro once the signal wires
-  are in; without the rule it goes straight over (140 um of guides against
-  279 um). The ECO tree session now routes its nets without the rule
-  (`runs/run15.rst`); in run15 the net routed 114.7 um. Other clock nets of
-  the tree keep the rule, and the first global route can still take a net
-  round a macro (run14's `u_pay3` SRAM clock feed, which has no rule; that
-  cause is not found).
-- `u_pay3`'s SRAM clock comes up the channel from a driver 87 um away and
-  reads 25 ps after the core mean at FF on the tree step's estimate, so the
-  SRAM inputs take 1,396 hold cells (run14 and run15), against 1,213 in
-  run13.
+  is built and balanced on straight estimated wires, and run19's ECO again
+  moved four trunk drivers to their loads (`runs/run19.rst`). The ECO's tree
+  session routes the nets it changes without the tree's double-spacing rule
+  (`runs/run15.rst`); other clock nets keep it.
 - Every figure that touches the SRAMs rests on their typical-only views,
-  derated by 10%, so those are estimates.
-- Run15 ran from an empty build folder through sign-off, and `make signoff`
-  passed in a clean clone of e2574d7 on a copy of its build folder, but no
-  `--release` run was made on it, so release 1.0 stays run13. The final stage's delay-cell rounds at the 5 ps
-  margin found no pin to delay in run15, so they have not added a cell on
-  any database yet.
-- The setup margin is +5.1 ps at SS on the CRC residue cone, which has been
-  the setup limit since run9 (`runs/run15.rst`, Worst paths).
+  derated by 10%, so those are estimates; that includes the worst FF hold.
+- The setup margin is +5.1 ps at SS, on the `tl_*` input budgets into
+  `u_credit.offered`, then +5.9 ps on the CRC residue cone, the setup limit
+  since run9.
+- Run19 is not a release: no `--release` run and no `make signoff` compare
+  run in a clean clone were made on it, so `rebuilt` and `record` were not
+  compared on run19 and release 1.0 stays run13.
+- The hand-off SDC names one register, nearest the mean clock arrival at
+  both corners, from which the port budgets count; sign-off picks one for
+  each corner. On run19 the views' own timing reads SS setup +5.9 ps where
+  sign-off reads +5.1 ps (`tl_crd_ready` into `u_credit.offered[0]`), and
+  FF hold equal to sign-off's (`runs/run19.rst`, Worst paths).
 
 ## What you need
 
@@ -154,7 +155,7 @@ Known weaknesses:
 | `make test` | what CI runs: `signoff` lock, design, bench, coverage and mutants, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | the two Murphi models of the replay rules |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint |
+| `make views` | the hand-off views in `build/rxll/views`: GDS, abstract LEF, netlist, a Liberty timing model and SPEF for each corner (each corner in an OpenROAD session of its own, from `constraints/rxll_func.sdc` without its driving cells), each mode's SDC resolved by `write_sdc` with both corners' parasitics read (`flow/views_sdc.tcl`) and the pin table (`scripts/pin_order.tcl`). `scripts/check_views.py` then fails unless the fast model is faster on every clock-to-output and clock-tree arc, and `scripts/check_sdc.tcl` reads each SDC with the netlist in a fresh OpenSTA session and fails on a warning or an unconstrained endpoint |
 | `make update-views` | copies the text views (LEF, both Liberty models, both SDCs, the pin table) into `views/`, which sign-off compares with `build/rxll/views` |
 | `make signoff` | every result from a clean checkout to GDS, then the views, `signoff` and the project's own scripts (reset X check, scan shift, `measure.py`, `make classes`); `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
 | `make classes` | placed cells and hold cells by class at the tree step, after global route and in the final database (`scripts/cell_classes.tcl`) |
