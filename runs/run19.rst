@@ -290,9 +290,13 @@ What failed or went unchecked
 * The tree step's balance took its first round back whole; run19's tree
   went to routing at 89.8 ps of estimated skew. The review change that
   gave 51.0 ps on the probe and 55.2 ps in run20 is not in the flow.
-* No ``--release`` run and no ``make signoff`` compare run in a clean clone
-  were made on run19, so ``rebuilt`` and ``record`` were compared only within
-  run19's own clone.
+* No ``--release`` run was made on run19. ``make signoff NUM_CORES=6`` in a
+  clean clone of commit 7fc0b8f, on a copy of run19's build folder without
+  its views and sign-off folders, found every flow stage up to date and gave
+  SIGNOFF PASS with ``rebuilt`` (6 of 6) and ``record`` (18 of 18), and its
+  own checks passed (``runs/run19_compare.txt``). That clone lay where
+  ``signoff`` finds no lock, so ``lock`` was not compared in it; it passed in
+  the record run.
 * ``make hold-gap`` was not run on run19; ``HOLD_SLACK_MARGIN`` stays 11 ps.
 * Every figure that touches the SRAMs rests on their typical-only views;
   the worst FF hold (+6.7 ps, into ``u_pay3``) is one of them.

@@ -35,9 +35,12 @@ stage up to date on run19's build folder. After `make views` and
 `make update-views`, `signoff run signoff/rxll.toml -j 10 --record` gave
 **SIGNOFF PASS, 29 checks** (`runs/run19_signoff.txt`), with **+6.7 ps of FF
 hold in both modes and +5.1 ps of SS setup**, so the hand-off margins are
-met. `make xcheck scan classes measure` passed in the same clone. No
-`--release` run and no `make signoff` compare run in a clean clone were made
-on run19. The table gives each target against run19; run15, the last layout
+met. `make xcheck scan classes measure` passed in the same clone. Then
+`make signoff NUM_CORES=6` in a clean clone of commit 7fc0b8f, on a copy of
+run19's build folder, gave SIGNOFF PASS with `rebuilt` (6 of 6) and `record`
+(18 of 18) compared and its own checks passing (`runs/run19_compare.txt`;
+that clone lay where `signoff` finds no lock, so `lock` was not compared
+there). No `--release` run was made on run19. The table gives each target against run19; run15, the last layout
 before the RTL changes, is in `runs/run15.rst`.
 
 | Target | Limit | Measured | Run |
@@ -63,7 +66,7 @@ before the RTL changes, is in `runs/run15.rst`.
 | Power, workload | reported | 69.3 mW at TT | `signoff run --record` on run19 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run19 |
 | Reset X check | no unknown control output | passes | `make xcheck` at run19's commit |
-| Sign-off | SIGNOFF PASS | run19: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run19, `runs/run19_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | run19: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff` in a clean clone of 7fc0b8f on a copy of run19's build: SIGNOFF PASS, `rebuilt` 6 of 6 and `record` 18 of 18 (`runs/run19_compare.txt`). No `--release` run on run19. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run19, `runs/run19_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
@@ -129,9 +132,8 @@ Known weaknesses:
 - The setup margin is +5.1 ps at SS, on the `tl_*` input budgets into
   `u_credit.offered`, then +5.9 ps on the CRC residue cone, the setup limit
   since run9.
-- Run19 is not a release: no `--release` run and no `make signoff` compare
-  run in a clean clone were made on it, so `rebuilt` and `record` were not
-  compared on run19 and release 1.0 stays run13.
+- Run19 is not a release: no `--release` run was made on it, so release
+  1.0 stays run13.
 - The hand-off SDC names one register, nearest the mean clock arrival at
   both corners, from which the port budgets count; sign-off picks one for
   each corner. On run19 the views' own timing reads SS setup +5.9 ps where
