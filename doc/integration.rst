@@ -188,8 +188,9 @@ running for the release to take effect.
        that the core sampled at link start.
 
 Only one order matters. A PHY half's reset must end at least four
-``core_clk`` cycles after ``core_rst_n`` ends. An earlier release is not seen,
-and the port stays down until that half is reset again. The power-up order
+``core_clk`` cycles after ``core_rst_n`` ends. An earlier release may not be
+seen, and the port then stays down until that half is reset again. The
+power-up order
 that the reset X check uses is ``cfg_rst_n``, ``core_rst_n``, ``rx_rst_a_n``
 and then ``rx_rst_b_n``, and with it a port comes up as soon as software sets
 ``CTRL.START``. While a domain is in reset, no port behind it accepts a

@@ -90,8 +90,9 @@ Reset of one domain alone
   reset and released again. While a port is down its read side discards every
   beat, so nothing it receives is counted or forwarded on ``tl_rmt_*``. A PHY
   half's reset must end at least four ``core_clk`` cycles after ``core_rst_n``
-  ends. An earlier release is not seen, and the port stays down until that
-  half is reset again. A later release counts whether it ends before or after
+  ends. An earlier release may not be seen, and the port then stays down
+  until that half is reset again. A later release counts whether it ends
+  before or after
   link start, so a port whose resets follow the power-up order comes up as
   soon as ``CTRL.START`` is seen. The remote transmitter then starts again at
   sequence 0. In x20 mode port A needs both halves, in x10 mode port A needs
