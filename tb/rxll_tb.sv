@@ -2917,6 +2917,106 @@ module rxll_tb;
     return $sformatf("%s taken at %0d %s", what, edge_taken - release_edge, response_name(response));
   endfunction
 
+  // Core reset that falls lead_ns ahead of the cfg edge of a handshake, so
+  // that the handshake is taken on the first core edge after the fall. The
+  // edge is found from the ready outputs, which are flops: with valid and
+  // ready both high after one cfg edge, the next one takes the transfer.
+  task automatic core_reset_at_handshake(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                         input real lead_ns, input string what);
+    real edge_time = 0.0;
+    string problems = "";
+    int handshake_edge = -1;
+    int taken_edge;
+    int cycles = 0;
+    logic [1:0] response;
+    logic [31:0] value;
+
+    // offer the transfer and find its edge
+    axi_post(write, !write, address, address, data, 4'hF);
+    while (handshake_edge < 0 && cycles < 40) begin
+      @(posedge cfg_clk);
+      edge_time = $realtime;
+      #0.05;
+      cycles++;
+      if (write ? (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready) : (s_axi_arvalid && s_axi_arready))
+        handshake_edge = cfg_edge_count + 1;
+    end
+    if (handshake_edge < 0) begin
+      fail($sformatf("bench: %s: ready never rose", what));
+      wait (axi_completed == axi_issued);
+      return;
+    end
+
+    // drop the pin, hold it for four core cycles
+    #(edge_time + 2.0 * core_period - lead_ns - $realtime);
+    core_rst_n = 0;
+    core_live_edge = 1 << 30;
+    core_quiet_from = core_cycle + 2;
+    clear_credit_model();
+    core_cycles(2);
+    port_live[0] = 0;
+    core_cycles(1);
+    release_core_reset();
+    wait (axi_completed == axi_issued);
+    #0.01;
+    core_cycles(16);
+
+    // judge the answer, and the register once the core runs again
+    taken_edge = write ? axi_write_edge : axi_read_edge;
+    response = write ? axi_bresp : axi_rresp;
+    if (taken_edge != handshake_edge)
+      fail($sformatf("bench: %s taken at cfg edge %0d, planned for %0d", what, taken_edge, handshake_edge));
+    if (response != 2'b10)
+      problems = {problems, $sformatf("; answered %s, expected SLVERR", response_name(response))};
+    if (write) begin
+      read_reg(address, value);
+      if (value != 0)
+        problems = {problems, $sformatf("; register %03h reads %08h after the reset, expected 0", address, value)};
+    end else if (axi_rdata != 0) begin
+      problems = {problems, $sformatf("; read data %08h, expected 0", axi_rdata)};
+    end
+    progress($sformatf("%s: %s, data %08h", what, response_name(response), write ? data : axi_rdata));
+    if (problems != "")
+      fail($sformatf("AXI %s:%s", what, problems.substr(1, problems.len() - 1)));
+  endtask
+
+  // Transfers of core registers on the first core edge of a core reset
+  task automatic handshake_at_reset_fall();
+    real leads [4] = '{0.2, 0.35, 0.5, 0.8};
+    logic [11:0] reads [4] = '{ADDR_DUP + 4, ADDR_STATUS, ADDR_ERROR, ADDR_FAIL};
+    string names [4] = '{"DUP_B", "STATUS", "ERROR", "FAIL_A"};
+    string what;
+
+    progress("core reset falling 0.2 to 0.8 ns ahead of a handshake on DUP_B, CORR_A, STATUS, ERROR and FAIL_A");
+    for (int l = 0; l < 4; l++) begin
+      // write a counter that holds a value
+      what = $sformatf("write of DUP_B with core_rst_n falling %0.2f ns before the handshake", leads[l]);
+      core_reset_at_handshake(1, ADDR_DUP + 4, 32'h0000_B200 + l, leads[l], what);
+      resume_link();
+
+      // read each register with a non-zero value
+      for (int r = 0; r < 4; r++) begin
+        what = $sformatf("read of %s with core_rst_n falling %0.2f ns before the handshake", names[r], leads[l]);
+        if (reads[r] == ADDR_DUP + 4 || reads[r] == ADDR_FAIL) begin
+          write_reg(reads[r], 32'h0000_C100 + 16 * l + r);
+        end else if (reads[r] == ADDR_ERROR) begin
+          directed_returns.push_back('{core_cycle + 4, 0, 0, 0, 7});
+          core_cycles(12);
+          check_reg(ADDR_ERROR, 32'h1, 32'h1, "ERROR.CRD_CLASS before the core reset");
+        end else begin
+          check_reg(ADDR_STATUS, 32'hC5, 32'hFF, "STATUS before the core reset");
+        end
+        core_reset_at_handshake(0, reads[r], 0, leads[l], what);
+        resume_link();
+      end
+    end
+
+    // one more counter, at the middle lead
+    what = "write of CORR_A with core_rst_n falling 0.50 ns before the handshake";
+    core_reset_at_handshake(1, ADDR_CORR, 32'h0000_B301, 0.5, what);
+    resume_link();
+  endtask
+
   task automatic test_reset_core_axi();
     int release_edge;
     logic [31:0] written;
@@ -2988,6 +3088,8 @@ module rxll_tb;
           fail($sformatf("AXI %s%s", where, problems));
         resume_link();
       end
+
+    handshake_at_reset_fall();
 
     // traffic after the last restart, checked to the end
     wait_sent(0, 200, 2000);
