@@ -186,6 +186,13 @@ module rxll_tb;
   int         retrain_must_txn [2];
   bit         beat_valid_before [2];
   logic [1:0] cut_halves = 2'b00;
+  bit         valid_error_armed = 0;
+  logic [1:0] valid_error_low [2];
+  int         valid_error_slot = -1;
+  int         valid_error_gap = 1;
+  int         valid_error_null_permille = 0;
+  int         valid_error_txn = -1;
+  bit         window_full [2];
   int         drop_mode [2];
   int         nulls_sent [2];
   int         null_marks [2][$];
@@ -300,6 +307,7 @@ module rxll_tb;
       return_staged_lane[i] = -1;
       return_staged_counted[i] = 0;
       misaligned[i] = 0;
+      valid_error_low[i] = 2'b00;
       optional_flits[i] = 0;
       retrain_stage[i] = -1;
       retrain_must_txn[i] = -1;
@@ -475,8 +483,10 @@ module rxll_tb;
     int taken = 0;
 
     // window of the remote replay buffer
-    if (serial - (ack_serial[port] + 1) >= window_size())
+    if (serial - (ack_serial[port] + 1) >= window_size()) begin
+      window_full[port] = 1;
       return -1;
+    end
 
     // slot descriptors within the credits held
     for (int slot = 0; slot < 4; slot++) begin
@@ -543,9 +553,13 @@ module rxll_tb;
     end
     slip_beats = 0;
 
+    // Nulls back to back give the read side one mark, so only the first of
+    // a run counts toward pairing.
     nulls_sent[port]++;
-    optional_flits[port] = align_grace && misaligned[port];
-    misaligned[port] = 0;
+    if (null_txns[port].size() == 0 || null_txns[port][$] != txn_count) begin
+      optional_flits[port] = align_grace && misaligned[port];
+      misaligned[port] = 0;
+    end
     if (drop_mode[port] == DROP_TO_NULL)
       drop_mode[port] = DROP_NONE;
     null_marks[port].push_back(next_serial[port]);
@@ -563,6 +577,8 @@ module rxll_tb;
     flit_t flit;
     beat_t item;
     logic [1:0] cut;
+    bit valid_error = x20 && valid_error_armed &&
+                      (valid_error_slot < 0 || since_null[port] == valid_error_slot);
 
     // current acknowledge, written on every send
     if (ack_step_one[port])
@@ -610,7 +626,8 @@ module rxll_tb;
     for (int beat = 0; beat < beats_per_flit(); beat++) begin
       for (int half = 0; half < half_count(); half++) begin
         item.beat = beat;
-        item.valid = !(one_half_null && half == half_null_side) && !(beat > 0 && cut[half]);
+        item.valid = !(one_half_null && half == half_null_side) && !(beat > 0 && cut[half]) &&
+                     !(valid_error && valid_error_low[half][beat]);
         item.data = flit_beat(flit, x20, half, beat);
         half_queue[x20 ? half : port].push_back(item);
       end
@@ -619,7 +636,7 @@ module rxll_tb;
     // Mark the flits that the read side drops. After a flit that only one
     // half of x20 carries whole it hunts for a first flit on both halves, so
     // every flit up to the next null is lost as well.
-    if (one_half_null || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
+    if (one_half_null || valid_error || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
       txn_discard[txn] = 1;
       hist_discards[port][index]++;
     end else if (optional_flits[port]) begin
@@ -631,6 +648,15 @@ module rxll_tb;
     end
     if (one_half_null)
       half_null_txn = txn_count - 1;
+
+    // switch to the null spacing that follows a valid error
+    if (valid_error) begin
+      misaligned[port] = (valid_error_low[0] != valid_error_low[1]);
+      valid_error_txn = txn_count - 1;
+      valid_error_armed = 0;
+      null_gap_max[port] = valid_error_gap;
+      null_permille[port] = valid_error_null_permille;
+    end
     one_half_null = 0;
     if (x20)
       cut_halves = 2'b00;
@@ -1488,6 +1514,7 @@ module rxll_tb;
     request_open[port] = 0;
     stall_reported[port] = 0;
     misaligned[port] = 0;
+    window_full[port] = 0;
     drop_mode[port] = DROP_NONE;
     for (int v = 0; v < 256; v++)
       ack_sent[port][v] = 0;
@@ -2685,6 +2712,205 @@ module rxll_tb;
     core_cycles(lead - 4);
   endtask
 
+  // x20 valid errors on one half. The flit hit is the third of a group of
+  // three, or any of a group under mixed spacing, and the nulls then follow
+  // that spacing. The halves must pair again by the second null after the
+  // error, so every flit sent after that null is taken on its first copy, and
+  // the flits lost before it come back only through replay requests.
+  localparam int VALID_ERROR_FLITS = 4;
+  localparam int VALID_ERROR_LIMIT = 500;
+
+  int valid_error_events = 0;
+  int valid_error_missed = 0;
+
+  function automatic string low_beats(logic [1:0] low);
+    case (low)
+      2'b01: return "beat 0";
+      2'b10: return "beat 1";
+      2'b11: return "both beats";
+      default: return "no beat";
+    endcase
+  endfunction
+
+  // First new sequence number after the second null run that follows a transmission
+  function automatic int second_null_mark(int after_txn);
+    int runs = 0;
+    int last_mark = -1;
+    foreach (null_txns[0][i]) begin
+      if (null_txns[0][i] > after_txn && null_txns[0][i] != last_mark) begin
+        runs++;
+        last_mark = null_txns[0][i];
+        if (runs == 2)
+          return null_marks[0][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // E holds a good copy that has settled, and has not moved for as long
+  function automatic bit head_dropped();
+    return has_settled(0, ack_serial[0] + 1) && core_cycle - head_moved_cycle[0] > SETTLE_CYCLES;
+  endfunction
+
+  // First request since the given one for a flit whose good copy had settled, or -1
+  function automatic int good_copy_requested(int first_request, int lowest);
+    int serial;
+    int index;
+    for (int i = first_request; i < replay_log_seq[0].size(); i++) begin
+      serial = lowest + ((replay_log_seq[0][i] - lowest) & 255);
+      index = serial % HIST;
+      if (hist_serial[0][index] == serial && hist_settled_at[0][index] >= 0.0 &&
+          replay_log_cycle[0][i] * core_period > hist_settled_at[0][index])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic valid_error_event(input logic [1:0] low_a, input logic [1:0] low_b, input bit mixed,
+                                   input string scenario);
+    string what = $sformatf("valid low on %s of half A and %s of half B", low_beats(low_a), low_beats(low_b));
+    string problems = "";
+    int requests_before;
+    int lowest;
+    int event_cycle;
+    int mark = -1;
+    int last_serial;
+    int request;
+    int quiet;
+    int cycles = 0;
+
+    // settle, then run the spacing of the scenario
+    null_gap_max[0] = mixed ? 4 : 3;
+    null_permille[0] = mixed ? 350 : 0;
+    realign_catch_up(-1, 0, 30);
+    requests_before = replay_log_seq[0].size();
+    lowest = ack_serial[0] + 1;
+    window_full[0] = 0;
+
+    // hit the next flit in its place
+    valid_error_low[0] = low_a;
+    valid_error_low[1] = low_b;
+    valid_error_slot = mixed ? $urandom_range(2) : 2;
+    valid_error_gap = mixed ? 4 : 1;
+    valid_error_null_permille = mixed ? 350 : 0;
+    valid_error_armed = 1;
+    while (valid_error_armed && cycles < 200) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (valid_error_armed) begin
+      valid_error_armed = 0;
+      fail($sformatf("bench: %s, %s: no flit in place %0d of a group", scenario, what, valid_error_slot));
+      return;
+    end
+    event_cycle = core_cycle;
+
+    // find the second null after it, and send the first flits after that null
+    cycles = 0;
+    while (mark < 0 && cycles < 400) begin
+      mark = second_null_mark(valid_error_txn);
+      if (mark < 0)
+        core_cycles(1);
+      cycles++;
+    end
+    if (mark < 0) begin
+      fail($sformatf("bench: %s, %s: no second null sent", scenario, what));
+      return;
+    end
+    last_serial = mark + VALID_ERROR_FLITS - 1;
+    cycles = 0;
+    while (next_serial[0] <= last_serial && cycles < 400) begin
+      core_cycles(1);
+      cycles++;
+    end
+
+    // wait for the lost flits to be replayed and the later ones taken
+    cycles = 0;
+    while (ack_serial[0] < last_serial && cycles < VALID_ERROR_LIMIT && !window_full[0] && !head_dropped() &&
+           good_copy_requested(requests_before, lowest) < 0) begin
+      core_cycles(1);
+      cycles++;
+    end
+    valid_error_events++;
+    request = good_copy_requested(requests_before, lowest);
+    if (head_dropped())
+      problems = $sformatf("seq %0d reached both halves intact after the second null and was not taken within %0d cycles",
+                           (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+    else if (request >= 0)
+      problems = $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                           replay_log_seq[0][request], replay_log_cycle[0][request]);
+    else if (window_full[0])
+      problems = $sformatf("the transmitter's window of %0d flits filled", window_size());
+    else if (ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge stuck %0d cycles after seq %0d to %0d, the first new flits after the second null, were sent",
+                           VALID_ERROR_LIMIT, mark & 255, last_serial & 255);
+    if (problems != "")
+      problems = {problems, $sformatf(" (seq %0d hit, acknowledge at %0d, %0d replay requests)",
+                                      txn_serial[valid_error_txn % TXN_RING] & 255, ack_serial[0] & 255,
+                                      replay_log_seq[0].size() - requests_before)};
+
+    // check that the port is framed again
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems == "") begin
+      progress($sformatf("%s, %s: paired by the second null, seq %0d on taken, %0d replay requests, recovered in %0d cycles",
+                         scenario, what, mark & 255, replay_log_seq[0].size() - requests_before, core_cycle - event_cycle));
+      return;
+    end
+
+    // Report, let the bus go quiet and start afresh. The wait stays well
+    // short of REPLAY_TIMEOUT, so that the port's repeat of a request for the
+    // dropped flit does not report the same miss again.
+    fail($sformatf("%s, %s (core cycle %0d): %s", scenario, what, event_cycle, problems));
+    valid_error_missed++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < SETTLE_CYCLES && cycles < 150) begin
+      core_cycles(1);
+      cycles++;
+      quiet = pl_msg_valid ? 0 : quiet + 1;
+    end
+    link_start(1, replay_timeout_cycles, 0);
+    realign_traffic();
+  endtask
+
+  // Every valid error pattern at three skews and two null spacings
+  task automatic valid_error_phase();
+    logic [1:0] low_a [8] = '{2'b01, 2'b00, 2'b11, 2'b01, 2'b10, 2'b00, 2'b11, 2'b00};
+    logic [1:0] low_b [8] = '{2'b00, 2'b01, 2'b01, 2'b11, 2'b00, 2'b10, 2'b00, 2'b11};
+    real skews [2][3] = '{'{0.0, 1.0, 1.97}, '{0.0, -1.0, -1.97}};
+    real skew;
+    string spacing;
+    string scenario;
+
+    for (int s = 0; s < 3; s++)
+      for (int mixed = 0; mixed < 2; mixed++) begin
+        set_ppm(0, mixed ? -200.0 : 200.0);
+        set_ppm(1, mixed ? -200.0 : 200.0);
+        skew = skews[mixed][s];
+        wanted_skew = skew * core_period;
+        if (mixed)
+          spacing = "mixed null spacing";
+        else
+          spacing = "one flit between nulls";
+        scenario = $sformatf("valid error, %s, half %s %0.2f beats behind", spacing, skew < 0.0 ? "A" : "B",
+                             skew < 0.0 ? -skew : skew);
+        link_start(1, 256, 0);
+        progress($sformatf("%s: eight valid-error patterns", scenario));
+        realign_traffic();
+        for (int p = 0; p < 8; p++)
+          valid_error_event(low_a[p], low_b[p], mixed, scenario);
+        finish_phase(scenario);
+      end
+    progress($sformatf("realign: %0d valid errors, %0d without pairing by the second null",
+                       valid_error_events, valid_error_missed));
+  endtask
+
   task automatic test_realign();
     real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
     real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
@@ -2730,6 +2956,9 @@ module rxll_tb;
     progress($sformatf("realign: %0d events, %0d without pairing by the second null", realign_events, realign_missed));
     if (realign_events == 0)
       fail("realign: no event was judged");
+
+    // valid errors on one half, one flit between nulls or mixed spacing
+    valid_error_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
