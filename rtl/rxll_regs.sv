@@ -89,6 +89,9 @@ module rxll_regs (
 
   // Core side state
   logic        core_ready;
+  logic        core_open;
+  logic        write_okay;
+  logic        read_okay;
   logic        toggle_seen;
   logic        core_write;
   logic [5:0]  status;
@@ -102,6 +105,13 @@ module rxll_regs (
   assign s_axi_wready = write_ready;
   assign write_fire = write_ready && s_axi_awvalid && s_axi_wvalid;
   assign read_fire = s_axi_arready && s_axi_arvalid;
+
+  // Refuse core registers from the edge on which the core reset falls
+  // The synchronized reset asserts at once but core_ready clears only on the next core edge, so
+  // a handshake on that edge would otherwise be answered OKAY and its write lost.
+  assign core_open = core_ready && core_rst_n;
+  assign write_okay = is_mapped(s_axi_awaddr) && (core_open || !is_core(s_axi_awaddr));
+  assign read_okay = is_mapped(s_axi_araddr) && (core_open || !is_core(s_axi_araddr));
 
   // Raise the write ready one cycle after AW and W are both valid
   always_ff @(posedge cfg_clk) begin
@@ -119,7 +129,7 @@ module rxll_regs (
       s_axi_bresp <= RESP_OKAY;
     end else if (write_fire) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= is_mapped(s_axi_awaddr) && (core_ready || !is_core(s_axi_awaddr)) ? RESP_OKAY : RESP_SLVERR;
+      s_axi_bresp <= write_okay ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
@@ -153,9 +163,9 @@ module rxll_regs (
       write_counter <= '0;
     end else if (write_fire) begin
       write_toggle <= !write_toggle;
-      write_error <= core_ready && s_axi_awaddr == ADDR_ERROR;
+      write_error <= core_open && s_axi_awaddr == ADDR_ERROR;
       for (int i = 0; i < COUNTERS; i++) begin
-        write_counter[i] <= core_ready && is_counter(s_axi_awaddr) && s_axi_awaddr[4:2] == 3'(i);
+        write_counter[i] <= core_open && is_counter(s_axi_awaddr) && s_axi_awaddr[4:2] == 3'(i);
       end
     end
   end
@@ -201,8 +211,8 @@ module rxll_regs (
       s_axi_rdata <= 32'd0;
     end else if (read_fire) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rresp <= is_mapped(s_axi_araddr) && (core_ready || !is_core(s_axi_araddr)) ? RESP_OKAY : RESP_SLVERR;
-      s_axi_rdata <= read_value;
+      s_axi_rresp <= read_okay ? RESP_OKAY : RESP_SLVERR;
+      s_axi_rdata <= read_okay ? read_value : 32'd0;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
     end
