@@ -100,6 +100,7 @@ module rxll #(
   logic [159:0] rd_a_data;
   logic         rd_a_sof;
   logic         rd_a_first;
+  logic [4:0]   rd_a_stamp;
   logic         rd_a_deep;
   logic         rd_b_flush;
   logic         rd_b_en;
@@ -107,6 +108,7 @@ module rxll #(
   logic [159:0] rd_b_data;
   logic         rd_b_sof;
   logic         rd_b_first;
+  logic [4:0]   rd_b_stamp;
   logic         rd_b_deep;
   logic [1:0]   half_in_reset;
 
@@ -211,6 +213,7 @@ module rxll #(
     .rd_data          (rd_a_data),
     .rd_sof           (rd_a_sof),
     .rd_first         (rd_a_first),
+    .rd_stamp         (rd_a_stamp),
     .rd_deep          (rd_a_deep),
     .wr_in_reset_sync (half_in_reset[0]),
     .scan_en          (scan_en)
@@ -232,6 +235,7 @@ module rxll #(
     .rd_data          (rd_b_data),
     .rd_sof           (rd_b_sof),
     .rd_first         (rd_b_first),
+    .rd_stamp         (rd_b_stamp),
     .rd_deep          (rd_b_deep),
     .wr_in_reset_sync (half_in_reset[1]),
     .scan_en          (scan_en)
@@ -249,6 +253,7 @@ module rxll #(
     .rd_a_data      (rd_a_data),
     .rd_a_sof       (rd_a_sof),
     .rd_a_first     (rd_a_first),
+    .rd_a_stamp     (rd_a_stamp),
     .rd_a_deep      (rd_a_deep),
     .rd_b_flush     (rd_b_flush),
     .rd_b_en        (rd_b_en),
@@ -256,6 +261,7 @@ module rxll #(
     .rd_b_data      (rd_b_data),
     .rd_b_sof       (rd_b_sof),
     .rd_b_first     (rd_b_first),
+    .rd_b_stamp     (rd_b_stamp),
     .rd_b_deep      (rd_b_deep),
     .half_in_reset  (half_in_reset),
     .asm_valid      (asm_valid),

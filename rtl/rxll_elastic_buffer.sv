@@ -1,7 +1,8 @@
 // Elastic buffer of one PHY half
 
 module rxll_elastic_buffer #(
-  parameter int DEPTH = 10
+  parameter int DEPTH = 10,
+  parameter int STAMP_BITS = 5
 ) (
   // write side
   input  logic         wr_clk,
@@ -19,6 +20,7 @@ module rxll_elastic_buffer #(
   output logic [159:0] rd_data,
   output logic         rd_sof,
   output logic         rd_first,
+  output logic [STAMP_BITS-1:0] rd_stamp,
   output logic         rd_deep,
   output logic         wr_in_reset_sync,
 
@@ -63,11 +65,12 @@ module rxll_elastic_buffer #(
   logic                       write;
   logic                       sof;
   logic                       first;
+  logic [STAMP_BITS-1:0]      stamp;
   logic [PTR_BITS-1:0]        wr_ptr;
   logic [PTR_BITS-1:0]        wr_ptr_next;
   logic [PTR_BITS-1:0]        wr_code;
   logic [INDEX_BITS-1:0]      wr_index;
-  logic [DEPTH-1:0][161:0]    entry_word;
+  logic [DEPTH-1:0][STAMP_BITS+161:0] entry_word;
   logic [PTR_BITS-1:0]        wr_code_sync;
   logic [PTR_BITS-1:0]        rd_ptr;
   logic [PTR_BITS-1:0]        rd_ptr_next;
@@ -75,7 +78,7 @@ module rxll_elastic_buffer #(
   logic [PTR_BITS-1:0]        flush_ptr;
   logic [PTR_BITS-1:0]        visible_count;
   logic [INDEX_BITS-1:0]      rd_index;
-  logic [161:0]               rd_word;
+  logic [STAMP_BITS+161:0]    rd_word;
 
   // Bring the mode over
   rxll_sync u_x20_sync (
@@ -111,6 +114,17 @@ module rxll_elastic_buffer #(
     end
   end
 
+  // Count every forwarded-clock cycle
+  // Both halves of an x20 port run on one frequency, so the difference of their stamps on the
+  // beats of one flit stays fixed until either half is reset.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      stamp <= '0;
+    end else begin
+      stamp <= stamp + 1'b1;
+    end
+  end
+
   assign wr_ptr_next = (wr_ptr == PTR_LAST) ? PTR_FIRST : wr_ptr + 1'b1;
 
   // Advance the write pointer
@@ -133,6 +147,7 @@ module rxll_elastic_buffer #(
     logic [159:0] data;
     logic         sof_q;
     logic         first_q;
+    logic [STAMP_BITS-1:0] stamp_q;
 
     // Entries have no reset, so that beats already written survive a write-side
     // reset until the read side sees it. The marks are read only behind the pointer.
@@ -149,9 +164,10 @@ module rxll_elastic_buffer #(
       data <= wr_data;
       sof_q <= sof;
       first_q <= first;
+      stamp_q <= stamp;
     end
 
-    assign entry_word[e] = {first_q, sof_q, data};
+    assign entry_word[e] = {stamp_q, first_q, sof_q, data};
   end
 
   // Bring the write pointer and reset state over
@@ -201,5 +217,6 @@ module rxll_elastic_buffer #(
   assign rd_data = rd_word[159:0];
   assign rd_sof = rd_word[160];
   assign rd_first = rd_word[161];
+  assign rd_stamp = rd_word[STAMP_BITS+161:162];
 
 endmodule

@@ -1,6 +1,8 @@
 // Flit assembly and bifurcation
 
-module rxll_flit_assembly (
+module rxll_flit_assembly #(
+  parameter int STAMP_BITS = 5
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         x20,
@@ -13,6 +15,7 @@ module rxll_flit_assembly (
   input  logic [159:0] rd_a_data,
   input  logic         rd_a_sof,
   input  logic         rd_a_first,
+  input  logic [STAMP_BITS-1:0] rd_a_stamp,
   input  logic         rd_a_deep,
 
   // elastic buffer of half B
@@ -22,6 +25,7 @@ module rxll_flit_assembly (
   input  logic [159:0] rd_b_data,
   input  logic         rd_b_sof,
   input  logic         rd_b_first,
+  input  logic [STAMP_BITS-1:0] rd_b_stamp,
   input  logic         rd_b_deep,
 
   input  logic [1:0]   half_in_reset,
@@ -58,6 +62,15 @@ module rxll_flit_assembly (
   logic [7:0]            load;
   logic [1:0]            done;
   logic                  misaligned;
+  logic [STAMP_BITS-1:0] offset;
+  logic                  offset_known;
+  logic                  learn;
+  logic                  paired;
+  logic                  missed;
+  logic [2:0]            misses;
+  logic [STAMP_BITS-1:0] lag;
+  logic                  same_null;
+  logic [1:0]            older;
   logic [639:0]          flit_a;
   logic [639:0]          flit_b;
 
@@ -80,13 +93,20 @@ module rxll_flit_assembly (
   assign port_phase[0] = phase;
   assign port_phase[1] = phase + 2'd2;
 
+  // Compare the two heads' stamps against the offset of the last pairing
+  // Two first marks belong to one null only when their stamps differ by the halves' offset, so
+  // a lag between the halves cannot pass for an alignment at any null spacing.
+  assign lag = rd_a_stamp - rd_b_stamp - offset;
+  assign same_null = !offset_known || lag == '0;
+  assign older = lag[STAMP_BITS-1] ? 2'b01 : 2'b10;
+
   // Count the cycles that a first mark waits for its partner in x20
   assign alone[0] = visible[0] && first[0] && !(visible[1] && first[1]);
   assign alone[1] = visible[1] && first[1] && !(visible[0] && first[0]);
 
   always_ff @(posedge core_clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (!core_rst_n || !alone[h] || !hunting[0]) begin
+      if (!core_rst_n || !alone[h] || !(hunting[0] || beat[0] == 2'd0)) begin
         wait_count[h] <= 2'd0;
       end else if (wait_count[h] != 2'd3) begin
         wait_count[h] <= wait_count[h] + 2'd1;
@@ -105,6 +125,9 @@ module rxll_flit_assembly (
     load = '0;
     done = 2'b00;
     misaligned = 1'b0;
+    learn = 1'b0;
+    paired = 1'b0;
+    missed = 1'b0;
     hunting_next = hunting;
     beat_next = beat;
 
@@ -114,15 +137,22 @@ module rxll_flit_assembly (
         flush = 2'b11;
         hunting_next[0] = 1'b1;
       end else if (hunting[0]) begin
-        if (visible == 2'b11 && first == 2'b11) begin
+        if (visible == 2'b11 && first == 2'b11 && same_null) begin
           load[0] = 1'b1;
+          learn = !offset_known;
+          paired = 1'b1;
           hunting_next[0] = 1'b0;
           beat_next[0] = 2'd1;
+        end else if (visible == 2'b11 && first == 2'b11) begin
+          // Drop the older mark, whose partner the other half never wrote
+          discard = older;
+          missed = 1'b1;
         end else if (held_out != 2'b00) begin
           // Flush both halves when a lone first mark can wait no longer.
           // Dropping the lone mark alone would leave the halves' read positions
           // apart, and a lag of four reads then times out at every null.
           flush = 2'b11;
+          missed = 1'b1;
         end else begin
           for (int h = 0; h < 2; h++) begin
             discard[h] = visible[h] && !first[h];
@@ -140,6 +170,15 @@ module rxll_flit_assembly (
             end
             misaligned = 1'b1;
             hunting_next[0] = 1'b1;
+          end else if (first == 2'b11 && !same_null) begin
+            if ((~older & deep) != 2'b00) begin
+              flush = 2'b11;
+            end else begin
+              discard = older;
+            end
+            missed = 1'b1;
+            misaligned = 1'b1;
+            hunting_next[0] = 1'b1;
           end else if (sof == 2'b11) begin
             load[0] = 1'b1;
             beat_next[0] = 2'd1;
@@ -155,6 +194,12 @@ module rxll_flit_assembly (
             hunting_next[0] = 1'b1;
           end
         end
+      end else if (held_out != 2'b00 || (visible & deep) != 2'b00) begin
+        // Give up on a flit whose other half stays away, before the waiting half overruns
+        flush = 2'b11;
+        missed = 1'b1;
+        misaligned = 1'b1;
+        hunting_next[0] = 1'b1;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -202,6 +247,28 @@ module rxll_flit_assembly (
       asm_valid <= done != 2'b00;
       asm_port <= done[1];
       err_align <= misaligned;
+    end
+  end
+
+  // Learn the halves' stamp offset at the first pairing after a reset
+  // The first pairing goes by time alone and can take two adjacent nulls when they are close.
+  // Eight first marks dropped without a pairing between them show a wrong offset, so it is
+  // learned again.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || (missed && misses == 3'd7)) begin
+      offset_known <= 1'b0;
+      offset <= '0;
+      misses <= 3'd0;
+    end else begin
+      if (learn) begin
+        offset_known <= 1'b1;
+        offset <= rd_a_stamp - rd_b_stamp;
+      end
+      if (paired) begin
+        misses <= 3'd0;
+      end else if (missed) begin
+        misses <= misses + 3'd1;
+      end
     end
   end
 
