@@ -216,9 +216,11 @@ after the forwarded clock's rising edge, and are captured on the next edge.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-``rxll_elastic_buffer`` holds ``EB_DEPTH`` entries of 162 bits: 160 data bits,
-a start-of-flit bit (``sof``) and a first-after-null bit (``first``). The
-write pointer is Gray coded over ``2 * EB_DEPTH`` codes and crosses to the
+``rxll_elastic_buffer`` holds ``EB_DEPTH`` entries of 167 bits: 160 data bits,
+a start-of-flit bit (``sof``), a first-after-null bit (``first``) and a
+five-bit stamp, the count of the half's forwarded-clock cycles at the write
+(modulo 32, cleared by the half's reset). The write pointer is Gray coded
+over ``2 * EB_DEPTH`` codes and crosses to the
 core through a two-flop synchronizer. The write side never checks for a full
 buffer, so the read pointer stays in the core domain. The storage has no
 reset, and a read only ever returns a beat written since the last flush. The
@@ -255,25 +257,44 @@ holds ``first``. It reads beat 0 only when the head holds ``sof``, and beats 1
 to 3 only when the head does not; a mismatch discards up to the next
 ``first``.
 
-In x20 the two halves must hold the same flit. While hunting, the read side
-starts a flit only when both heads hold ``first`` in the same read, and
-discards every head that does not hold ``first``. If, at beat 0 of a running
-link, one head holds ``first`` and the other does not, the halves are
-misaligned: the head without ``first`` is discarded, the head with ``first``
-is kept, the read side hunts, and the ``ERROR.ALIGN`` bit is set. A ``first``
-that has waited four cycles at its head without a ``first`` on the other half
-flushes the read sides of both halves, and the hunt goes on with the beats
-written after the flush. So does a lone ``first`` whose half already shows
-``EB_DEPTH - 4`` beats, kept at a misalignment or waiting, because up to four
-more beats can be written before they are visible and a longer wait would let
-the writer overrun the head. Discarding the lone ``first`` alone would not serve,
-because the wait stalls only its own half: the halves' read positions would
-part by four reads, and their marks would then time out at every null. A rule
-on the other half's idle cycles would not serve either, because both halves
-are idle during every null. So after a misalignment the halves pair at the
-first null that both carry, or at the one after it, and the sequence check
-requests the flits lost in between. Every null thus checks the alignment
-again.
+In x20 the two halves must hold the same flit. Both forwarded clocks of an
+x20 port run at one frequency, so the stamps of the two halves' beats of one
+flit differ by a fixed offset until either half is reset. The read side learns
+this offset at the first flit that it starts after a core reset or a PHY half
+reset. From then on two heads that both hold ``first`` belong to one null only
+when their stamps differ by the offset. A ``first`` whose
+stamp is older than that follows a valid-low beat that the other half did not
+carry, and it is discarded.
+
+While hunting, the read side discards every head that does not hold
+``first``, discards the older of two ``first`` heads whose stamps do not
+match, and starts a flit when both heads hold ``first`` with matching stamps.
+While running, at beat 0, one head with ``first`` and one without, or two
+``first`` heads whose stamps do not match, are a misalignment. The head
+without ``first``, or the older one, is discarded, the other is kept, the read
+side hunts, and the ``ERROR.ALIGN`` bit is set. A ``first`` that has waited
+four cycles at its head without a ``first`` on the other half, hunting or at
+beat 0, flushes the read sides of both halves, and the hunt goes on with the
+beats written after the flush. So does a head that waits, kept at a
+misalignment or waiting for the other half, while its half already shows
+``EB_DEPTH - 4`` beats, because up to four more beats can be written before
+they are visible and a longer wait would let the writer overrun the head. A flush while running also sets
+``ERROR.ALIGN``. Discarding a lone ``first`` alone would not serve, because
+the wait stalls only its own half and the halves' read positions would part.
+
+So after a valid-low beat on one half, on any beat, the halves pair at the
+first null after it that both carry, or at the one after it, at every null
+spacing, and the sequence check requests the flits lost in between. Every null
+checks the alignment again.
+
+The first pairing after a reset can go by time alone: two ``first`` heads
+that meet within the four-cycle wait. With one data flit between nulls, the
+marks of two adjacent nulls reach the read side four beats apart, so at a skew
+of more than one beat between the halves that pairing can take adjacent
+nulls. The offset is then wrong: while the spacing stays at one flit every
+flit fails its checks, and once it changes the hunt drops every ``first``.
+Eight ``first`` heads dropped, by stamp or by a flush, without a flit started
+between them make the read side learn the offset again at the next pairing.
 
 Least elastic-buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
