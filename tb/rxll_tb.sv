@@ -156,7 +156,9 @@ module rxll_tb;
   int         ack_serial [2];
   logic [7:0] rmt_ack_now [2];
   bit         ack_step_one [2];
+  bit         ack_hold [2];
   int         since_null [2];
+  int         null_gap_min [2];
   int         null_gap_max [2];
   int         null_permille [2];
   int         start_nulls [2];
@@ -181,6 +183,7 @@ module rxll_tb;
   bit         misaligned [2];
   bit         align_grace = 0;
   bit         optional_flits [2];
+  bit         pairing_open = 0;
   // -1 idle, 0 in a retrain, 1 after its first null, 2 after the next, 3 flit after that noted
   int         retrain_stage [2];
   int         retrain_must_txn [2];
@@ -195,6 +198,8 @@ module rxll_tb;
   bit         window_full [2];
   int         drop_mode [2];
   int         nulls_sent [2];
+  int         null_runs [2];
+  int         null_run_txn [2][64];
   int         null_marks [2][$];
   int         null_txns [2][$];
   int         flits_sent [2];
@@ -296,6 +301,7 @@ module rxll_tb;
       release_time[i] = 0.0;
       tx_live[i] = 0;
       nulls_sent[i] = 0;
+      null_runs[i] = 0;
       flits_sent[i] = 0;
       discards_total[i] = 0;
       deliveries[i] = 0;
@@ -559,6 +565,8 @@ module rxll_tb;
     if (null_txns[port].size() == 0 || null_txns[port][$] != txn_count) begin
       optional_flits[port] = align_grace && misaligned[port];
       misaligned[port] = 0;
+      null_run_txn[port][null_runs[port] % 64] = txn_count;
+      null_runs[port]++;
     end
     if (drop_mode[port] == DROP_TO_NULL)
       drop_mode[port] = DROP_NONE;
@@ -581,10 +589,12 @@ module rxll_tb;
                       (valid_error_slot < 0 || since_null[port] == valid_error_slot);
 
     // current acknowledge, written on every send
-    if (ack_step_one[port])
-      rmt_ack_now[port] += 1;
-    else
-      rmt_ack_now[port] += 8'($urandom_range(2));
+    if (!ack_hold[port]) begin
+      if (ack_step_one[port])
+        rmt_ack_now[port] += 1;
+      else
+        rmt_ack_now[port] += 8'($urandom_range(2));
+    end
 
     // error for this copy
     if (is_replay && replay_error_queue[port].size() > 0)
@@ -639,7 +649,7 @@ module rxll_tb;
     if (one_half_null || valid_error || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
       txn_discard[txn] = 1;
       hist_discards[port][index]++;
-    end else if (optional_flits[port]) begin
+    end else if (optional_flits[port] || pairing_open) begin
       txn_optional[txn] = 1;
     end
     if (one_half_null || (x20 && cut != 2'b00 && cut != 2'b11)) begin
@@ -677,7 +687,7 @@ module rxll_tb;
         want_null = 1;
       end else if (since_null[port] >= null_gap_max[port]) begin
         want_null = 1;
-      end else if (force_data[port] > 0) begin
+      end else if (force_data[port] > 0 || since_null[port] < null_gap_min[port]) begin
         want_null = 0;
       end else begin
         want_null = ($urandom_range(999) < null_permille[port]);
@@ -1701,10 +1711,12 @@ module rxll_tb;
     all_slots[port] = full;
     allow_empty[port] = 0;
     null_permille[port] = null_rate;
+    null_gap_min[port] = 0;
     null_gap_max[port] = 511;
     random_error_permille[port] = error_rate;
     random_error_fail[port] = error_fail;
     ack_step_one[port] = 0;
+    ack_hold[port] = 0;
   endtask
 
   task automatic wait_sent_body(input int port, input int serial, input int limit);
@@ -2911,6 +2923,275 @@ module rxll_tb;
                        valid_error_events, valid_error_missed));
   endtask
 
+  // x20 retrains at one flit between nulls. The marks of adjacent nulls are
+  // then four beats apart, so the first pairing after a retrain may take two
+  // adjacent nulls when the halves are more than a beat apart, and every flit
+  // fails until the spacing changes and the offset is learned again. Flits
+  // stay optional until SPACED_NULLS nulls have followed the change, and
+  // every flit sent after that must be taken.
+  localparam int SPACED_FLITS = 96;
+  localparam int SPACED_NULLS = 16;
+  localparam int SPACED_LIMIT = 6000;
+
+  int spaced_paired [5];
+  int spaced_adjacent [5];
+
+  function automatic string pattern_name(int position);
+    case (position)
+      0: return "null beat 0";
+      1: return "null beat 1";
+      2: return "flit beat 0";
+      default: return "flit beat 1";
+    endcase
+  endfunction
+
+  // Place of a beat in the repeating null and flit, 0 to 3
+  function automatic int pattern_position(beat_t item);
+    return item.valid ? 2 + item.beat : item.beat;
+  endfunction
+
+  // Fill few slots and allow empty flits, so that credits never hold a flit
+  // back and break the spacing while the port fails every flit.
+  task automatic spaced_traffic();
+    traffic(0, 1, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = 1;
+    null_gap_max[0] = 1;
+    core_cycles(60);
+  endtask
+
+  task automatic spaced_retrain(input int half, input int retrain, input int position, input int skew_index,
+                                input real skew_beats, input string scenario);
+    string what = $sformatf("retrain %0d of half %s, released as %s reaches its pins", retrain, half ? "B" : "A",
+                            pattern_name(position));
+    string problems = "";
+    logic [31:0] value;
+    real shift;
+    int fails_before;
+    int fails;
+    int requests_before;
+    int delivered_before;
+    int release_txn;
+    int release_serial;
+    int first_txn;
+    int end_txn;
+    int change_txn;
+    int change_runs;
+    int change_cycle;
+    logic [7:0] change_ack;
+    int distance;
+    int paired_txn = -1;
+    int paired_nulls = 0;
+    int limit_txn;
+    int mark;
+    int last_serial;
+    int lowest;
+    int requests_from;
+    int request;
+    int edges = 0;
+    int cycles = 0;
+    bit received;
+    bit adjacent;
+
+    // settle at one flit between nulls
+    null_gap_max[0] = 1;
+    null_permille[0] = 0;
+    realign_catch_up(-1, 0, 30);
+    read_reg(ADDR_FAIL, value);
+    fails_before = value;
+    requests_before = replay_seen[0];
+    pairing_open = 1;
+
+    // Hold the remote acknowledge until the change, then step it by one at
+    // each send. The value forwarded then names the send that passed, and
+    // stays within the 128 that the port takes as newer.
+    ack_hold[0] = 1;
+
+    // Move both forwarded clocks by one random delay while the half is in
+    // reset, so that each release meets core_clk at a new phase.
+    retrain_stage[half] = 0;
+    retrain_must_txn[half] = -1;
+    assert_half_reset(half);
+    core_cycles(4);
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(12 + $urandom_range(24));
+
+    // release as the chosen beat is driven
+    forever begin
+      if (half == 0)
+        @(posedge rx_fclk_a);
+      else
+        @(posedge rx_fclk_b);
+      edges++;
+      if (pattern_position(on_pins[half]) == (position + 3) % 4 || edges > 16)
+        break;
+    end
+    if (edges > 16)
+      fail($sformatf("bench: %s, %s: no %s on the pins", scenario, what, pattern_name((position + 3) % 4)));
+    release_half(half, 0, 0.0);
+    wait_released(half);
+    release_txn = txn_count;
+    release_serial = next_serial[0];
+    delivered_before = deliveries[0];
+
+    // find the flit after the second null of the retrained half
+    while (retrain_stage[half] != 3 && cycles < 1000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    retrain_stage[half] = -1;
+    if (retrain_must_txn[half] < 0) begin
+      fail($sformatf("bench: %s, %s: no flit sent after the second null", scenario, what));
+      ack_hold[0] = 0;
+      pairing_open = 0;
+      return;
+    end
+    first_txn = txn_count - ((txn_count - retrain_must_txn[half]) % TXN_RING + TXN_RING) % TXN_RING;
+
+    // hold the spacing, then judge the pairing
+    while (txn_count - release_txn < SPACED_FLITS)
+      core_cycles(1);
+    end_txn = txn_count;
+    core_cycles(SETTLE_CYCLES + 8);
+    read_reg(ADDR_FAIL, value);
+    fails = value - fails_before;
+    received = fails == 0 && ack_serial[0] >= release_serial;
+    adjacent = deliveries[0] == delivered_before && fails >= end_txn - first_txn;
+    if (received) begin
+      spaced_paired[skew_index]++;
+      progress($sformatf("%s, %s: paired at one null, %0d flits delivered, %0d replay requests",
+                         scenario, what, deliveries[0] - delivered_before, replay_seen[0] - requests_before));
+    end else if (adjacent) begin
+      spaced_adjacent[skew_index]++;
+      progress($sformatf("%s, %s: paired across adjacent nulls, FAIL_A up %0d for %0d flits sent after the second null, none delivered, %0d replay requests",
+                         scenario, what, fails, end_txn - first_txn, replay_seen[0] - requests_before));
+      if (skew_beats <= 1.0 && skew_beats >= -1.0)
+        fail($sformatf("%s, %s: the first pairing took adjacent nulls with the halves %0.2f beats apart, not more than one beat",
+                       scenario, what, skew_beats < 0.0 ? -skew_beats : skew_beats));
+    end else begin
+      problems = $sformatf("at one flit between nulls the port neither took the flits nor failed them all: FAIL_A up %0d for %0d flits sent after the second null, %0d delivered, acknowledge at seq %0d with seq %0d sent first after the release",
+                           fails, end_txn - first_txn, deliveries[0] - delivered_before,
+                           ack_serial[0] & 255, release_serial & 255);
+    end
+
+    // change to 1 to 4 flits between nulls
+    change_txn = txn_count;
+    change_runs = null_runs[0];
+    change_cycle = core_cycle;
+    change_ack = rmt_ack_now[0] + 8'd1;
+    ack_hold[0] = 0;
+    null_gap_max[0] = 4;
+    null_permille[0] = 350;
+
+    // find the first send after the change that passes, up to the last null allowed
+    cycles = 0;
+    while (problems == "" && cycles < SPACED_LIMIT) begin
+      distance = (last_rmt_ack[0] - change_ack) & 255;
+      if (paired_txn < 0 && distance < txn_count - change_txn)
+        paired_txn = change_txn + distance;
+      if (pairing_open && null_runs[0] - change_runs >= SPACED_NULLS) begin
+        pairing_open = 0;
+        limit_txn = null_run_txn[0][(change_runs + SPACED_NULLS - 1) % 64];
+        mark = next_serial[0];
+        requests_from = replay_log_seq[0].size();
+        lowest = ack_serial[0] + 1;
+      end
+      if (!pairing_open && paired_txn >= 0)
+        break;
+      if (!pairing_open && txn_count > limit_txn && txn_halves[limit_txn % TXN_RING] >= 2 &&
+          $realtime > txn_capture[limit_txn % TXN_RING] + SETTLE_CYCLES * core_period)
+        break;
+      core_cycles(1);
+      cycles++;
+    end
+    if (problems == "" && pairing_open)
+      problems = $sformatf("only %0d nulls sent in %0d cycles after the change", null_runs[0] - change_runs, SPACED_LIMIT);
+    else if (problems == "" && (paired_txn < 0 || paired_txn > limit_txn))
+      problems = $sformatf("no flit sent by null %0d after the change passed", SPACED_NULLS);
+    pairing_open = 0;
+    for (int run = 0; run < SPACED_NULLS && problems == ""; run++)
+      if (null_run_txn[0][(change_runs + run) % 64] <= paired_txn)
+        paired_nulls = run + 1;
+
+    // then every flit sent after that null taken, the lost ones replayed
+    last_serial = mark + VALID_ERROR_FLITS - 1;
+    cycles = 0;
+    while (problems == "" && next_serial[0] <= last_serial && cycles < SPACED_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    cycles = 0;
+    while (problems == "" && ack_serial[0] < last_serial && cycles < SPACED_LIMIT && !head_dropped() &&
+           good_copy_requested(requests_from, lowest) < 0) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (problems == "") begin
+      request = good_copy_requested(requests_from, lowest);
+      if (head_dropped())
+        problems = $sformatf("seq %0d reached both halves intact and was not taken within %0d cycles",
+                             (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+      else if (request >= 0)
+        problems = $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                             replay_log_seq[0][request], replay_log_cycle[0][request]);
+      else if (ack_serial[0] < last_serial)
+        problems = $sformatf("acknowledge stuck at seq %0d, short of seq %0d, %0d cycles after the change",
+                             ack_serial[0] & 255, last_serial & 255, core_cycle - change_cycle);
+    end
+    null_gap_max[0] = 1;
+    null_permille[0] = 0;
+    if (problems == "") begin
+      progress($sformatf("%s, %s: after the change paired by null %0d, seq %0d on taken, acknowledge caught up in %0d cycles",
+                         scenario, what, paired_nulls, mark & 255, core_cycle - change_cycle));
+      return;
+    end
+
+    // report, then start afresh
+    fail($sformatf("%s, %s: %s (acknowledge at seq %0d, %0d replay requests since the retrain)",
+                   scenario, what, problems, ack_serial[0] & 255, replay_seen[0] - requests_before));
+    ack_hold[0] = 0;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    core_cycles(200);
+    link_start(1, 256, 0);
+    spaced_traffic();
+  endtask
+
+  // Two retrains of each half at five skews. The release beat turns with the
+  // skew, so each half is released at every beat at either sign of a skew.
+  task automatic spaced_retrain_phase();
+    real skews [5] = '{0.0, 0.97, -0.97, 1.97, -1.97};
+    real ppms [5] = '{200.0, -150.0, 250.0, -250.0, 150.0};
+    real skew_beats;
+    string scenario;
+
+    for (int s = 0; s < 5; s++) begin
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      skew_beats = half_skew() / fclk_period[0];
+      scenario = $sformatf("one flit between nulls, half B %0.2f beats after A", skew_beats);
+      progress($sformatf("%s: two retrains of each half", scenario));
+      spaced_traffic();
+      for (int half = 0; half < 2; half++)
+        for (int retrain = 0; retrain < 2; retrain++)
+          spaced_retrain(half, retrain + 1, (2 * retrain + half + s) % 4, s, skew_beats, scenario);
+      finish_phase(scenario);
+      progress($sformatf("%s: %0d retrains paired at one null, %0d across adjacent nulls",
+                         scenario, spaced_paired[s], spaced_adjacent[s]));
+    end
+
+    // outcome counts by skew
+    progress("realign: retrains at one flit between nulls, by skew of half B after A");
+    for (int s = 0; s < 5; s++)
+      progress($sformatf("  %5.2f beats: %0d paired at one null, %0d across adjacent nulls",
+                         skews[s], spaced_paired[s], spaced_adjacent[s]));
+  endtask
+
   task automatic test_realign();
     real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
     real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
@@ -2959,6 +3240,9 @@ module rxll_tb;
 
     // valid errors on one half, one flit between nulls or mixed spacing
     valid_error_phase();
+
+    // retrains at one flit between nulls, then mixed spacing
+    spaced_retrain_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
@@ -3843,7 +4127,7 @@ module rxll_tb;
       "reset_core": watchdog_ns = 20000.0;
       "reset_cfg":  watchdog_ns = 10000.0;
       "regs":       watchdog_ns = 30000.0;
-      "realign":    watchdog_ns = 100000.0;
+      "realign":    watchdog_ns = 150000.0;
       "reset_core_axi": watchdog_ns = 60000.0;
       default: begin
         $display("unknown test '%s'", test_name);
