@@ -65,9 +65,11 @@ module rxll_flit_assembly #(
   logic [STAMP_BITS-1:0] offset;
   logic                  offset_known;
   logic                  learn;
-  logic                  paired;
+  logic                  matched;
   logic                  missed;
   logic [2:0]            misses;
+  logic [1:0]            match_run;
+  logic [1:0]            wait_limit;
   logic [STAMP_BITS-1:0] lag;
   logic                  same_null;
   logic [1:0]            older;
@@ -115,8 +117,11 @@ module rxll_flit_assembly #(
   end
 
   // End the wait of a lone first mark after four cycles, or before its half overruns
-  assign held_out[0] = alone[0] && (wait_count[0] == 2'd3 || deep[0]);
-  assign held_out[1] = alone[1] && (wait_count[1] == 2'd3 || deep[1]);
+  // Until the offset is known the wait ends a cycle sooner. A skew of up to two beats then still
+  // pairs, and the mark of an adjacent null, four beats away, cannot pair at a skew of a beat or less.
+  assign wait_limit = offset_known ? 2'd3 : 2'd2;
+  assign held_out[0] = alone[0] && (wait_count[0] == wait_limit || deep[0]);
+  assign held_out[1] = alone[1] && (wait_count[1] == wait_limit || deep[1]);
 
   // Schedule the reads
   always_comb begin
@@ -126,7 +131,7 @@ module rxll_flit_assembly #(
     done = 2'b00;
     misaligned = 1'b0;
     learn = 1'b0;
-    paired = 1'b0;
+    matched = 1'b0;
     missed = 1'b0;
     hunting_next = hunting;
     beat_next = beat;
@@ -140,7 +145,7 @@ module rxll_flit_assembly #(
         if (visible == 2'b11 && first == 2'b11 && same_null) begin
           load[0] = 1'b1;
           learn = !offset_known;
-          paired = 1'b1;
+          matched = 1'b1;
           hunting_next[0] = 1'b0;
           beat_next[0] = 2'd1;
         end else if (visible == 2'b11 && first == 2'b11) begin
@@ -180,6 +185,7 @@ module rxll_flit_assembly #(
             misaligned = 1'b1;
             hunting_next[0] = 1'b1;
           end else if (sof == 2'b11) begin
+            matched = first == 2'b11;
             load[0] = 1'b1;
             beat_next[0] = 2'd1;
           end else begin
@@ -252,22 +258,27 @@ module rxll_flit_assembly #(
 
   // Learn the halves' stamp offset at the first pairing after a reset
   // The first pairing goes by time alone and can take two adjacent nulls when they are close.
-  // Eight first marks dropped without a pairing between them show a wrong offset, so it is
-  // learned again.
+  // Eight first marks dropped, with no four matching nulls in a row between them, show a wrong
+  // offset, so it is learned again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || (missed && misses == 3'd7)) begin
       offset_known <= 1'b0;
       offset <= '0;
       misses <= 3'd0;
-    end else begin
-      if (learn) begin
-        offset_known <= 1'b1;
-        offset <= rd_a_stamp - rd_b_stamp;
-      end
-      if (paired) begin
+      match_run <= 2'd0;
+    end else if (learn) begin
+      offset_known <= 1'b1;
+      offset <= rd_a_stamp - rd_b_stamp;
+      misses <= 3'd0;
+      match_run <= 2'd0;
+    end else if (missed) begin
+      misses <= misses + 3'd1;
+      match_run <= 2'd0;
+    end else if (matched) begin
+      if (match_run == 2'd3) begin
         misses <= 3'd0;
-      end else if (missed) begin
-        misses <= misses + 3'd1;
+      end else begin
+        match_run <= match_run + 2'd1;
       end
     end
   end
