@@ -287,14 +287,16 @@ first null after it that both carry, or at the one after it, at every null
 spacing, and the sequence check requests the flits lost in between. Every null
 checks the alignment again.
 
-The first pairing after a reset can go by time alone: two ``first`` heads
-that meet within the four-cycle wait. With one data flit between nulls, the
-marks of two adjacent nulls reach the read side four beats apart, so at a skew
-of more than one beat between the halves that pairing can take adjacent
-nulls. The offset is then wrong: while the spacing stays at one flit every
-flit fails its checks, and once it changes the hunt drops every ``first``.
-Eight ``first`` heads dropped, by stamp or by a flush, without a flit started
-between them make the read side learn the offset again at the next pairing.
+The first pairing after a reset goes by time alone. Until the offset is
+known, a lone ``first`` waits three cycles instead of four, which still pairs
+the marks of one null at a skew of up to two beats. With one data flit between
+nulls the marks of two adjacent nulls reach the read side four beats apart, so
+at a skew of one beat or less they cannot pair, but at a larger skew the first
+pairing can take adjacent nulls. The offset is then wrong: while the spacing
+stays at one flit every flit fails its checks, and once it changes the hunt
+drops the ``first`` marks. Eight ``first`` heads dropped, by stamp or by a
+flush, with no four nulls in a row paired on matching stamps between them,
+make the read side learn the offset again at the next pairing.
 
 Least elastic-buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
