@@ -3192,6 +3192,197 @@ module rxll_tb;
                          skews[s], spaced_paired[s], spaced_adjacent[s]));
   endtask
 
+  // x20 valid errors in a long series on one link, at one flit between nulls
+  // and a skew near two beats. Each error drops up to three first marks, and
+  // more than four nulls pair between errors, so the port must keep the
+  // stamp offset that it learned at link start. A pairing by time alone here
+  // could take adjacent nulls, and every later flit would then fail.
+  localparam int SERIES_ERRORS = 16;
+  localparam int SERIES_NULLS = 10;
+  localparam int SERIES_MISSES_TO_STOP = 2;
+
+  int series_events = 0;
+  int series_missed = 0;
+  int series_fails = 0;
+  int series_lost = 0;
+
+  task automatic series_error(input logic [1:0] low_a, input logic [1:0] low_b, input int number,
+                              input string scenario, inout logic [31:0] fails_base);
+    string what;
+    string problems = "";
+    logic [31:0] value;
+    real ppm;
+    int requests_before;
+    int lowest;
+    int event_cycle;
+    int runs_before;
+    int mark = -1;
+    int lost;
+    int fails;
+    int last_serial;
+    int request;
+    int cycles = 0;
+
+    // move both halves to a new frequency, skew kept
+    ppm = 40.0 * $urandom_range(15) - 300.0;
+    set_ppm(0, ppm);
+    set_ppm(1, ppm);
+    what = $sformatf("error %0d at %0.0f ppm, valid low on %s of half A and %s of half B",
+                     number, ppm, low_beats(low_a), low_beats(low_b));
+
+    // let more than four nulls pair since the last error
+    runs_before = null_runs[0];
+    while (null_runs[0] - runs_before < SERIES_NULLS && cycles < 1000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    requests_before = replay_log_seq[0].size();
+    lowest = ack_serial[0] + 1;
+    window_full[0] = 0;
+
+    // hit the next flit
+    valid_error_low[0] = low_a;
+    valid_error_low[1] = low_b;
+    valid_error_slot = -1;
+    valid_error_gap = 1;
+    valid_error_null_permille = 0;
+    valid_error_armed = 1;
+    cycles = 0;
+    while (valid_error_armed && cycles < 200) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (valid_error_armed) begin
+      valid_error_armed = 0;
+      fail($sformatf("bench: %s, %s: no flit sent", scenario, what));
+      return;
+    end
+    event_cycle = core_cycle;
+
+    // find the second null after it, and send the first new flits after that null
+    cycles = 0;
+    while (mark < 0 && cycles < 400) begin
+      mark = second_null_mark(valid_error_txn);
+      if (mark < 0)
+        core_cycles(1);
+      cycles++;
+    end
+    if (mark < 0) begin
+      fail($sformatf("bench: %s, %s: no second null sent", scenario, what));
+      return;
+    end
+    lost = second_null_txn(valid_error_txn) - valid_error_txn;
+    last_serial = mark + VALID_ERROR_FLITS - 1;
+    cycles = 0;
+    while (next_serial[0] <= last_serial && cycles < 400) begin
+      core_cycles(1);
+      cycles++;
+    end
+
+    // wait for the lost flits to be replayed and the later ones taken
+    cycles = 0;
+    while (ack_serial[0] < last_serial && cycles < VALID_ERROR_LIMIT && !window_full[0] && !head_dropped() &&
+           good_copy_requested(requests_before, lowest) < 0) begin
+      core_cycles(1);
+      cycles++;
+    end
+    series_events++;
+    request = good_copy_requested(requests_before, lowest);
+    if (head_dropped())
+      problems = $sformatf("seq %0d reached both halves intact after the second null and was not taken within %0d cycles",
+                           (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+    else if (request >= 0)
+      problems = $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                           replay_log_seq[0][request], replay_log_cycle[0][request]);
+    else if (window_full[0])
+      problems = $sformatf("the transmitter's window of %0d flits filled", window_size());
+    else if (ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge stuck %0d cycles after seq %0d to %0d, the first new flits after the second null, were sent",
+                           VALID_ERROR_LIMIT, mark & 255, last_serial & 255);
+
+    // Only the flits sent from the hit one up to the second null may fail.
+    // Every flit after that null is paired on its own beats and passes.
+    read_reg(ADDR_FAIL, value);
+    fails = value - fails_base;
+    fails_base = value;
+    series_fails += fails;
+    series_lost += lost;
+    if (problems == "" && fails > lost)
+      problems = $sformatf("FAIL_A up %0d since the last error, but only %0d flits were sent from the hit one to the second null",
+                           fails, lost);
+    if (problems != "")
+      problems = {problems, $sformatf(" (seq %0d hit, acknowledge at %0d, %0d replay requests, FAIL_A up %0d)",
+                                      txn_serial[valid_error_txn % TXN_RING] & 255, ack_serial[0] & 255,
+                                      replay_log_seq[0].size() - requests_before, fails)};
+
+    // check that the port is framed again
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems == "") begin
+      progress($sformatf("%s, %s: paired by the second null, seq %0d on taken, %0d replay requests, FAIL_A up %0d of %0d flits lost, recovered in %0d cycles",
+                         scenario, what, mark & 255, replay_log_seq[0].size() - requests_before, fails, lost,
+                         core_cycle - event_cycle));
+      return;
+    end
+
+    // report, then start afresh
+    fail($sformatf("%s, %s (core cycle %0d): %s", scenario, what, event_cycle, problems));
+    series_missed++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    core_cycles(200);
+    link_start(1, 256, 0);
+    spaced_traffic();
+    read_reg(ADDR_FAIL, value);
+    fails_base = value;
+  endtask
+
+  // Sixteen errors at each sign of the skew. Both beats low on the later
+  // half cost three dropped marks (two flushes, then a discard), so they
+  // come in a run. A count of drops that never cleared would then reach
+  // eight at the second flush, which keeps only the later half's mark.
+  task automatic error_series_phase();
+    logic [1:0] low_early [SERIES_ERRORS] = '{2'b01, 2'b00, 2'b10, 2'b00, 2'b11, 2'b00, 2'b00, 2'b00,
+                                              2'b00, 2'b00, 2'b01, 2'b00, 2'b00, 2'b10, 2'b00, 2'b00};
+    logic [1:0] low_late [SERIES_ERRORS] = '{2'b00, 2'b01, 2'b00, 2'b10, 2'b00, 2'b11, 2'b11, 2'b11,
+                                             2'b11, 2'b11, 2'b00, 2'b11, 2'b01, 2'b00, 2'b11, 2'b11};
+    real skews [2] = '{1.97, -1.97};
+    logic [31:0] fails_base;
+    int events_before;
+    int missed_before;
+    int fails_before;
+    int lost_before;
+    string scenario;
+
+    for (int s = 0; s < 2; s++) begin
+      events_before = series_events;
+      missed_before = series_missed;
+      fails_before = series_fails;
+      lost_before = series_lost;
+      set_ppm(0, 200.0);
+      set_ppm(1, 200.0);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      scenario = $sformatf("valid error series, half B %0.2f beats after A", half_skew() / fclk_period[0]);
+      progress($sformatf("%s: %0d valid errors at one flit between nulls, %0d nulls apart, no restart",
+                         scenario, SERIES_ERRORS, SERIES_NULLS));
+      spaced_traffic();
+      read_reg(ADDR_FAIL, fails_base);
+      for (int e = 0; e < SERIES_ERRORS && series_missed - missed_before < SERIES_MISSES_TO_STOP; e++)
+        series_error(s ? low_late[e] : low_early[e], s ? low_early[e] : low_late[e], e + 1, scenario, fails_base);
+      finish_phase(scenario);
+      progress($sformatf("%s: %0d errors, %0d problems, FAIL_A up %0d in all for %0d flits lost",
+                         scenario, series_events - events_before, series_missed - missed_before,
+                         series_fails - fails_before, series_lost - lost_before));
+    end
+    progress($sformatf("realign: %0d valid errors in series, %0d problems", series_events, series_missed));
+    if (series_events == 0)
+      fail("realign: no error of the series was judged");
+  endtask
+
   task automatic test_realign();
     real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
     real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
@@ -3243,6 +3434,9 @@ module rxll_tb;
 
     // retrains at one flit between nulls, then mixed spacing
     spaced_retrain_phase();
+
+    // valid errors in series at one flit between nulls
+    error_series_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
