@@ -613,36 +613,51 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` on the RTL of commit d80a45c catches 27 of
-30 drawn mutants and 19 of 20 control mutants. Four survive, three in
-``rtl/rxll_seq_check.sv`` and one in ``rtl/rxll_elastic_buffer.sv``. Each
-was run through every bench run on a copy of the RTL and passed (the
-elastic-buffer one with the write side's hunt removed in both halves, and
-``test=realign``, ``test=reset_half`` and ``test=x10`` also with seeds 2 to
-5). The table gives the reason, argued from the specification and not
-proved, why no bench can show it.
+The mutant check of ``signoff`` on the RTL of commit 61efad9, with the bench
+of commit 0ff6812, catches 27 of 30 drawn mutants and 18 of 20 control
+mutants. Five survive: three in ``rtl/rxll_seq_check.sv`` and two in
+``rtl/rxll_elastic_buffer.sv``. Four of them are the faults that survived on
+the RTL of d80a45c, under new numbers, and each of those was then run through
+every bench run on a copy of the RTL and passed (the write-side hunt with
+the hunt removed in both halves, and ``test=realign``, ``test=reset_half``
+and ``test=x10`` also with seeds 2 to 5). A survivor passes every bench run
+in the check itself. The table gives the reason, argued from the
+specification and not proved, why no bench can show it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no bench can see it
-   * - 23, line 127, ``flit_set`` stuck at 0 in ``flit_present``
+   * - 22, line 127, ``flit_set`` stuck at 0 in ``flit_present``
      - The term matters only for a flit in stage K in the cycle right after a
        park. The pipeline takes one flit every two core cycles, so stage K
        never holds flits in two cycles in a row.
-   * - 30, line 306, ``!take[p]`` stuck at 1, in port B's copy
+   * - 28, line 306, ``!take[p]`` stuck at 1, in port B's copy
      - Port B runs only in x10, where every stage K cycle and every commit
        fall on the same cycle parity and a request takes its count on the
        other parity. The same fault on port A is caught by the last phase of
        ``test=r2``, which lines a failure up with a take.
-   * - 99, line 180, ``drain_turn`` stuck at 0
+   * - 102, line 180, ``drain_turn`` stuck at 0
      - The order of the two ports' drains in one cycle is free in the
        specification (Drain), so either order is correct.
-   * - 31, ``rtl/rxll_elastic_buffer.sv`` line 93, ``u_eb_b.hunting`` stuck
+   * - 30, ``rtl/rxll_elastic_buffer.sv`` line 96, ``u_eb_b.hunting`` stuck
        at 0
      - Without its hunt the write side also writes the beats before its
        first null, but none of them carries ``first``, and the read side
        discards every such beat while it hunts. The read side hunts after
        every half reset, and it discards a beat in every cycle in which one is
        visible, so the extra beats neither reach a port nor fill the buffer.
+   * - 94, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
+       of ``u_eb_b.stamp`` inverted
+     - Only the difference of the two halves' stamps is used, and the read
+       side learns it again after every reset of either half, so the value
+       from which a stamp counter starts cannot change any output.
+
+The first run of the check on the RTL of commit 61efad9, with the bench of
+commit 9d6e21f, also left control mutant 92 alive: bit 1 of ``match_run``
+stuck at 0, so that the count of dropped ``first`` marks never clears. The
+bench phase of commit 0ff6812, a series of valid errors on one running x20
+link at one data flit between nulls, catches it: with the fault the offset
+is learned again at the ninth error and the halves pair across adjacent
+nulls.
