@@ -9,82 +9,76 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run19](runs/run19_units.png)
+![RXLL placement by unit, run21](runs/run21_units.png)
 
-The picture is run19's final placement coloured by unit (`make picture`): the
+The picture is run21's final placement coloured by unit (`make picture`): the
 SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
 **Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.
-The head of `main` is run19, signed off and not released.** The RTL of run19
-is that of commit d80a45c: the x20 hunt keeps the head that holds `first` at
-a misalignment and flushes both halves when a lone `first` can wait no longer
-(`+test=realign` on the bench), and the register block answers SLVERR for
-`STATUS`, `ERROR` and the counters until the core is out of reset
-(`+test=reset_core_axi`). The hand-off hold margin is 6 ps at FF
-(`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
+The head of `main` is run21, signed off and not released.** The RTL of run21
+is that of commit 61efad9: the x20 read side pairs `first` marks by
+forwarded-clock stamps against an offset learned at the first pairing after a
+reset (`+test=realign` on the bench, with its valid-error, retrain and
+error-series phases), and the register block answers SLVERR with read data 0
+for `STATUS`, `ERROR` and the counters from the core edge on which
+`core_rst_n` falls (`+test=reset_core_axi`). The hand-off hold margin is 6 ps
+at FF (`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
 the sign-off goal holds at 26,858 um2 at most.
 
-**Run19** (`runs/run19.rst`): `make final NUM_CORES=10` in a clean clone with
-an empty build folder, from commit 8ba4eb5 through detailed routing; the ECO
-stage ran again at 3cdd133 and the final stage at 35e97c2, each on the
-inputs that it has at the head of `main`, so `make final` there finds every
-stage up to date on run19's build folder. After `make views` and
-`make update-views`, `signoff run signoff/rxll.toml -j 10 --record` gave
-**SIGNOFF PASS, 29 checks** (`runs/run19_signoff.txt`), with **+6.7 ps of FF
-hold in both modes and +5.1 ps of SS setup**, so the hand-off margins are
-met. `make xcheck scan classes measure` passed in the same clone. Then
-`make signoff NUM_CORES=6` in a clean clone of commit 7fc0b8f, on a copy of
-run19's build folder, gave SIGNOFF PASS with `rebuilt` (6 of 6) and `record`
-(18 of 18) compared and its own checks passing (`runs/run19_compare.txt`;
-that clone lay where `signoff` finds no lock, so `lock` was not compared
-there). No `--release` run was made on run19. The table gives each target against run19; run15, the last layout
-before the RTL changes, is in `runs/run15.rst`.
+**Run21** (`runs/run21.rst`): `make final NUM_CORES=10` in a clean clone of
+commit 9d6e21f with an empty build folder. After `make views` and
+`make update-views` at commit 8018e61, `signoff run signoff/rxll.toml -j 10
+--record` gave **SIGNOFF PASS, 29 checks** (`runs/run21_signoff.txt`), with
+**+6.5 ps of FF hold in both modes and +5.1 ps of SS setup**, so the hand-off
+margins are met. `make xcheck scan classes measure` passed in the same clone.
+No compare run and no `--release` run were made on run21. The table gives
+each target against run21; run19, the last layout before these RTL changes,
+is in `runs/run19.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run19 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run21 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.37 (x20), 14.38 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run19 | same |
-| Line and branch coverage | at least 90% | 99.1% lines, 99.0% branches | same |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; the survivors (23, 30, 31; 99) are argued in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 56,516 logic cells (9,253 flops, 44,464 combinational, 770 clock, 2,009 hold, 20 ECO), 13% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run19, `runs/run19_classes.csv` |
-| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run19 |
-| Starting utilization | 52% | 53.1% (57.1% placed) | run19, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.7 ps; shift SS setup +170.6 ps, FF hold +6.7 ps | `signoff run --record` on run19 |
-| Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.7 ps (`u_window.hold_slots[496]` to `u_window.u_pay3` `wd_in[240]`, an estimate on the SRAM's typical view), SS setup +5.1 ps (`tl_crd_ready` to `u_credit.offered[0]`); ten worst of each in `runs/run19_worst.csv` | same |
+| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run21 | same |
+| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | same |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; the survivors (22, 28, 30; 94, 102) are argued in `doc/checks.rst` | same |
+| Placed instances | about 50,000 | 58,195 logic cells (9,374 flops, 46,117 combinational, 880 clock, 1,821 hold, 3 ECO), 16% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run21, `runs/run21_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run21 |
+| Starting utilization | 52% | 53.2% (57.7% placed) | run21, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.5 ps; shift SS setup +150.9 ps, FF hold +6.5 ps | `signoff run --record` on run21 |
+| Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.5 ps (`u_capture_b.lane[7].data_q[1]` to `u_eb_b.entry[9].data[113]`), SS setup +5.1 ps (CRC residue cone, `u_fec.l_err_val[0]` to `u_fec.u_crc.c_residue[31]`); ten worst of each in `runs/run21_worst.csv` | same |
 | Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing and after each ECO route; sign-off routing, drc, lvs and equiv pass | same |
-| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 29.0 ps from the mean (`rx_fclk_b`, SS); clock-pin slew 51.4 ps at TT; `clocks` 28 of 28 | same |
-| Static IR drop per rail | at most 2.5% | 2.39% VDD, 2.18% VSS | same |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 289.1 / 34.8 ps at SS, 172.2 / 30.0 ps at FF; SRAM pins at most 13.0 ps early | run19, `runs/run19_measure.csv` |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 110.4 / 1.2 / 6.6 ps at SS | run19 |
-| cfg_clk mean against core_clk mean | within 40 ps | 24.1 ps at SS, 14.3 ps at FF | run19 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 361.5 ps, hold at least 46.2 ps | run19, `runs/run19_lanes.csv` |
-| SLVT share | at most 32% of cells | 16.0% of logic cells | run19 |
-| Power, workload | reported | 69.3 mW at TT | `signoff run --record` on run19 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 900 flops | `make scan` on run19 |
-| Reset X check | no unknown control output | passes | `make xcheck` at run19's commit |
-| Sign-off | SIGNOFF PASS | run19: SIGNOFF PASS, 29 checks (`record` writes, so not compared); then `make signoff` in a clean clone of 7fc0b8f on a copy of run19's build: SIGNOFF PASS, `rebuilt` 6 of 6 and `record` 18 of 18 (`runs/run19_compare.txt`). No `--release` run on run19. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run19, `runs/run19_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 10.6 ps from the mean (`core_clk`, FF); clock-pin slew 50.5 ps at TT; `clocks` 28 of 28 | same |
+| Static IR drop per rail | at most 2.5% | 2.41% VDD, 2.19% VSS | same |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 299.9 / 43.5 ps at SS, 178.6 / 32.8 ps at FF; SRAM pins at most 15.1 ps early | run21, `runs/run21_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 109.1 / 1.3 / 6.5 ps at SS | run21 |
+| cfg_clk mean against core_clk mean | within 40 ps | 18.6 ps at SS, 12.0 ps at FF | run21 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 335.4 ps, hold at least 47.6 ps | run21, `runs/run21_lanes.csv` |
+| SLVT share | at most 32% of cells | 9.9% of logic cells | run21 |
+| Power, workload | reported | 69.8 mW at TT | `signoff run --record` on run21 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run21 |
+| Reset X check | no unknown control output | passes | `make xcheck` at run21's commit |
+| Sign-off | SIGNOFF PASS | run21: SIGNOFF PASS, 29 checks (`record` writes, so not compared). No compare and no `--release` run on run21. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run21, `runs/run21_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
 
 | Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
 |---|---|---|---|---|---|
+| run21, tree step | 594 | 32 | 865 | 108 | 1,599 |
+| run21, after global route and final | 673 | 51 | 955 | 142 | 1,821 |
 | run19, tree step | 604 | 24 | 788 | 122 | 1,538 |
 | run19, after global route and final | 674 | 58 | 1,052 | 225 | 2,009 |
-| run14 and run15, tree step | 583 | 20 | 1,135 | 93 | 1,831 |
-| run14 and run15, after global route and final | 649 | 63 | 1,396 | 169 | 2,277 |
 | run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
 
-Run19's final database also holds 20 ECO cells: three leaf clock drivers
-(`eco_leaf_*`), two slew buffers (`eco_slew_*`) and 15 delay cells
-(`eco_hold*`) that the final stage put ahead of SRAM and register data pins
-under 6 ps of FF hold. The class rules for hold cells count only cells that
-the flow's hold repair made (`scripts/cell_classes.tcl`); the `eco_hold*`
-cells are counted as ECO cells.
+Run21's final database also holds 3 ECO cells: one leaf clock driver
+(`eco_leaf_1`) and two delay cells (`eco_hold*`) that the final stage put
+ahead of register data pins under 6 ps of FF hold. The class rules for hold
+cells count only cells that the flow's hold repair made
+(`scripts/cell_classes.tcl`); the `eco_hold*` cells are counted as ECO cells.
 
 Run5 and run6 had 8,914 hold buffers at the tree step, 6,369 of them on scan
 inputs. The chains are now regrouped by clock leaf after the tree, hold is
@@ -94,7 +88,7 @@ PHY pins, and the margin of the tree step follows from run5's estimated
 against routed hold (11 ps). `runs/run9.rst` gives the causes, the
 experiments and the figures before and after.
 
-Every ECO of run19 is a step of the flow's `eco` and `final` stages; no
+Every ECO of run21 is a step of the flow's `eco` and `final` stages; no
 script or patch outside the flow was applied to it. Two changes that run19's
 probes found and that the flow of `main` does not hold are kept as patches
 against commit 35e97c2, outside the build and CI (`runs/run19_unapplied.patch`,
@@ -103,42 +97,51 @@ balance review, which took run19's tree-step skew from 84.8 to 51.0 ps on a
 probe, and sourcing the SDC after the SPEF in the ECO's own sessions.
 
 Known weaknesses:
-- The tree step's `core_clk` balance took its first round back whole in
-  run19, because late leaves that it hung higher up overshot to the early
-  side, so the tree went to routing at 89.8 ps of estimated skew; the ECO's
-  threshold-voltage balance then brought the routed tree to 34.8 ps. The
-  review that takes back only the overshooting buffers is in
-  `runs/run19_unapplied.patch` and not in the flow.
+- x20 pairing after a reset: the first pairing after a core or PHY half
+  reset goes by time alone. With one data flit between nulls and a skew of
+  more than one beat between the halves it can take adjacent nulls; the
+  halves then stay a flit apart, and every flit fails, until the null
+  spacing changes and eight dropped `first` marks make the read side learn
+  the offset again (`doc/plan.rst`, Read scheduling). In `+test=realign`
+  this happened in 2 of 4 retrains at 1.97 beats of skew, and the port
+  paired again by the fifteenth null after the spacing changed.
+- The bench's skew setter can miss its wanted skew between the halves by
+  about a beat after a link start (`bench: half B skew ... wanted ...` with
+  `+verilator+seed+12`, on the old and the new RTL alike); sign-off runs
+  seed 1, where it does not happen.
+- Run21's global route read -23.0 ps of SS setup on the `asm_port` fan-out
+  into the FEC syndrome and CRC cones (run19: +16.6 ps); the ECO's
+  threshold-voltage swaps closed it to +5.1 ps. The cause of the longer
+  wires was not found.
+- The tree step's `core_clk` balance took back part of its last round in
+  run21 and went to routing at 63.7 ps of estimated skew; the ECO's
+  threshold-voltage balance then brought the routed tree to 43.7 ps. The
+  per-buffer review of run19's probes is in `runs/run19_unapplied.patch`
+  and not in the flow.
 - The ECO's own sessions (`flow/eco.tcl`, `eco_apply.tcl`,
   `eco_buffer.tcl`) source the SDC before they read the routed parasitics,
   so they pick the register from which the port budgets count on wires not
-  yet extracted. In run19 that register lay 34 ps after the routed mean and
-  the ECO read -14.4 ps of SS setup on `u_credit.offered[0]` where sign-off
-  reads +5.1 ps. The final stage's sessions read the parasitics first, as
-  sign-off does.
+  yet extracted. The final stage's sessions read the parasitics first, as
+  sign-off does. The fix is in `runs/run19_unapplied.patch`.
 - The storage flops of each elastic buffer are still clocked after the
   capture flops: one clock gate deeper. The capture-to-storage writes carry
-  58 hold cells and, with the `u_pay3` SRAM writes, hold the block's worst
-  FF hold (+6.7 ps in sign-off). Clocking the storage no later than the
-  capture mean was tried at the tree step and not reached within the capture
-  trees' 120 ps (`runs/run14.rst`).
+  51 hold cells and hold the block's worst FF hold (+6.5 ps in sign-off).
+  Clocking the storage no later than the capture mean was tried at the tree
+  step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
 - Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
-  is built and balanced on straight estimated wires, and run19's ECO again
-  moved four trunk drivers to their loads (`runs/run19.rst`). The ECO's tree
-  session routes the nets it changes without the tree's double-spacing rule
-  (`runs/run15.rst`); other clock nets keep it.
+  is built and balanced on straight estimated wires, and run21's ECO moved
+  five trunk drivers to their loads. The ECO's tree session routes the nets
+  it changes without the tree's double-spacing rule (`runs/run15.rst`);
+  other clock nets keep it.
 - Every figure that touches the SRAMs rests on their typical-only views,
-  derated by 10%, so those are estimates; that includes the worst FF hold.
-- The setup margin is +5.1 ps at SS, on the `tl_*` input budgets into
-  `u_credit.offered`, then +5.9 ps on the CRC residue cone, the setup limit
-  since run9.
-- Run19 is not a release: no `--release` run was made on it, so release
-  1.0 stays run13.
+  derated by 10%, so those are estimates.
+- The setup margin is +5.1 ps at SS, on the CRC residue cone, the setup
+  limit since run9, and the x20 read path into `u_flit_assembly.flit_b`.
+- Run21 is not a release: no `--release` run and no compare run were made
+  on it, so release 1.0 stays run13. `make hold-gap` was not run on it.
 - The hand-off SDC names one register, nearest the mean clock arrival at
   both corners, from which the port budgets count; sign-off picks one for
-  each corner. On run19 the views' own timing reads SS setup +5.9 ps where
-  sign-off reads +5.1 ps (`tl_crd_ready` into `u_credit.offered[0]`), and
-  FF hold equal to sign-off's (`runs/run19.rst`, Worst paths).
+  each corner.
 
 ## What you need
 
