@@ -109,6 +109,7 @@ module rxll_tb;
   real   fclk_delay [2];
   bit    fclk_ready = 0;
   real   last_rise [2];
+  real   last_served [2];
   int    errors = 0;
   int    core_cycle = 0;
   bit    x20 = 1;
@@ -423,6 +424,8 @@ module rxll_tb;
     fclk_delay[1] = 0.0;
     last_rise[0] = 0.0;
     last_rise[1] = 0.0;
+    last_served[0] = 0.0;
+    last_served[1] = 0.0;
     #0.0005;
     fclk_period[0] = core_period;
     fclk_period[1] = core_period;
@@ -796,6 +799,7 @@ module rxll_tb;
         @(posedge rx_fclk_b);
       note_capture(half);
       edges_since_release[half]++;
+      last_served[half] = $realtime;
 
       if (half_queue[half].size() > 0) begin
         item = half_queue[half].pop_front();
@@ -1469,13 +1473,15 @@ module rxll_tb;
   endtask
 
   // Skew between the x20 halves. Each half pops one queued beat at every
-  // rising edge of its clock, and both queues end in the same beat.
+  // rising edge of its clock, and both queues end in the same beat. The skew
+  // is timed from the edge that the driver last served, not from last_rise,
+  // because it can be read in the time step of an edge before the pop.
   bit  skew_wanted = 0;
   real wanted_skew = 0.0;
 
   function automatic real half_skew();
-    return (last_rise[1] + half_queue[1].size() * fclk_period[1]) -
-           (last_rise[0] + half_queue[0].size() * fclk_period[0]);
+    return (last_served[1] + half_queue[1].size() * fclk_period[1]) -
+           (last_served[0] + half_queue[0].size() * fclk_period[0]);
   endfunction
 
   // Delay one forwarded clock once, so that a beat reaches half B skew_ns after half A
