@@ -2930,11 +2930,12 @@ module rxll_tb;
   endtask
 
   // x20 retrains at one flit between nulls. The marks of adjacent nulls are
-  // then four beats apart, so the first pairing after a retrain may take two
-  // adjacent nulls when the halves are more than a beat apart, and every flit
-  // fails until the spacing changes and the offset is learned again. Flits
-  // stay optional until SPACED_NULLS nulls have followed the change, and
-  // every flit sent after that must be taken.
+  // then four beats apart, and the first pairing after a retrain must still
+  // take the marks of one null at any skew up to two beats. A pairing across
+  // adjacent nulls fails every flit until the spacing changes and the offset
+  // is learned again, so it is reported, and the recovery after the change is
+  // still judged. Flits stay optional until SPACED_NULLS nulls have followed
+  // the change, and every flit sent after that must be taken.
   localparam int SPACED_FLITS = 96;
   localparam int SPACED_NULLS = 16;
   localparam int SPACED_LIMIT = 6000;
@@ -3074,8 +3075,8 @@ module rxll_tb;
       spaced_adjacent[skew_index]++;
       progress($sformatf("%s, %s: paired across adjacent nulls, FAIL_A up %0d for %0d flits sent after the second null, none delivered, %0d replay requests",
                          scenario, what, fails, end_txn - first_txn, replay_seen[0] - requests_before));
-      if (skew_beats <= 1.0 && skew_beats >= -1.0)
-        fail($sformatf("%s, %s: the first pairing took adjacent nulls with the halves %0.2f beats apart, not more than one beat",
+      if (skew_beats <= 2.0 && skew_beats >= -2.0)
+        fail($sformatf("%s, %s: the first pairing took adjacent nulls with the halves %0.2f beats apart, not more than two beats",
                        scenario, what, skew_beats < 0.0 ? -skew_beats : skew_beats));
     end else begin
       problems = $sformatf("at one flit between nulls the port neither took the flits nor failed them all: FAIL_A up %0d for %0d flits sent after the second null, %0d delivered, acknowledge at seq %0d with seq %0d sent first after the release",
@@ -3389,6 +3390,242 @@ module rxll_tb;
       fail("realign: no error of the series was judged");
   endtask
 
+  // x20 retrains of the leading half at one flit between nulls, with the
+  // halves 1.5 to 2 beats apart. The first flit that the read side starts
+  // after the release must pair the marks of one null, so FAIL_A must not
+  // move at all. A flit cut by the reset never completes in the flit
+  // register, so it is lost, not failed. Every flit sent after the second
+  // null must be taken on its first copy, and the flits lost before it come
+  // back only through replay requests.
+  localparam int LEADING_SKEWS = 6;
+  localparam int LEADING_RETRAINS = 8;
+  localparam int LEADING_MISSES_TO_STOP = 2;
+
+  int leading_paired [LEADING_SKEWS];
+  int leading_missed [LEADING_SKEWS];
+  int leading_fails [LEADING_SKEWS];
+  int leading_slowest [LEADING_SKEWS];
+
+  // First new sequence number sent after the null that precedes a transmission
+  function automatic int mark_before(int txn);
+    foreach (null_txns[0][i])
+      if (null_txns[0][i] == txn)
+        return null_marks[0][i];
+    return -1;
+  endfunction
+
+  task automatic leading_retrain(input int half, input int retrain, input int position, input int skew_index,
+                                 input string scenario);
+    string what;
+    string problems = "";
+    logic [31:0] value;
+    real shift;
+    int fails_before;
+    int fails;
+    int requests_before;
+    int delivered_before;
+    int lowest;
+    int event_cycle;
+    int reset_cycles;
+    int first_txn;
+    int mark;
+    int last_serial;
+    int sent_cycle;
+    int request;
+    int quiet;
+    int edges = 0;
+    int cycles = 0;
+
+    // settle at one flit between nulls
+    null_gap_max[0] = 1;
+    null_permille[0] = 0;
+    realign_catch_up(-1, 0, 30);
+    read_reg(ADDR_FAIL, value);
+    fails_before = value;
+    requests_before = replay_log_seq[0].size();
+    lowest = ack_serial[0] + 1;
+    window_full[0] = 0;
+
+    // Move both forwarded clocks by one random delay while the half is in
+    // reset, so that each release meets core_clk at a new phase.
+    event_cycle = core_cycle;
+    retrain_stage[half] = 0;
+    retrain_must_txn[half] = -1;
+    assert_half_reset(half);
+    core_cycles(4);
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(12 + $urandom_range(36));
+
+    // release as the chosen beat is driven
+    forever begin
+      if (half == 0)
+        @(posedge rx_fclk_a);
+      else
+        @(posedge rx_fclk_b);
+      edges++;
+      if (pattern_position(on_pins[half]) == (position + 3) % 4 || edges > 16)
+        break;
+    end
+    if (edges > 16)
+      fail($sformatf("bench: %s, retrain %0d: no %s on the pins", scenario, retrain, pattern_name((position + 3) % 4)));
+    release_half(half, 0, 0.0);
+    wait_released(half);
+    reset_cycles = core_cycle - event_cycle;
+    delivered_before = deliveries[0];
+    what = $sformatf("retrain %0d of half %s, %0d cycles, released as %s reaches its pins", retrain,
+                     half ? "B" : "A", reset_cycles, pattern_name(position));
+
+    // find the first flit after the second null
+    while (retrain_stage[half] != 3 && cycles < 1000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    retrain_stage[half] = -1;
+    if (retrain_must_txn[half] < 0) begin
+      fail($sformatf("bench: %s, %s: no flit sent after the second null", scenario, what));
+      return;
+    end
+    first_txn = txn_count - ((txn_count - retrain_must_txn[half]) % TXN_RING + TXN_RING) % TXN_RING;
+    mark = mark_before(first_txn);
+    if (mark < 0) begin
+      fail($sformatf("bench: %s, %s: no null recorded before the flit after the second null", scenario, what));
+      return;
+    end
+
+    // send the first new flits after that null
+    last_serial = mark + VALID_ERROR_FLITS - 1;
+    cycles = 0;
+    while (next_serial[0] <= last_serial && cycles < 400) begin
+      core_cycles(1);
+      cycles++;
+    end
+    sent_cycle = core_cycle;
+
+    // wait for the lost flits to be replayed and the later ones taken
+    cycles = 0;
+    while (ack_serial[0] < last_serial && cycles < VALID_ERROR_LIMIT && !window_full[0] && !head_dropped() &&
+           good_copy_requested(requests_before, lowest) < 0) begin
+      core_cycles(1);
+      cycles++;
+    end
+
+    // judge the pairing by the failure count first
+    read_reg(ADDR_FAIL, value);
+    fails = value - fails_before;
+    leading_fails[skew_index] += fails;
+    request = good_copy_requested(requests_before, lowest);
+    if (fails != 0)
+      problems = $sformatf("FAIL_A up %0d after the release, so a flit was read from the marks of two different nulls",
+                           fails);
+    else if (head_dropped())
+      problems = $sformatf("seq %0d reached both halves intact after the second null and was not taken within %0d cycles",
+                           (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+    else if (request >= 0)
+      problems = $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                           replay_log_seq[0][request], replay_log_cycle[0][request]);
+    else if (window_full[0])
+      problems = $sformatf("the transmitter's window of %0d flits filled", window_size());
+    else if (ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge stuck %0d cycles after seq %0d to %0d, the first new flits after the second null, were sent",
+                           VALID_ERROR_LIMIT, mark & 255, last_serial & 255);
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems == "") begin
+      leading_paired[skew_index]++;
+      if (core_cycle - sent_cycle > leading_slowest[skew_index])
+        leading_slowest[skew_index] = core_cycle - sent_cycle;
+      progress($sformatf("%s, %s: paired at one null, seq %0d on taken, %0d replay requests, caught up %0d cycles after seq %0d was sent",
+                         scenario, what, mark & 255, replay_log_seq[0].size() - requests_before,
+                         core_cycle - sent_cycle, last_serial & 255));
+      return;
+    end
+
+    // Report, let the bus go quiet and start afresh, well short of
+    // REPLAY_TIMEOUT so that a repeated request does not report the miss again.
+    fail($sformatf("%s, %s (core cycle %0d): %s (seq %0d first new after the second null, acknowledge at %0d, %0d flits delivered since the release, %0d replay requests)",
+                   scenario, what, event_cycle, problems, mark & 255, ack_serial[0] & 255,
+                   deliveries[0] - delivered_before, replay_log_seq[0].size() - requests_before));
+    leading_missed[skew_index]++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < SETTLE_CYCLES && cycles < 150) begin
+      core_cycles(1);
+      cycles++;
+      quiet = pl_msg_valid ? 0 : quiet + 1;
+    end
+    link_start(1, replay_timeout_cycles, 0);
+    spaced_traffic();
+  endtask
+
+  // Eight retrains at each skew, two on each beat of the null and flit. A
+  // skew stops after LEADING_MISSES_TO_STOP misses, so that the bench's stop
+  // at 25 errors still leaves room for the summary.
+  task automatic leading_retrain_phase();
+    real skews [LEADING_SKEWS] = '{1.5, -1.5, 1.75, -1.75, 1.97, -1.97};
+    real ppms [LEADING_SKEWS] = '{150.0, -200.0, 250.0, -100.0, -250.0, 200.0};
+    real measured [LEADING_SKEWS];
+    real magnitude;
+    int judged [LEADING_SKEWS];
+    int total_judged = 0;
+    int total_missed = 0;
+    int half;
+    string scenario;
+
+    for (int s = 0; s < LEADING_SKEWS; s++) begin
+      leading_paired[s] = 0;
+      leading_missed[s] = 0;
+      leading_fails[s] = 0;
+      leading_slowest[s] = 0;
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      measured[s] = half_skew() / fclk_period[0];
+      half = (measured[s] > 0.0) ? 0 : 1;
+      scenario = $sformatf("leading half retrain, half B %0.2f beats after A", measured[s]);
+      progress($sformatf("%s: %0d retrains of half %s at one flit between nulls, %0.0f ppm",
+                         scenario, LEADING_RETRAINS, half ? "B" : "A", ppms[s]));
+      spaced_traffic();
+
+      // judge nothing at a skew that the setter missed
+      magnitude = (measured[s] < 0.0) ? -measured[s] : measured[s];
+      if (magnitude < 1.45 || magnitude > 2.0) begin
+        fail($sformatf("bench: %s, skew outside 1.5 to 2 beats, retrains skipped", scenario));
+        judged[s] = 0;
+        finish_phase(scenario);
+        continue;
+      end
+      for (int r = 0; r < LEADING_RETRAINS && leading_missed[s] < LEADING_MISSES_TO_STOP; r++)
+        leading_retrain(half, r + 1, (r + s) % 4, s, scenario);
+      finish_phase(scenario);
+      judged[s] = leading_paired[s] + leading_missed[s];
+      total_judged += judged[s];
+      total_missed += leading_missed[s];
+      progress($sformatf("%s: %0d of %0d retrains paired at one null, %0d wrong", scenario, leading_paired[s],
+                         judged[s], leading_missed[s]));
+    end
+
+    // outcome by skew
+    progress("realign: leading half retrains at one flit between nulls, by skew of half B after A");
+    for (int s = 0; s < LEADING_SKEWS; s++)
+      progress($sformatf("  %5.2f beats, half %s: %0d judged, %0d paired at one null, %0d wrong, FAIL_A up %0d%s",
+                         measured[s], measured[s] > 0.0 ? "A" : "B", judged[s], leading_paired[s],
+                         leading_missed[s], leading_fails[s],
+                         leading_paired[s] > 0 ? $sformatf(", slowest catch-up %0d cycles", leading_slowest[s]) : ""));
+    progress($sformatf("realign: %0d leading half retrains, %0d wrong", total_judged, total_missed));
+    if (total_judged == 0)
+      fail("realign: no leading half retrain was judged");
+  endtask
+
   task automatic test_realign();
     real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
     real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
@@ -3443,6 +3680,9 @@ module rxll_tb;
 
     // valid errors in series at one flit between nulls
     error_series_phase();
+
+    // retrains of the leading half at 1.5 to 2 beats
+    leading_retrain_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
