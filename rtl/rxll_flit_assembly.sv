@@ -65,6 +65,22 @@ module rxll_flit_assembly #(
   logic [STAMP_BITS-1:0] offset;
   logic                  offset_known;
   logic                  learn;
+  logic                  confirm;
+  logic                  rejected;
+  logic                  check_start;
+  logic                  need_check;
+  logic                  must_check;
+  logic                  checking;
+  logic                  verdict_due;
+  logic                  flit_clean;
+  logic [1:0]            waiter;
+  logic                  waited_long;
+  logic [1:0]            check_waiter;
+  logic [1:0]            repair;
+  logic                  repair_start;
+  logic                  repair_load;
+  logic [1:0]            load_half;
+  logic [STAMP_BITS-1:0] check_stamp [2];
   logic                  matched;
   logic                  missed;
   logic [2:0]            misses;
@@ -99,7 +115,7 @@ module rxll_flit_assembly #(
   // Two first marks belong to one null only when their stamps differ by the halves' offset, so
   // a lag between the halves cannot pass for an alignment at any null spacing.
   assign lag = rd_a_stamp - rd_b_stamp - offset;
-  assign same_null = !offset_known || lag == '0;
+  assign same_null = lag == '0;
   assign older = lag[STAMP_BITS-1] ? 2'b01 : 2'b10;
 
   // Count the cycles that a first mark waits for its partner in x20
@@ -123,6 +139,37 @@ module rxll_flit_assembly #(
   assign held_out[0] = alone[0] && (wait_count[0] == wait_limit || deep[0]);
   assign held_out[1] = alone[1] && (wait_count[1] == wait_limit || deep[1]);
 
+  // Note which first mark reached its head first, and whether it waited two cycles
+  // A beat becomes visible less than a cycle early or late against its write time, so marks that
+  // reach their heads within a cycle of each other were written under two beats apart and belong
+  // to one null. Marks of adjacent nulls are written at least two beats apart.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      waiter <= 2'b00;
+      waited_long <= 1'b0;
+    end else if (alone != 2'b00) begin
+      waiter <= alone;
+      waited_long <= wait_count[0] != 2'd0 || wait_count[1] != 2'd0;
+    end else if (!(visible == 2'b11 && first == 2'b11)) begin
+      waiter <= 2'b00;
+      waited_long <= 1'b0;
+    end
+  end
+
+  assign need_check = waited_long || must_check;
+
+  // Fold the finished flit into the S0 syndromes of its three interleaves
+  function automatic logic [23:0] fold_flit(logic [639:0] flit);
+    logic [23:0] folded;
+    folded = '0;
+    for (int j = 0; j < 80; j++) begin
+      folded[8 * (j % 3) +: 8] ^= flit[8 * j +: 8];
+    end
+    return folded;
+  endfunction
+
+  assign flit_clean = fold_flit(flit_a) == '0;
+
   // Schedule the reads
   always_comb begin
     flush = 2'b00;
@@ -131,6 +178,12 @@ module rxll_flit_assembly #(
     done = 2'b00;
     misaligned = 1'b0;
     learn = 1'b0;
+    confirm = 1'b0;
+    rejected = 1'b0;
+    check_start = 1'b0;
+    repair_start = 1'b0;
+    repair_load = 1'b0;
+    load_half = 2'b11;
     matched = 1'b0;
     missed = 1'b0;
     hunting_next = hunting;
@@ -141,10 +194,45 @@ module rxll_flit_assembly #(
       if (half_in_reset != 2'b00 || !port_running[0]) begin
         flush = 2'b11;
         hunting_next[0] = 1'b1;
+      end else if (verdict_due) begin
+        // Pass a checked flit on, or read the next flit of the half whose mark waited
+        if (flit_clean) begin
+          done[0] = 1'b1;
+          confirm = 1'b1;
+          hunting_next[0] = 1'b0;
+        end else begin
+          rejected = 1'b1;
+          repair_start = repair == 2'b00;
+          hunting_next[0] = 1'b1;
+        end
+      end else if (repair != 2'b00) begin
+        // Replace the waiting half's part of the flit with its next flit, keeping the other part
+        // The mark that waited then came from a null that the other half missed, and its next
+        // mark belongs to the null whose flit the other half already gave.
+        load_half = repair;
+        if ((visible & ~repair & deep) != 2'b00) begin
+          flush = 2'b11;
+        end else if (beat[0] == 2'd0 && (visible & repair) != 2'b00) begin
+          if ((first & repair) != 2'b00) begin
+            load[0] = 1'b1;
+            repair_load = 1'b1;
+            beat_next[0] = 2'd1;
+          end else begin
+            discard = repair;
+          end
+        end else if ((visible & repair) != 2'b00) begin
+          if ((sof & repair) == 2'b00) begin
+            load[1] = 1'b1;
+            beat_next[0] = 2'd0;
+          end else begin
+            flush = 2'b11;
+          end
+        end
       end else if (hunting[0]) begin
-        if (visible == 2'b11 && first == 2'b11 && same_null) begin
+        if (visible == 2'b11 && first == 2'b11 && (!offset_known || same_null)) begin
           load[0] = 1'b1;
           learn = !offset_known;
+          check_start = !offset_known && need_check;
           matched = 1'b1;
           hunting_next[0] = 1'b0;
           beat_next[0] = 2'd1;
@@ -175,7 +263,7 @@ module rxll_flit_assembly #(
             end
             misaligned = 1'b1;
             hunting_next[0] = 1'b1;
-          end else if (first == 2'b11 && !same_null) begin
+          end else if (first == 2'b11 && offset_known && !same_null) begin
             if ((~older & deep) != 2'b00) begin
               flush = 2'b11;
             end else begin
@@ -195,7 +283,7 @@ module rxll_flit_assembly #(
           if (sof == 2'b00) begin
             load[1] = 1'b1;
             beat_next[0] = 2'd0;
-            done[0] = 1'b1;
+            done[0] = !checking;
           end else begin
             hunting_next[0] = 1'b1;
           end
@@ -236,8 +324,8 @@ module rxll_flit_assembly #(
   // Drive the elastic buffers
   assign rd_a_flush = flush[0];
   assign rd_b_flush = flush[1];
-  assign rd_a_en = discard[0] || load[3:0] != 4'd0;
-  assign rd_b_en = discard[1] || (x20 ? load[3:0] != 4'd0 : load[7:4] != 4'd0);
+  assign rd_a_en = discard[0] || (load[3:0] != 4'd0 && load_half[0]);
+  assign rd_b_en = discard[1] || (x20 ? load[3:0] != 4'd0 && load_half[1] : load[7:4] != 4'd0);
 
   // Update the port state
   always_ff @(posedge core_clk) begin
@@ -256,18 +344,62 @@ module rxll_flit_assembly #(
     end
   end
 
+  // Check the first flit of a pair whose marks may come from two nulls
+  // The flit is read as usual but held back for a cycle, and it is passed on only if its S0
+  // syndromes are zero. After a rejection the half whose mark waited reads its next flit over its
+  // part of the flit register, and the result is checked once more.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !x20) begin
+      checking <= 1'b0;
+      verdict_due <= 1'b0;
+      check_waiter <= 2'b00;
+      check_stamp[0] <= '0;
+      check_stamp[1] <= '0;
+      repair <= 2'b00;
+    end else begin
+      checking <= check_start || (checking && !load[1] && !hunting_next[0] && flush == 2'b00) ||
+                  (repair != 2'b00 && load[0]);
+      verdict_due <= checking && load[1];
+      if (check_start) begin
+        check_waiter <= waiter;
+        check_stamp[0] <= rd_a_stamp;
+        check_stamp[1] <= rd_b_stamp;
+      end
+      if (repair_start) begin
+        repair <= check_waiter;
+      end else if (verdict_due || flush != 2'b00 || half_in_reset != 2'b00 || !port_running[0]) begin
+        repair <= 2'b00;
+      end
+    end
+  end
+
+  // Check every pairing after a rejection, or once the offset is to be learned again
+  // Either can leave a backlog behind a head, so its wait no longer shows when it was written.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || confirm ||
+        (learn && !check_start)) begin
+      must_check <= 1'b0;
+    end else if (rejected || (missed && misses == 3'd7)) begin
+      must_check <= 1'b1;
+    end
+  end
+
   // Learn the halves' stamp offset at the first pairing after a reset
-  // The first pairing goes by time alone and can take two adjacent nulls when they are close.
-  // Eight first marks dropped, with no four matching nulls in a row between them, show a wrong
-  // offset, so it is learned again.
+  // A checked pairing takes its offset at the start and holds it only once its flit passes.
+  // Eight first marks dropped, with no four matching nulls in a row between them, show an
+  // offset that no longer holds, so it is learned again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || (missed && misses == 3'd7)) begin
       offset_known <= 1'b0;
       offset <= '0;
       misses <= 3'd0;
       match_run <= 2'd0;
-    end else if (learn) begin
+    end else if (confirm) begin
       offset_known <= 1'b1;
+    end else if (repair_load) begin
+      offset <= repair[0] ? rd_a_stamp - check_stamp[1] : check_stamp[0] - rd_b_stamp;
+    end else if (learn) begin
+      offset_known <= !check_start;
       offset <= rd_a_stamp - rd_b_stamp;
       misses <= 3'd0;
       match_run <= 2'd0;
@@ -309,7 +441,7 @@ module rxll_flit_assembly #(
     localparam int X10_BEAT = (j % 8) / 2;
 
     always_ff @(posedge core_clk) begin
-      if (x20 ? load[X20_BEAT] : load[X10_BEAT]) begin
+      if (x20 ? load[X20_BEAT] && load_half[X20_HALF] : load[X10_BEAT]) begin
         flit_a[8*j +: 8] <= x20 ? data[X20_HALF][X20_BIT +: 8] : data[0][X10_BIT +: 8];
       end
       if (load[4+X10_BEAT]) begin
