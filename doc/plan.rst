@@ -287,16 +287,42 @@ first null after it that both carry, or at the one after it, at every null
 spacing, and the sequence check requests the flits lost in between. Every null
 checks the alignment again.
 
-The first pairing after a reset goes by time alone. Until the offset is
-known, a lone ``first`` waits three cycles instead of four, which still pairs
-the marks of one null at a skew of up to two beats. With one data flit between
-nulls the marks of two adjacent nulls reach the read side four beats apart, so
-at a skew of one beat or less they cannot pair, but at a larger skew the first
-pairing can take adjacent nulls. The offset is then wrong: while the spacing
-stays at one flit every flit fails its checks, and once it changes the hunt
-drops the ``first`` marks. Eight ``first`` heads dropped, by stamp or by a
-flush, with no four nulls in a row paired on matching stamps between them,
-make the read side learn the offset again at the next pairing.
+Before the offset is known, as after a core reset or a PHY half reset, the
+pairing goes by time, and a pair that time cannot settle is checked. A lone
+``first`` waits three cycles instead of four, which still pairs the marks of
+one null at a skew of up to two beats. Two beats written ``d`` beats apart on
+the two halves become visible more than ``d - 1`` and less than ``d + 1``
+cycles apart. The marks of one null are written at most two beats apart, and
+those of adjacent nulls at least two (four beats, less the skew). Two
+``first`` heads that appear within one cycle of each other therefore belong to
+one null, and the read side learns the offset from them. When the earlier
+``first`` has waited two cycles the pair can be either.
+
+The read side then reads that flit as usual, holds it back for one cycle and
+folds it into the three S0 syndromes of the FEC (see FEC). If all three are
+zero, the flit goes on to stage A a cycle late and the offset is learned from
+the pair. Otherwise the ``first`` that waited came from a null that the other
+half missed, and its half's next flit belongs to the null whose flit the other
+half already gave. The read side reads that next flit over the waiting half's
+part of the flit register, keeps the other part, and checks the result again.
+If it passes, the flit goes on and the offset is learned from the new mark and
+the kept one. If it fails, or a buffer reaches ``EB_DEPTH - 4`` beats while
+the other half waits, the read side flushes or hunts again, and every later
+pair is checked until the offset is learned. A flit built from two nulls
+leaves the syndromes zero only by chance (one in 2\ :sup:`24` for random
+data).
+
+So the offset is learned only from the marks of one null, and the halves pair
+at the first null that both carry, or at the one after it. A line error in
+the first flit of a checked pair also fails the check, and the pairing then
+moves to a later null. A pair that needs no check is taken with a
+correctable error, which the FEC corrects. The hold-back cycle leaves one more
+beat in the buffers until the next null.
+
+After the offset is learned, a ``first`` head that is dropped by stamp or by a
+flush counts as a miss. Eight misses, with no four nulls in a row paired on
+matching stamps between them, make the read side learn the offset again, and
+every pair is then checked until it is learned.
 
 Least elastic-buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,8 +333,15 @@ waits at most three more cycles for its phase. While the oldest beat waits,
 the writer adds one beat per cycle, so at most seven beats stand behind it,
 and the entry being written makes eight. Between nulls the writer can gain
 600 ppm of 2,048 beats (x10), 1.23 beats. The least working depth is
-therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less
-(three edges, one cycle of phase, 0.61 beats). ``EB_DEPTH`` is 10. The
+therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less.
+There the oldest beat waits three edges, then at most three cycles for the
+other half's beat of its flit (two beats of skew and a cycle of jitter), or
+two cycles and the hold-back cycle of a checked pairing, so again at most
+seven beats stand behind it, and the 0.61 beats of offset make 8.61. A
+rejected check holds the other half while the waiting half's next flit is
+read, and a flush ends that wait once the held half shows ``EB_DEPTH - 4``
+beats.
+``EB_DEPTH`` is 10. The
 requirements accept 6 to 12 and let the placed instance count choose, but the
 placement at 10 entries already holds 54,104 instances (2,863 of them taps),
 so 12 entries, which add about 650 flops and their read multiplexers, would
