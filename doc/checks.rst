@@ -613,51 +613,57 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` on the RTL of commit 61efad9, with the bench
-of commit 0ff6812, catches 27 of 30 drawn mutants and 18 of 20 control
-mutants. Five survive: three in ``rtl/rxll_seq_check.sv`` and two in
-``rtl/rxll_elastic_buffer.sv``. Four of them are the faults that survived on
-the RTL of d80a45c, under new numbers, and each of those was then run through
-every bench run on a copy of the RTL and passed (the write-side hunt with
-the hunt removed in both halves, and ``test=realign``, ``test=reset_half``
-and ``test=x10`` also with seeds 2 to 5). A survivor passes every bench run
-in the check itself. The table gives the reason, argued from the
-specification and not proved, why no bench can show it.
+The mutant check of ``signoff`` on commit a772a82 (the RTL of commit 6b0eeee
+and the bench of commit f01a083) catches 27 of 30 drawn mutants and 17 of 20
+control mutants. Six survive. A survivor passes every bench run in the check
+itself. The table gives the reason, argued from the specification and not
+proved. For 18, 25 and 93 a bench could show the fault, and no such test was
+written in this change, so they stand as open gaps of the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no bench can see it
-   * - 22, line 127, ``flit_set`` stuck at 0 in ``flit_present``
+     - Why the bench does not see it
+   * - 27, ``rtl/rxll_seq_check.sv`` line 127, ``flit_set`` stuck at 0 in
+       ``flit_present``
      - The term matters only for a flit in stage K in the cycle right after a
        park. The pipeline takes one flit every two core cycles, so stage K
        never holds flits in two cycles in a row.
-   * - 28, line 306, ``!take[p]`` stuck at 1, in port B's copy
-     - Port B runs only in x10, where every stage K cycle and every commit
-       fall on the same cycle parity and a request takes its count on the
-       other parity. The same fault on port A is caught by the last phase of
-       ``test=r2``, which lines a failure up with a take.
-   * - 102, line 180, ``drain_turn`` stuck at 0
+   * - 103, ``rtl/rxll_seq_check.sv`` line 180, ``drain_turn`` stuck at 0
      - The order of the two ports' drains in one cycle is free in the
        specification (Drain), so either order is correct.
-   * - 30, ``rtl/rxll_elastic_buffer.sv`` line 96, ``u_eb_b.hunting`` stuck
-       at 0
-     - Without its hunt the write side also writes the beats before its
-       first null, but none of them carries ``first``, and the read side
-       discards every such beat while it hunts. The read side hunts after
-       every half reset, and it discards a beat in every cycle in which one is
-       visible, so the extra beats neither reach a port nor fill the buffer.
-   * - 94, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
+   * - 95, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
        of ``u_eb_b.stamp`` inverted
      - Only the difference of the two halves' stamps is used, and the read
        side learns it again after every reset of either half, so the value
        from which a stamp counter starts cannot change any output.
+   * - 18, ``rtl/rxll_flit_assembly.sv`` line 360, ``flush == 2'b00``
+       inverted in the hold term of ``checking``
+     - The term keeps a checked flit marked while its second beats wait. In
+       the bench the second beat of a checked pair is always visible in the
+       cycle after the first, so the term is never needed. A bench that
+       delays one half's second beat of a checked flit by a cycle would see
+       the flit passed on unchecked. Open gap.
+   * - 25, ``rtl/rxll_flit_assembly.sv`` line 153, ``waiter[1]`` stuck at 1
+       in the branch that clears it
+     - ``waiter`` is written afresh in every cycle with a lone ``first``, and
+       every pair that waited two cycles has such cycles just before it. The
+       clearing branch matters only for a pair checked after a rejection
+       whose marks arrive together, where the fault repairs half B instead
+       of hunting afresh. The repair's second check then fails and the hunt
+       follows a null later. Open gap.
+   * - 93 (control), ``rtl/rxll_flit_assembly.sv`` line 406, bit 1 of the
+       next ``match_run`` stuck at 0
+     - The count of dropped marks then never clears, so the offset is
+       learned again after eight drops however many nulls pair between
+       them. Every pairing after that is checked, so the relearned offset
+       is still that of one null, and the only difference is the one-cycle
+       hold-back of a checked flit. The fault of the same kind on the RTL of
+       commit 61efad9 (then mutant 92) paired the halves across adjacent
+       nulls and was caught. Open gap.
 
-The first run of the check on the RTL of commit 61efad9, with the bench of
-commit 9d6e21f, also left control mutant 92 alive: bit 1 of ``match_run``
-stuck at 0, so that the count of dropped ``first`` marks never clears. The
-bench phase of commit 0ff6812, a series of valid errors on one running x20
-link at one data flit between nulls, catches it: with the fault the offset
-is learned again at the ninth error and the halves pair across adjacent
-nulls.
+Branches that no bench run reaches (``signoff`` coverage, 98.2% of lines and
+97.6% of branches on the same commit) are the repair's flush on a full
+buffer, its discard of a head without ``first``, its wait for a second beat
+and its flush on a second beat that holds ``sof``.
