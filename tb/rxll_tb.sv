@@ -189,6 +189,10 @@ module rxll_tb;
   int         retrain_stage [2];
   int         retrain_must_txn [2];
   bit         beat_valid_before [2];
+  bit         late_step_on = 0;
+  int         late_step_flits [2];
+  int         late_step_txn [2];
+  int         late_steps = 0;
   logic [1:0] cut_halves = 2'b00;
   bit         valid_error_armed = 0;
   logic [1:0] valid_error_low [2];
@@ -319,6 +323,8 @@ module rxll_tb;
       retrain_stage[i] = -1;
       retrain_must_txn[i] = -1;
       beat_valid_before[i] = 0;
+      late_step_flits[i] = 0;
+      late_step_txn[i] = -1;
       drop_mode[i] = DROP_NONE;
       last_good_ack[i] = 8'd255;
       reset_port_state(i);
@@ -726,6 +732,8 @@ module rxll_tb;
     int other = 1 - half;
     bit in_reset = (half == 0) ? !rx_rst_a_n : !rx_rst_b_n;
     bit lost;
+    real core_phase;
+    real late_rise;
 
     // first null after a release, then the null after it
     if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= 1) begin
@@ -736,6 +744,20 @@ module rxll_tb;
       retrain_stage[half] = 2;
     end
     beat_valid_before[half] = item.valid;
+
+    // Step both forwarded clocks once this edge has written beat 0 of a
+    // marked flit. Beat 1 then reaches the elastic buffer 0.15 ns after the
+    // second core edge from here, one cycle later than the clock alone would
+    // bring it. Both clocks move, so the skew stays.
+    if (item.valid && item.beat == 1 && item.txn >= 0 && item.txn == late_step_txn[half]) begin
+      late_step_txn[half] = -1;
+      core_phase = $realtime - core_period / 2.0;
+      core_phase = core_phase - core_period * $floor(core_phase / core_period);
+      late_rise = $realtime - core_phase + 2.0 * core_period + 0.15;
+      fclk_delay[0] = late_rise - $realtime - fclk_period[half];
+      fclk_delay[1] = fclk_delay[0];
+      late_steps++;
+    end
     if (!item.valid || item.txn < 0 || item.beat != 0)
       return;
 
@@ -745,6 +767,13 @@ module rxll_tb;
     if (retrain_stage[half] == 2) begin
       retrain_must_txn[half] = txn;
       retrain_stage[half] = 3;
+    end
+
+    // mark the first flit after each of the first two nulls of a release
+    if (late_step_on && late_step_flits[half] < 2 &&
+        (retrain_stage[half] == 1 || (retrain_stage[half] == 3 && txn == retrain_must_txn[half]))) begin
+      late_step_txn[half] = txn;
+      late_step_flits[half]++;
     end
     if ($realtime > txn_capture[txn])
       txn_capture[txn] = $realtime;
@@ -3400,11 +3429,13 @@ module rxll_tb;
   localparam int LEADING_SKEWS = 6;
   localparam int LEADING_RETRAINS = 8;
   localparam int LEADING_MISSES_TO_STOP = 2;
+  localparam int LATE_SKEWS = 2;
+  localparam int LATE_RETRAINS = 6;
 
-  int leading_paired [LEADING_SKEWS];
-  int leading_missed [LEADING_SKEWS];
-  int leading_fails [LEADING_SKEWS];
-  int leading_slowest [LEADING_SKEWS];
+  int leading_paired [LEADING_SKEWS + LATE_SKEWS];
+  int leading_missed [LEADING_SKEWS + LATE_SKEWS];
+  int leading_fails [LEADING_SKEWS + LATE_SKEWS];
+  int leading_slowest [LEADING_SKEWS + LATE_SKEWS];
 
   // First new sequence number sent after the null that precedes a transmission
   function automatic int mark_before(int txn);
@@ -3451,6 +3482,8 @@ module rxll_tb;
     event_cycle = core_cycle;
     retrain_stage[half] = 0;
     retrain_must_txn[half] = -1;
+    late_step_flits[half] = 0;
+    late_step_txn[half] = -1;
     assert_half_reset(half);
     core_cycles(4);
     shift = 0.001 * $urandom_range(880);
@@ -3626,6 +3659,254 @@ module rxll_tb;
       fail("realign: no leading half retrain was judged");
   endtask
 
+  // Leading half retrains at 1.75 beats, with beat 1 of the retrained half's
+  // first flits made visible a cycle late by a step of both forwarded clocks.
+  // A first pairing across two nulls is checked, and its flit must wait for
+  // that beat and be rejected, so FAIL_A must still not move.
+  task automatic late_beat_phase();
+    real skews [LATE_SKEWS] = '{1.75, -1.75};
+    real ppms [LATE_SKEWS] = '{-200.0, 150.0};
+    real measured;
+    real magnitude;
+    int index;
+    int half;
+    int steps_before;
+    string scenario;
+
+    late_step_on = 1;
+    for (int s = 0; s < LATE_SKEWS; s++) begin
+      index = LEADING_SKEWS + s;
+      leading_paired[index] = 0;
+      leading_missed[index] = 0;
+      leading_fails[index] = 0;
+      leading_slowest[index] = 0;
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      measured = half_skew() / fclk_period[0];
+      half = (measured > 0.0) ? 0 : 1;
+      scenario = $sformatf("late beat 1, half B %0.2f beats after A", measured);
+      progress($sformatf("%s: %0d retrains of half %s, its first flits with beat 1 a cycle late, %0.0f ppm",
+                         scenario, LATE_RETRAINS, half ? "B" : "A", ppms[s]));
+      spaced_traffic();
+
+      magnitude = (measured < 0.0) ? -measured : measured;
+      if (magnitude < 1.45 || magnitude > 2.0) begin
+        fail($sformatf("bench: %s, skew outside 1.5 to 2 beats, retrains skipped", scenario));
+        finish_phase(scenario);
+        continue;
+      end
+      steps_before = late_steps;
+      for (int r = 0; r < LATE_RETRAINS && leading_missed[index] < LEADING_MISSES_TO_STOP; r++)
+        leading_retrain(half, r + 1, (r + s) % 4, index, scenario);
+      finish_phase(scenario);
+      progress($sformatf("%s: %0d of %0d retrains paired at one null, %0d wrong, FAIL_A up %0d, %0d clock steps",
+                         scenario, leading_paired[index], leading_paired[index] + leading_missed[index],
+                         leading_missed[index], leading_fails[index], late_steps - steps_before));
+    end
+    late_step_on = 0;
+    if (late_steps == 0)
+      fail("realign: no beat was made late");
+  endtask
+
+  // The valid error series again, with a correctable error in every copy.
+  // More than four nulls pair between errors, so the port keeps its offset,
+  // checks no pair and corrects every flit. Were the count of dropped marks
+  // never cleared, the offset would be learned again, and every checked pair
+  // would then fail on its line error.
+  localparam int CORRECTED_ERRORS = 4;
+
+  task automatic corrected_series_phase();
+    logic [31:0] fails_base;
+    int events_before = series_events;
+    int missed_before = series_missed;
+    string scenario;
+
+    set_ppm(0, 200.0);
+    set_ppm(1, 200.0);
+    wanted_skew = 1.97 * core_period;
+    link_start(1, 256, 0);
+    scenario = $sformatf("valid error series, every copy corrected, half B %0.2f beats after A",
+                         half_skew() / fclk_period[0]);
+    progress($sformatf("%s: %0d errors on both beats of half B, %0d nulls apart", scenario, CORRECTED_ERRORS,
+                       SERIES_NULLS));
+    spaced_traffic();
+    read_reg(ADDR_FAIL, fails_base);
+    for (int e = 0; e < CORRECTED_ERRORS && series_missed - missed_before < SERIES_MISSES_TO_STOP; e++) begin
+      random_error_permille[0] = 1000;
+      random_error_fail[0] = 0;
+      series_error(2'b00, 2'b11, e + 1, scenario, fails_base);
+    end
+    random_error_permille[0] = 0;
+    finish_phase(scenario);
+    progress($sformatf("%s: %0d errors, %0d problems", scenario, series_events - events_before,
+                       series_missed - missed_before));
+  endtask
+
+  // x20 with no skew and three flits between nulls. Five valid errors on
+  // both beats of half B, each on the first flit after a null and two nulls
+  // apart, drop two first marks each with fewer than four matching nulls
+  // between, so the offset is learned again and every pair is checked until
+  // it is. Every copy carries a correctable error until
+  // a few nulls after the last valid error, so each checked pair fails. Its
+  // two marks reach their heads in one cycle, after the rest of the last
+  // group was discarded, and neither waited, so the read side hunts afresh
+  // and pairs at the next null. Every flit sent after the line errors stop
+  // must be taken on its first copy. At one flit between nulls a flush of a
+  // lone mark would come right before the next pair instead.
+  localparam int RELEARN_ERRORS = 5;
+  localparam int RELEARN_LIMIT = 1500;
+
+  int relearn_events = 0;
+  int relearn_missed = 0;
+
+  task automatic relearn_event(input int extra_nulls, input string scenario);
+    string what = $sformatf("line errors up to %0d nulls after the last valid error", extra_nulls);
+    string problems = "";
+    logic [31:0] value;
+    int fails_before;
+    int fails;
+    int requests_before;
+    int lowest;
+    int event_cycle;
+    int runs_before;
+    int mark;
+    int last_serial;
+    int request;
+    int quiet;
+    int cycles;
+
+    // settle at three flits between nulls
+    null_gap_max[0] = 3;
+    null_permille[0] = 0;
+    realign_catch_up(-1, 0, 30);
+    read_reg(ADDR_FAIL, value);
+    fails_before = value;
+    requests_before = replay_log_seq[0].size();
+    lowest = ack_serial[0] + 1;
+    window_full[0] = 0;
+    event_cycle = core_cycle;
+
+    // drop marks every second null, with a line error in every copy
+    pairing_open = 1;
+    random_error_permille[0] = 1000;
+    random_error_fail[0] = 0;
+    for (int e = 0; e < RELEARN_ERRORS; e++) begin
+      valid_error_low[0] = 2'b00;
+      valid_error_low[1] = 2'b11;
+      valid_error_slot = 0;
+      valid_error_gap = 3;
+      valid_error_null_permille = 0;
+      valid_error_armed = 1;
+      cycles = 0;
+      while (valid_error_armed && cycles < 200) begin
+        core_cycles(1);
+        cycles++;
+      end
+      if (valid_error_armed) begin
+        valid_error_armed = 0;
+        fail($sformatf("bench: %s, %s: no flit sent for valid error %0d", scenario, what, e + 1));
+        break;
+      end
+      runs_before = null_runs[0];
+      cycles = 0;
+      while (null_runs[0] - runs_before < ((e == RELEARN_ERRORS - 1) ? extra_nulls : 2) && cycles < 200) begin
+        core_cycles(1);
+        cycles++;
+      end
+    end
+
+    // stop the line errors, then send the first clean flits
+    random_error_permille[0] = 0;
+    pairing_open = 0;
+    mark = next_serial[0];
+    last_serial = mark + VALID_ERROR_FLITS - 1;
+    cycles = 0;
+    while (next_serial[0] <= last_serial && cycles < 400) begin
+      core_cycles(1);
+      cycles++;
+    end
+
+    // Hold new flits while the lost ones are replayed. Each replay of a
+    // checked and failed pair is asked for again only at the timeout, so the
+    // transmitter's window would fill first.
+    tx_on[0] = 0;
+    cycles = 0;
+    while (ack_serial[0] < last_serial && cycles < RELEARN_LIMIT && !window_full[0] && !head_dropped() &&
+           good_copy_requested(requests_before, lowest) < 0) begin
+      core_cycles(1);
+      cycles++;
+    end
+    relearn_events++;
+    read_reg(ADDR_FAIL, value);
+    fails = value - fails_before;
+    request = good_copy_requested(requests_before, lowest);
+    if (fails != 0)
+      problems = $sformatf("FAIL_A up %0d, so a flit read from the marks of two nulls reached stage A", fails);
+    else if (head_dropped())
+      problems = $sformatf("seq %0d reached both halves intact after the line errors stopped and was not taken within %0d cycles",
+                           (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+    else if (request >= 0)
+      problems = $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                           replay_log_seq[0][request], replay_log_cycle[0][request]);
+    else if (window_full[0])
+      problems = $sformatf("the transmitter's window of %0d flits filled", window_size());
+    else if (ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge stuck %0d cycles after seq %0d to %0d, the first new flits after the line errors, were sent",
+                           RELEARN_LIMIT, mark & 255, last_serial & 255);
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    tx_on[0] = 1;
+    if (problems == "") begin
+      progress($sformatf("%s, %s: seq %0d on taken, %0d replay requests, caught up in %0d cycles",
+                         scenario, what, mark & 255, replay_log_seq[0].size() - requests_before,
+                         core_cycle - event_cycle));
+      return;
+    end
+
+    // report, let the bus go quiet and start afresh
+    fail($sformatf("%s, %s (core cycle %0d): %s (acknowledge at %0d, %0d replay requests)", scenario, what,
+                   event_cycle, problems, ack_serial[0] & 255, replay_log_seq[0].size() - requests_before));
+    relearn_missed++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < SETTLE_CYCLES && cycles < 150) begin
+      core_cycles(1);
+      cycles++;
+      quiet = pl_msg_valid ? 0 : quiet + 1;
+    end
+    link_start(1, replay_timeout_cycles, 0);
+    spaced_traffic();
+  endtask
+
+  // Three clusters, the line errors ending one null later each time, so that
+  // the last failed check falls on either parity of the nulls
+  task automatic relearn_phase();
+    string scenario;
+
+    set_ppm(0, -100.0);
+    set_ppm(1, -100.0);
+    wanted_skew = 0.0;
+    link_start(1, 64, 0);
+    scenario = $sformatf("offset learned again, half B %0.2f beats after A", half_skew() / fclk_period[0]);
+    progress($sformatf("%s: %0d valid errors on both beats of half B, two nulls apart, three times, replay repeat every 64 cycles",
+                       scenario, RELEARN_ERRORS));
+    spaced_traffic();
+    for (int extra = 3; extra < 6 && relearn_missed < 2; extra++)
+      relearn_event(extra, scenario);
+    finish_phase(scenario);
+    progress($sformatf("realign: %0d clusters with the offset learned again, %0d problems", relearn_events,
+                       relearn_missed));
+  endtask
+
   task automatic test_realign();
     real skews [5] = '{0.0, 1.97, -1.97, 1.0, -1.0};
     real ppms [4] = '{-300.0, 150.0, -120.0, 300.0};
@@ -3683,6 +3964,15 @@ module rxll_tb;
 
     // retrains of the leading half at 1.5 to 2 beats
     leading_retrain_phase();
+
+    // the same with beat 1 of the first flits a cycle late
+    late_beat_phase();
+
+    // the valid error series with every copy corrected
+    corrected_series_phase();
+
+    // the offset learned again, the checked pairs failing on line errors
+    relearn_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
