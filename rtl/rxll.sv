@@ -116,6 +116,7 @@ module rxll #(
   logic         asm_valid;
   logic         asm_port;
   logic [639:0] asm_flit;
+  logic         asm_clean;
   logic         c_valid;
   logic         c_port;
   logic [639:0] c_flit;
@@ -267,6 +268,7 @@ module rxll #(
     .asm_valid      (asm_valid),
     .asm_port       (asm_port),
     .asm_flit       (asm_flit),
+    .asm_clean      (asm_clean),
     .port_running   (port_running),
     .port_receiving (port_receiving),
     .err_align      (err_align)
@@ -279,6 +281,7 @@ module rxll #(
     .asm_valid       (asm_valid),
     .asm_port        (asm_port),
     .asm_flit        (asm_flit),
+    .asm_clean       (asm_clean),
     .c_valid         (c_valid),
     .c_port          (c_port),
     .c_flit          (c_flit),

@@ -8,6 +8,7 @@ module rxll_fec (
   input  logic         asm_valid,
   input  logic         asm_port,
   input  logic [639:0] asm_flit,
+  output logic         asm_clean,
 
   // stage C
   output logic         c_valid,
@@ -90,6 +91,9 @@ module rxll_fec (
       assign syndrome1[k][i] = ^(asm_flit & MASK1[640*i +: 640]);
     end
   end
+
+  // Flag a flit at stage A whose S0 syndromes are all zero
+  assign asm_clean = syndrome0 == '0;
 
   // Stage S
   always_ff @(posedge core_clk) begin

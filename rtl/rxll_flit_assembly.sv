@@ -34,6 +34,7 @@ module rxll_flit_assembly #(
   output logic         asm_valid,
   output logic         asm_port,
   output logic [639:0] asm_flit,
+  input  logic         asm_clean,
 
   // status
   output logic [1:0]   port_running,
@@ -144,7 +145,7 @@ module rxll_flit_assembly #(
   // reach their heads within a cycle of each other were written under two beats apart and belong
   // to one null. Marks of adjacent nulls are written at least two beats apart.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || flush != 2'b00) begin
       waiter <= 2'b00;
       waited_long <= 1'b0;
     end else if (alone != 2'b00) begin
@@ -158,17 +159,8 @@ module rxll_flit_assembly #(
 
   assign need_check = waited_long || must_check;
 
-  // Fold the finished flit into the S0 syndromes of its three interleaves
-  function automatic logic [23:0] fold_flit(logic [639:0] flit);
-    logic [23:0] folded;
-    folded = '0;
-    for (int j = 0; j < 80; j++) begin
-      folded[8 * (j % 3) +: 8] ^= flit[8 * j +: 8];
-    end
-    return folded;
-  endfunction
-
-  assign flit_clean = fold_flit(flit_a) == '0;
+  // Take the S0 check of a held flit from the FEC, which sees the flit register directly
+  assign flit_clean = asm_clean;
 
   // Schedule the reads
   always_comb begin
@@ -357,8 +349,8 @@ module rxll_flit_assembly #(
       check_stamp[1] <= '0;
       repair <= 2'b00;
     end else begin
-      checking <= check_start || (checking && !load[1] && !hunting_next[0] && flush == 2'b00) ||
-                  (repair != 2'b00 && load[0]);
+      checking <= check_start || (repair != 2'b00 && load[0]) ||
+                  (checking && !load[1] && flush == 2'b00 && (repair != 2'b00 || !hunting_next[0]));
       verdict_due <= checking && load[1];
       if (check_start) begin
         check_waiter <= waiter;
