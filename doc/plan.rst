@@ -298,9 +298,9 @@ those of adjacent nulls at least two (four beats, less the skew). Two
 one null, and the read side learns the offset from them. When the earlier
 ``first`` has waited two cycles the pair can be either.
 
-The read side then reads that flit as usual, holds it back for one cycle and
-folds it into the three S0 syndromes of the FEC (see FEC). If all three are
-zero, the flit goes on to stage A a cycle late and the offset is learned from
+The read side then reads that flit as usual and holds it back for one cycle,
+in which the FEC forms the three S0 syndromes of the flit register (see FEC).
+If all three are zero, the flit goes on to stage A a cycle late and the offset is learned from
 the pair. Otherwise the ``first`` that waited came from a null that the other
 half missed, and its half's next flit belongs to the null whose flit the other
 half already gave. The read side reads that next flit over the waiting half's
