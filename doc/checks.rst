@@ -613,12 +613,10 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` on commit a772a82 (the RTL of commit 6b0eeee
-and the bench of commit f01a083) catches 27 of 30 drawn mutants and 17 of 20
-control mutants. Six survive. A survivor passes every bench run in the check
-itself. The table gives the reason, argued from the specification and not
-proved. For 18, 25 and 93 a bench could show the fault, and no such test was
-written in this change, so they stand as open gaps of the bench.
+The mutant check of ``signoff`` on commit f2fdb40 catches 28 of 30 drawn
+mutants and 18 of 20 control mutants. Four survive. A survivor passes every
+bench run in the check itself. The table gives the reason, argued from the
+specification and not proved.
 
 .. list-table::
    :header-rows: 1
@@ -638,32 +636,26 @@ written in this change, so they stand as open gaps of the bench.
      - Only the difference of the two halves' stamps is used, and the read
        side learns it again after every reset of either half, so the value
        from which a stamp counter starts cannot change any output.
-   * - 18, ``rtl/rxll_flit_assembly.sv`` line 360, ``flush == 2'b00``
-       inverted in the hold term of ``checking``
-     - The term keeps a checked flit marked while its second beats wait. In
-       the bench the second beat of a checked pair is always visible in the
-       cycle after the first, so the term is never needed. A bench that
-       delays one half's second beat of a checked flit by a cycle would see
-       the flit passed on unchecked. Open gap.
-   * - 25, ``rtl/rxll_flit_assembly.sv`` line 153, ``waiter[1]`` stuck at 1
-       in the branch that clears it
-     - ``waiter`` is written afresh in every cycle with a lone ``first``, and
-       every pair that waited two cycles has such cycles just before it. The
-       clearing branch matters only for a pair checked after a rejection
-       whose marks arrive together, where the fault repairs half B instead
-       of hunting afresh. The repair's second check then fails and the hunt
-       follows a null later. Open gap.
-   * - 93 (control), ``rtl/rxll_flit_assembly.sv`` line 406, bit 1 of the
-       next ``match_run`` stuck at 0
-     - The count of dropped marks then never clears, so the offset is
-       learned again after eight drops however many nulls pair between
-       them. Every pairing after that is checked, so the relearned offset
-       is still that of one null, and the only difference is the one-cycle
-       hold-back of a checked flit. The fault of the same kind on the RTL of
-       commit 61efad9 (then mutant 92) paired the halves across adjacent
-       nulls and was caught. Open gap.
+   * - 25, ``rtl/rxll_flit_assembly.sv`` line 154, ``waiter[1]`` stuck at 1
+       in the branch that clears it when neither head holds ``first``
+     - ``waiter`` is written afresh in every cycle with a lone ``first`` and
+       cleared by every flush. The fault matters only for a checked pair
+       whose marks arrive together after a cycle with no ``first`` at either
+       head, and whose check then fails: the read side repairs half B
+       instead of hunting afresh, and the repair's own check fails, so the
+       pairing moves on by a null. The ``offset learned again`` phase of
+       ``test=realign`` caught this fault before the flush cleared
+       ``waiter`` (commit 46efec2 against commit a4cbda1), and does not on
+       commit f2fdb40. No bench run shows it now, so it stands as an open
+       gap of the bench.
 
-Branches that no bench run reaches (``signoff`` coverage, 98.2% of lines and
-97.6% of branches on the same commit) are the repair's flush on a full
-buffer, its discard of a head without ``first``, its wait for a second beat
-and its flush on a second beat that holds ``sof``.
+Three phases of ``test=realign`` were added for the survivors of the
+previous check (commit a4cbda1): ``late beat 1`` (mutant 18, the hold term
+of ``checking``), ``offset learned again`` (mutant 25) and ``every copy
+corrected`` (mutant 93, bit 1 of ``match_run``). Each was seen to fail on a
+copy of the RTL with its fault and to pass without it, at seeds 1 to 3.
+
+Branches that no bench run reaches (``signoff`` coverage on commit f2fdb40,
+98.5% of lines and 97.9% of branches) include the repair's flush on a full
+buffer, its wait for a second beat and its flush on a second beat that holds
+``sof``.
