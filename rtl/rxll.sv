@@ -116,7 +116,7 @@ module rxll #(
   logic         asm_valid;
   logic         asm_port;
   logic [639:0] asm_flit;
-  logic         asm_clean;
+  logic         s_clean;
   logic         c_valid;
   logic         c_port;
   logic [639:0] c_flit;
@@ -268,7 +268,7 @@ module rxll #(
     .asm_valid      (asm_valid),
     .asm_port       (asm_port),
     .asm_flit       (asm_flit),
-    .asm_clean      (asm_clean),
+    .s_clean        (s_clean),
     .port_running   (port_running),
     .port_receiving (port_receiving),
     .err_align      (err_align)
@@ -281,7 +281,7 @@ module rxll #(
     .asm_valid       (asm_valid),
     .asm_port        (asm_port),
     .asm_flit        (asm_flit),
-    .asm_clean       (asm_clean),
+    .s_clean         (s_clean),
     .c_valid         (c_valid),
     .c_port          (c_port),
     .c_flit          (c_flit),

@@ -8,7 +8,7 @@ module rxll_fec (
   input  logic         asm_valid,
   input  logic         asm_port,
   input  logic [639:0] asm_flit,
-  output logic         asm_clean,
+  output logic         s_clean,
 
   // stage C
   output logic         c_valid,
@@ -92,10 +92,9 @@ module rxll_fec (
     end
   end
 
-  // Flag a flit at stage A whose S0 syndromes are all zero
-  assign asm_clean = syndrome0 == '0;
-
   // Stage S
+  assign s_clean = s_syndrome0 == '0;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       s_valid <= 1'b0;

@@ -34,7 +34,7 @@ module rxll_flit_assembly #(
   output logic         asm_valid,
   output logic         asm_port,
   output logic [639:0] asm_flit,
-  input  logic         asm_clean,
+  input  logic         s_clean,
 
   // status
   output logic [1:0]   port_running,
@@ -72,6 +72,7 @@ module rxll_flit_assembly #(
   logic                  need_check;
   logic                  must_check;
   logic                  checking;
+  logic                  verdict_wait;
   logic                  verdict_due;
   logic                  flit_clean;
   logic [1:0]            waiter;
@@ -159,8 +160,9 @@ module rxll_flit_assembly #(
 
   assign need_check = waited_long || must_check;
 
-  // Take the S0 check of a held flit from the FEC, which sees the flit register directly
-  assign flit_clean = asm_clean;
+  // Take the S0 check of a held flit from the FEC, which registers the syndromes of the flit
+  // register a cycle after it holds the flit
+  assign flit_clean = s_clean;
 
   // Schedule the reads
   always_comb begin
@@ -186,6 +188,8 @@ module rxll_flit_assembly #(
       if (half_in_reset != 2'b00 || !port_running[0]) begin
         flush = 2'b11;
         hunting_next[0] = 1'b1;
+      end else if (verdict_wait) begin
+        // Hold the flit while the FEC forms its syndromes
       end else if (verdict_due) begin
         // Pass a checked flit on, or read the next flit of the half whose mark waited
         if (flit_clean) begin
@@ -343,6 +347,7 @@ module rxll_flit_assembly #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !x20) begin
       checking <= 1'b0;
+      verdict_wait <= 1'b0;
       verdict_due <= 1'b0;
       check_waiter <= 2'b00;
       check_stamp[0] <= '0;
@@ -351,7 +356,8 @@ module rxll_flit_assembly #(
     end else begin
       checking <= check_start || (repair != 2'b00 && load[0]) ||
                   (checking && !load[1] && flush == 2'b00 && (repair != 2'b00 || !hunting_next[0]));
-      verdict_due <= checking && load[1];
+      verdict_wait <= checking && load[1];
+      verdict_due <= verdict_wait && flush == 2'b00;
       if (check_start) begin
         check_waiter <= waiter;
         check_stamp[0] <= rd_a_stamp;
