@@ -298,10 +298,10 @@ those of adjacent nulls at least two (four beats, less the skew). Two
 one null, and the read side learns the offset from them. When the earlier
 ``first`` has waited two cycles the pair can be either.
 
-The read side then reads that flit as usual and holds it back for one cycle,
-in which the FEC forms the three S0 syndromes of the flit register (see FEC).
-If all three are zero, the flit goes on to stage A a cycle late and the offset is learned from
-the pair. Otherwise the ``first`` that waited came from a null that the other
+The read side then reads that flit as usual and holds it back for two cycles,
+in which the FEC forms and registers the three S0 syndromes of the flit
+register (see FEC). If all three are zero, the flit goes on to stage A two
+cycles late and the offset is learned from the pair. Otherwise the ``first`` that waited came from a null that the other
 half missed, and its half's next flit belongs to the null whose flit the other
 half already gave. The read side reads that next flit over the waiting half's
 part of the flit register, keeps the other part, and checks the result again.
@@ -316,8 +316,8 @@ So the offset is learned only from the marks of one null, and the halves pair
 at the first null that both carry, or at the one after it. A line error in
 the first flit of a checked pair also fails the check, and the pairing then
 moves to a later null. A pair that needs no check is taken with a
-correctable error, which the FEC corrects. The hold-back cycle leaves one more
-beat in the buffers until the next null.
+correctable error, which the FEC corrects. The two hold-back cycles leave two
+more beats in the buffers until the next null.
 
 After the offset is learned, a ``first`` head that is dropped by stamp or by a
 flush counts as a miss. Eight misses, with no four nulls in a row paired on
@@ -335,13 +335,13 @@ and the entry being written makes eight. Between nulls the writer can gain
 600 ppm of 2,048 beats (x10), 1.23 beats. The least working depth is
 therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less.
 There the oldest beat waits three edges, then at most three cycles for the
-other half's beat of its flit (two beats of skew and a cycle of jitter), or
-two cycles and the hold-back cycle of a checked pairing, so again at most
-seven beats stand behind it, and the 0.61 beats of offset make 8.61. A
-rejected check holds the other half while the waiting half's next flit is
-read, and a flush ends that wait once the held half shows ``EB_DEPTH - 4``
-beats.
-``EB_DEPTH`` is 10. The
+other half's beat of its flit (two beats of skew and a cycle of jitter), so
+at most seven beats stand behind it, and the 0.61 beats of offset make 8.61.
+Before the offset is known that wait is two cycles, and a checked pairing
+holds its flit for two more, so eight beats stand behind it and the total is
+9.61. A rejected check holds the other half while the waiting half's next
+flit is read, and a flush ends that wait once the held half shows
+``EB_DEPTH - 4`` beats. ``EB_DEPTH`` is 10. The
 requirements accept 6 to 12 and let the placed instance count choose, but the
 placement at 10 entries already holds 54,104 instances (2,863 of them taps),
 so 12 entries, which add about 650 flops and their read multiplexers, would
