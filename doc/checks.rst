@@ -613,8 +613,8 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` on commit f2fdb40 catches 28 of 30 drawn
-mutants and 18 of 20 control mutants. Four survive. A survivor passes every
+The mutant check of ``signoff`` on commit c109a36 (the RTL of commit 52e77dc)
+catches 27 of 30 drawn mutants and 18 of 20 control mutants. Five survive. A survivor passes every
 bench run in the check itself. The table gives the reason, argued from the
 specification and not proved.
 
@@ -631,12 +631,12 @@ specification and not proved.
    * - 103, ``rtl/rxll_seq_check.sv`` line 180, ``drain_turn`` stuck at 0
      - The order of the two ports' drains in one cycle is free in the
        specification (Drain), so either order is correct.
-   * - 95, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
+   * - 94, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
        of ``u_eb_b.stamp`` inverted
      - Only the difference of the two halves' stamps is used, and the read
        side learns it again after every reset of either half, so the value
        from which a stamp counter starts cannot change any output.
-   * - 25, ``rtl/rxll_flit_assembly.sv`` line 154, ``waiter[1]`` stuck at 1
+   * - 25, ``rtl/rxll_flit_assembly.sv`` line 155, ``waiter[1]`` stuck at 1
        in the branch that clears it when neither head holds ``first``
      - ``waiter`` is written afresh in every cycle with a lone ``first`` and
        cleared by every flush. The fault matters only for a checked pair
@@ -648,6 +648,15 @@ specification and not proved.
        ``waiter`` (commit 46efec2 against commit a4cbda1), and does not on
        commit f2fdb40. No bench run shows it now, so it stands as an open
        gap of the bench.
+   * - 30, ``rtl/rxll_flit_assembly.sv`` line 191, ``verdict_wait`` stuck at
+       0 as the condition of the first hold-back cycle
+     - Without the stall the read side may load the next flit's first beats
+       over the held flit in that cycle. The check still sees the held flit,
+       because the FEC registers its syndromes at that edge, but the flit
+       that goes on would carry the next flit's first beats and fail. In
+       the bench every checked pair is followed by a null, so no beat is
+       visible in that cycle. A checked pair followed by data flits would
+       show it. Open gap.
 
 Three phases of ``test=realign`` were added for the survivors of the
 previous check (commit a4cbda1): ``late beat 1`` (mutant 18, the hold term
@@ -655,7 +664,6 @@ of ``checking``), ``offset learned again`` (mutant 25) and ``every copy
 corrected`` (mutant 93, bit 1 of ``match_run``). Each was seen to fail on a
 copy of the RTL with its fault and to pass without it, at seeds 1 to 3.
 
-Branches that no bench run reaches (``signoff`` coverage on commit f2fdb40,
-98.5% of lines and 97.9% of branches) include the repair's flush on a full
-buffer, its wait for a second beat and its flush on a second beat that holds
-``sof``.
+Branches that no bench run reaches (``signoff`` coverage on commit c109a36,
+98.7% of lines and 98.2% of branches) include the repair's wait for a second
+beat and its flush on a second beat that holds ``sof``.
