@@ -3431,11 +3431,15 @@ module rxll_tb;
   localparam int LEADING_MISSES_TO_STOP = 2;
   localparam int LATE_SKEWS = 2;
   localparam int LATE_RETRAINS = 6;
+  localparam int RUN_SKEWS = 2;
+  localparam int RUN_RETRAINS = 3;
+  localparam int RUN_GAP = 4;
+  localparam int LEADING_CASES = LEADING_SKEWS + LATE_SKEWS + RUN_SKEWS;
 
-  int leading_paired [LEADING_SKEWS + LATE_SKEWS];
-  int leading_missed [LEADING_SKEWS + LATE_SKEWS];
-  int leading_fails [LEADING_SKEWS + LATE_SKEWS];
-  int leading_slowest [LEADING_SKEWS + LATE_SKEWS];
+  int leading_paired [LEADING_CASES];
+  int leading_missed [LEADING_CASES];
+  int leading_fails [LEADING_CASES];
+  int leading_slowest [LEADING_CASES];
 
   // First new sequence number sent after the null that precedes a transmission
   function automatic int mark_before(int txn);
@@ -3446,7 +3450,7 @@ module rxll_tb;
   endfunction
 
   task automatic leading_retrain(input int half, input int retrain, input int position, input int skew_index,
-                                 input string scenario);
+                                 input int gap, input string scenario);
     string what;
     string problems = "";
     logic [31:0] value;
@@ -3464,11 +3468,13 @@ module rxll_tb;
     int sent_cycle;
     int request;
     int quiet;
+    int limit;
     int edges = 0;
     int cycles = 0;
 
-    // settle at one flit between nulls
-    null_gap_max[0] = 1;
+    // settle at the null spacing of the phase
+    null_gap_min[0] = gap;
+    null_gap_max[0] = gap;
     null_permille[0] = 0;
     realign_catch_up(-1, 0, 30);
     read_reg(ADDR_FAIL, value);
@@ -3491,8 +3497,8 @@ module rxll_tb;
     fclk_delay[1] = shift;
     core_cycles(12 + $urandom_range(36));
 
-    // release as the chosen beat is driven
-    forever begin
+    // release as the chosen beat is driven, or anywhere for a negative position
+    while (position >= 0) begin
       if (half == 0)
         @(posedge rx_fclk_a);
       else
@@ -3507,8 +3513,8 @@ module rxll_tb;
     wait_released(half);
     reset_cycles = core_cycle - event_cycle;
     delivered_before = deliveries[0];
-    what = $sformatf("retrain %0d of half %s, %0d cycles, released as %s reaches its pins", retrain,
-                     half ? "B" : "A", reset_cycles, pattern_name(position));
+    what = $sformatf("retrain %0d of half %s, %0d cycles, released %s", retrain, half ? "B" : "A", reset_cycles,
+                     position >= 0 ? $sformatf("as %s reaches its pins", pattern_name(position)) : "at a random beat");
 
     // find the first flit after the second null
     while (retrain_stage[half] != 3 && cycles < 1000) begin
@@ -3536,22 +3542,35 @@ module rxll_tb;
     end
     sent_cycle = core_cycle;
 
-    // wait for the lost flits to be replayed and the later ones taken
+    // Hold new flits while the lost ones are replayed. With more than one
+    // flit between nulls the new flits would otherwise fill the
+    // transmitter's window before the replays catch up.
+    if (gap > 1)
+      tx_on[0] = 0;
+
+    // Wait for the lost flits to be replayed and the later ones taken. More
+    // flits are lost at a wider spacing, and each replay is a round trip, so
+    // the limit is doubled.
+    limit = gap > 1 ? 2 * VALID_ERROR_LIMIT : VALID_ERROR_LIMIT;
     cycles = 0;
-    while (ack_serial[0] < last_serial && cycles < VALID_ERROR_LIMIT && !window_full[0] && !head_dropped() &&
+    while (ack_serial[0] < last_serial && cycles < limit && !window_full[0] && !head_dropped() &&
            good_copy_requested(requests_before, lowest) < 0) begin
       core_cycles(1);
       cycles++;
     end
+    tx_on[0] = 1;
 
     // judge the pairing by the failure count first
     read_reg(ADDR_FAIL, value);
     fails = value - fails_before;
     leading_fails[skew_index] += fails;
     request = good_copy_requested(requests_before, lowest);
-    if (fails != 0)
+    if (fails != 0 && gap == 1)
       problems = $sformatf("FAIL_A up %0d after the release, so a flit was read from the marks of two different nulls",
                            fails);
+    else if (fails != 0)
+      problems = $sformatf("FAIL_A up %0d after the release with %0d flits between nulls, so a flit that arrived intact reached stage A changed, as when the next flit is read over a held one",
+                           fails, gap);
     else if (head_dropped())
       problems = $sformatf("seq %0d reached both halves intact after the second null and was not taken within %0d cycles",
                            (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
@@ -3562,7 +3581,7 @@ module rxll_tb;
       problems = $sformatf("the transmitter's window of %0d flits filled", window_size());
     else if (ack_serial[0] < last_serial)
       problems = $sformatf("acknowledge stuck %0d cycles after seq %0d to %0d, the first new flits after the second null, were sent",
-                           VALID_ERROR_LIMIT, mark & 255, last_serial & 255);
+                           limit, mark & 255, last_serial & 255);
 
     // check that the port is receiving
     if (problems == "") begin
@@ -3638,7 +3657,7 @@ module rxll_tb;
         continue;
       end
       for (int r = 0; r < LEADING_RETRAINS && leading_missed[s] < LEADING_MISSES_TO_STOP; r++)
-        leading_retrain(half, r + 1, (r + s) % 4, s, scenario);
+        leading_retrain(half, r + 1, (r + s) % 4, s, 1, scenario);
       finish_phase(scenario);
       judged[s] = leading_paired[s] + leading_missed[s];
       total_judged += judged[s];
@@ -3699,7 +3718,7 @@ module rxll_tb;
       end
       steps_before = late_steps;
       for (int r = 0; r < LATE_RETRAINS && leading_missed[index] < LEADING_MISSES_TO_STOP; r++)
-        leading_retrain(half, r + 1, (r + s) % 4, index, scenario);
+        leading_retrain(half, r + 1, (r + s) % 4, index, 1, scenario);
       finish_phase(scenario);
       progress($sformatf("%s: %0d of %0d retrains paired at one null, %0d wrong, FAIL_A up %0d, %0d clock steps",
                          scenario, leading_paired[index], leading_paired[index] + leading_missed[index],
@@ -3708,6 +3727,54 @@ module rxll_tb;
     late_step_on = 0;
     if (late_steps == 0)
       fail("realign: no beat was made late");
+  endtask
+
+  // Leading half retrains at 1.9 beats with four flits between nulls. The
+  // first mark after the release mostly waits two cycles, so its pairing is
+  // checked, and the next flit is already visible while the checked flit is
+  // held back. Reading it then would overwrite the held flit, so FAIL_A must
+  // not move and no flit that arrived intact may be requested.
+  task automatic leading_run_phase();
+    real skews [RUN_SKEWS] = '{1.9, -1.9};
+    real ppms [RUN_SKEWS] = '{-150.0, 100.0};
+    real measured;
+    real magnitude;
+    int index;
+    int half;
+    string scenario;
+
+    for (int s = 0; s < RUN_SKEWS; s++) begin
+      index = LEADING_SKEWS + LATE_SKEWS + s;
+      leading_paired[index] = 0;
+      leading_missed[index] = 0;
+      leading_fails[index] = 0;
+      leading_slowest[index] = 0;
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      measured = half_skew() / fclk_period[0];
+      half = (measured > 0.0) ? 0 : 1;
+      scenario = $sformatf("leading half retrain, %0d flits between nulls, half B %0.2f beats after A", RUN_GAP,
+                           measured);
+      progress($sformatf("%s: %0d retrains of half %s, %0.0f ppm", scenario, RUN_RETRAINS, half ? "B" : "A",
+                         ppms[s]));
+      spaced_traffic();
+
+      // judge nothing at a skew that the setter missed
+      magnitude = (measured < 0.0) ? -measured : measured;
+      if (magnitude < 1.75 || magnitude > 2.0) begin
+        fail($sformatf("bench: %s, skew outside 1.75 to 2 beats, retrains skipped", scenario));
+        finish_phase(scenario);
+        continue;
+      end
+      for (int r = 0; r < RUN_RETRAINS && leading_missed[index] < LEADING_MISSES_TO_STOP; r++)
+        leading_retrain(half, r + 1, -1, index, RUN_GAP, scenario);
+      finish_phase(scenario);
+      progress($sformatf("%s: %0d of %0d retrains paired and delivered, %0d wrong, FAIL_A up %0d", scenario,
+                         leading_paired[index], leading_paired[index] + leading_missed[index],
+                         leading_missed[index], leading_fails[index]));
+    end
   endtask
 
   // The valid error series again, with a correctable error in every copy.
@@ -3967,6 +4034,9 @@ module rxll_tb;
 
     // the same with beat 1 of the first flits a cycle late
     late_beat_phase();
+
+    // leading half retrains with data right after the checked flit
+    leading_run_phase();
 
     // the valid error series with every copy corrected
     corrected_series_phase();
