@@ -614,7 +614,8 @@ Mutant survivors
 ----------------
 
 The mutant check of ``signoff`` on commit c109a36 (the RTL of commit 52e77dc)
-catches 27 of 30 drawn mutants and 18 of 20 control mutants. Five survive. A survivor passes every
+catches 27 of 30 drawn mutants and 18 of 20 control mutants. Five survive,
+and one of them (30) is proved equivalent. A survivor passes every
 bench run in the check itself. The table gives the reason, argued from the
 specification and not proved.
 
@@ -649,14 +650,18 @@ specification and not proved.
        commit f2fdb40. No bench run shows it now, so it stands as an open
        gap of the bench.
    * - 30, ``rtl/rxll_flit_assembly.sv`` line 191, ``verdict_wait`` stuck at
-       0 as the condition of the first hold-back cycle
-     - Without the stall the read side may load the next flit's first beats
-       over the held flit in that cycle. The check still sees the held flit,
-       because the FEC registers its syndromes at that edge, but the flit
-       that goes on would carry the next flit's first beats and fail. In
-       the bench every checked pair is followed by a null, so no beat is
-       visible in that cycle. A checked pair followed by data flits would
-       show it. Open gap.
+       0 as the condition of the first hold-back cycle, in the logic of
+       ``confirm``
+     - As drawn, the fault touches only ``confirm``, which then also rises
+       when ``verdict_due`` and ``verdict_wait`` are high together. They
+       never are: ``tests/cases/verdict_overlap/run.sh`` proves
+       ``!(verdict_wait && verdict_due)`` by k-induction (sby, smtbmc) on the
+       flit assembly from any state, and fails on a copy whose
+       ``verdict_wait`` also follows ``verdict_due``. The mutant is therefore
+       equivalent. The wider fault, with the whole first hold-back cycle
+       lost, is caught by ``test=realign`` (FAIL_A rises in its leading-half
+       retrain phases, and in the phase with four flits between nulls of
+       commit df228d0).
 
 Three phases of ``test=realign`` were added for the survivors of the
 previous check (commit a4cbda1): ``late beat 1`` (mutant 18, the hold term
