@@ -17,13 +17,16 @@ capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
 **Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.
-The head of `main` is run21, signed off and not released.** The RTL of run21
-is that of commit 61efad9: the x20 read side pairs `first` marks by
-forwarded-clock stamps against an offset learned at the first pairing after a
-reset (`+test=realign` on the bench, with its valid-error, retrain and
-error-series phases), and the register block answers SLVERR with read data 0
-for `STATUS`, `ERROR` and the counters from the core edge on which
-`core_rst_n` falls (`+test=reset_core_axi`). The hand-off hold margin is 6 ps
+The RTL at the head of `main` is that of commit 52e77dc, and its layout,
+run28c, is not yet signed off.** In that RTL the x20 read side checks a
+doubtful first pairing after a reset on the FEC's S0 syndromes before it
+learns the halves' stamp offset, and repairs a rejected pairing from the
+waiting half's next flit (`doc/plan.rst`, Read scheduling; `+test=realign`
+on the bench, with its leading-half retrain phases). Run28c
+(`runs/run28.rst`) routed with no violation and read +12.1 ps of SS setup
+at global route; its ECO and final stage were still running when this was
+written. The table below gives run21, the last signed-off layout, whose RTL
+(commit 61efad9) is not the head's. The hand-off hold margin is 6 ps
 at FF (`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
 the sign-off goal holds at 26,858 um2 at most.
@@ -97,18 +100,17 @@ balance review, which took run19's tree-step skew from 84.8 to 51.0 ps on a
 probe, and sourcing the SDC after the SPEF in the ECO's own sessions.
 
 Known weaknesses:
-- x20 pairing after a reset: the first pairing after a core or PHY half
-  reset goes by time alone. With one data flit between nulls and a skew of
-  more than one beat between the halves it can take adjacent nulls; the
-  halves then stay a flit apart, and every flit fails, until the null
-  spacing changes and eight dropped `first` marks make the read side learn
-  the offset again (`doc/plan.rst`, Read scheduling). In `+test=realign`
-  this happened in 2 of 4 retrains at 1.97 beats of skew, and the port
-  paired again by the fifteenth null after the spacing changed.
-- The bench's skew setter can miss its wanted skew between the halves by
-  about a beat after a link start (`bench: half B skew ... wanted ...` with
-  `+verilator+seed+12`, on the old and the new RTL alike); sign-off runs
-  seed 1, where it does not happen.
+- x20 first pairing: a pair whose earlier `first` waited two cycles is
+  taken only if its first flit folds to zero S0 syndromes, so a flit read
+  from the marks of two nulls passes by chance, one in 2^24 for random
+  data. The time rule for the other pairs assumes that a beat becomes
+  visible less than a cycle early or late against its write; a write that
+  falls inside a synchronizer's aperture at exactly two beats of skew is
+  outside that argument. A line error in the first flit of a checked pair
+  moves the pairing to a later null, and the bench makes one only after the
+  offset is learned again. The repair after a rejected check is reached by
+  the bench only along its main path (`doc/checks.rst`, Mutant survivors,
+  gives the branches it misses and mutant 25, which no bench run catches).
 - Run21's global route read -23.0 ps of SS setup on the `asm_port` fan-out
   into the FEC syndrome and CRC cones (run19: +16.6 ps); the ECO's
   threshold-voltage swaps closed it to +5.1 ps. The cause of the longer
