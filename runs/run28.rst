@@ -59,3 +59,50 @@ same at both commits)::
    Tree step: worst setup +19.5 ps after repair (run21: +20.0 ps)
    Global route: worst setup slack 12.1 ps, worst hold slack 10.5 ps, no overflow (run21: -23.0 ps)
    Detailed route: [INFO DRT-0199]   Number of violations = 0. (2,192 s, peak 25.2 GB)
+
+ECO and final stage
+-------------------
+
+::
+
+   ECO tree: 4 trunk drivers to move, 1 leaf drivers to add
+   ECO before: slow setup -23.8 ps, hold -1.7 ps
+   ECO before: fast setup 191.4 ps, hold -13.4 ps
+   ECO clock, pass 1: 5583 clock pins, 249.3 to 296.7 ps, skew 47.4 ps
+   ECO after the clock swaps: slow setup -22.1 ps, hold -2.8 ps
+   ECO: 282 cells swapped to another threshold voltage
+   ECO after: slow setup -5.9 ps, hold -2.8 ps
+   ECO buffer: slow setup -5.9 ps, hold -2.8 ps
+   Final hold buffer: 60 delay cells added (first round, SRAM data pins of u_pay2 at -15.1 ps FF hold and others)
+   Final hold before: slow setup -5.9 ps, hold 3.1 ps
+   Final hold before: fast setup 191.5 ps, hold 6.1 ps
+   Error: final_hold.tcl, 40 Final hold: setup is already missed at the slow corner
+
+The ECO's threshold-voltage pass (``repair_timing -sequence vt_swap``) took
+the extracted SS setup from -23.8 ps to -5.9 ps and stopped there. Run21's
+ECO had reached +5.1 ps from -44.1 ps. The final stage's delay-cell rounds
+ran, and its last step stops on a setup miss at the slow corner, so run28c
+has no ``6_final.odb``, no GDS and no views, and ``signoff`` was not run on
+it. No further ECO was made in this session.
+
+What failed or was not run
+--------------------------
+
+* SS setup: -5.9 ps after the ECO, so the layout is not signed off and the
+  hand-off margins are not met.
+* Not run on run28c: ``make views``, ``signoff run``, ``make measure``,
+  ``make scan``, ``make xcheck``, ``make classes``, the layout picture.
+* A probe session (OpenROAD timer on ``6_1_fill.odb`` with
+  ``6_1_hold_in.spef`` at the slow corner, SDC after the parasitics, as the
+  final stage reads them) lists one failing endpoint. Every other endpoint
+  of ``core_clk`` has at least +5.1 ps::
+
+     u_fec.c_corrected$_SDFF_PN0_/D    -5.91 (VIOLATED)
+     u_fec.u_crc.c_residue[4]$_DFF_P_/D  5.14 (MET)
+     u_fec.u_crc.c_residue[30]$_DFF_P_/D 5.21 (MET)
+     u_flit_assembly.flit_b[504]$_DFFE_PP_/D 5.46 (MET)
+
+  The path into ``c_corrected`` was not traced further in this session, so
+  why the ECO's swaps left it is not known. The next step is a scripted
+  threshold-voltage ECO on that path on the routed database, then the final
+  stage, views and sign-off.

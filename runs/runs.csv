@@ -50,4 +50,4 @@ run19,d80a45c (flow 8ba4eb5 to routing; ECO at 3cdd133; final at 35e97c2; empty 
 run20,8ba4eb5 + the balance review of runs/run19_unapplied.patch (run19's build copied through placement),5_2_route (killed by the kernel for memory),17.4,,11.0,0,,25377,global-route slack; tree-step balance with each buffer reviewed: 55.2 ps at the tree step against run19's 89.8; 1950 hold buffers at the tree step; its router was stopped when it and run19's ECO filled the 47 GB; see runs/run19.rst
 run28,6b0eeee (flow as run21; empty build folder),5_1_grt (turned back),-61.4,,11.0,0,,25377,global-route slack; check folded from the flit register; the flow's 50 ps gate stopped it ahead of detailed routing; see runs/run28.rst
 run28b,f2fdb40 (empty build folder),4_1_cts (stopped),-129.6,-6182,,0 (placed),,25377,placement slack on asm_port through the FEC's stage-A syndromes into checking; see runs/run28.rst
-run28c,52e77dc (clone of c7b87d8 with the RTL copied in; empty build folder),5_2_route,12.1,0,10.5,0,0,25377,global-route slack; tree step +19.5 ps; detailed route 0 violations in 36.5 min (25.2 GB); see runs/run28.rst
+run28c,52e77dc (clone of c7b87d8 with the RTL copied in; empty build folder),6_1 final stage (stopped on setup),-5.9,-5.9,3.1,0,0,25377,after the ECO: one endpoint (u_fec.c_corrected) at -5.9 ps SS setup; global route +12.1 ps; detailed route 0 violations in 36.5 min (25.2 GB); final stage 68 delay cells then stopped; not signed off; see runs/run28.rst

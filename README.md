@@ -24,9 +24,10 @@ learns the halves' stamp offset, and repairs a rejected pairing from the
 waiting half's next flit (`doc/plan.rst`, Read scheduling; `+test=realign`
 on the bench, with its leading-half retrain phases). Run28c
 (`runs/run28.rst`) routed with no violation and read +12.1 ps of SS setup
-at global route; its ECO and final stage were still running when this was
-written. The table below gives run21, the last signed-off layout, whose RTL
-(commit 61efad9) is not the head's. The hand-off hold margin is 6 ps
+at global route. Its ECO left one endpoint, `u_fec.c_corrected`, at -5.9 ps
+of SS setup, and the final stage stops on a setup miss, so run28c has no
+final database, no views and no sign-off run. The table below gives run21,
+the last signed-off layout, whose RTL (commit 61efad9) is not the head's. The hand-off hold margin is 6 ps
 at FF (`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
 the sign-off goal holds at 26,858 um2 at most.
