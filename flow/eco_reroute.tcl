@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the markers of the last detailed route
-# The ECO's buffer session routes again only when it splits a net, and then writes a report of its own.
+# The ECO's buffer and setup sessions route again only when they change a cell, and then each
+# writes a report of its own.
 proc read_markers {report} {
   set markers {}
   set file [open $report]
@@ -31,7 +32,8 @@ proc read_markers {report} {
 # earlier run, also routes again when it edits the tree; the newest report holds the markers left.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} { error "ECO reroute: no router report $report" }
-foreach eco_report [list $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt] {
+foreach eco_report [list $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt \
+                      $::env(REPORTS_DIR)/5_6_eco_setup_drc.rpt] {
   if {[file exists $eco_report] && [file mtime $eco_report] >= [file mtime $report]} { set report $eco_report }
 }
 set markers [read_markers $report]

@@ -17,7 +17,8 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The router reports of an earlier ECO would otherwise be read as this one's (flow/eco_reroute.tcl)
-file delete -force $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt
+file delete -force $::env(REPORTS_DIR)/5_3_eco_tree_drc.rpt $::env(REPORTS_DIR)/5_6_eco_drc.rpt \
+  $::env(REPORTS_DIR)/5_6_eco_setup_drc.rpt
 
 set edits {}
 set file [open $::env(RESULTS_DIR)/5_3_eco_tree_edits.txt]

@@ -19,7 +19,7 @@ declare -A inputs=(
   [place]="flow/detail_place.tcl"
   [cts]="flow/cts.tcl flow/post_cts.tcl flow/capture_tree.tcl flow/core_balance.tcl flow/fclk_balance.tcl flow/cfg_balance.tcl flow/scan_reorder.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [route]="flow/pre_global_route.tcl flow/global_route.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
-  [eco]="flow/eco_route.tcl flow/eco_tree.tcl flow/eco_tree_apply.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_apply.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
+  [eco]="flow/eco_route.tcl flow/eco_tree.tcl flow/eco_tree_apply.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slew.tcl flow/eco_apply.tcl flow/eco_buffer.tcl flow/eco_setup.tcl flow/eco_reroute.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
   [final]="flow/final_extract.tcl flow/final_hold_buffer.tcl flow/eco_route.tcl flow/final_hold.tcl flow/rxll_flow.sdc constraints/rxll_func.sdc"
 )
 declare -A section=(
@@ -33,7 +33,7 @@ declare -A steps=(
   [place]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
   [cts]="do-cts"
   [route]="do-route"
-  [eco]="run RUN_SCRIPT=\$PWD/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_3_eco_tree && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_tree_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_tree_apply\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=5_6_eco_buffer\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute\""
+  [eco]="run RUN_SCRIPT=\$PWD/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_3_eco_tree && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_tree_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_tree_apply\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=5_6_eco_buffer\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_eco_setup\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute\""
   [final]="do-6_1_fill do-6_1_fill.sdc && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_extract.tcl RUN_LOG_NAME_STEM=6_1_hold_extract\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_hold_buffer.tcl RUN_LOG_NAME_STEM=6_1_hold_buffer\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_extract.tcl RUN_LOG_NAME_STEM=6_1_hold_extract2\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_hold_buffer.tcl RUN_LOG_NAME_STEM=6_1_hold_buffer2\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_extract.tcl RUN_LOG_NAME_STEM=6_1_hold_extract3\" && eval \"\$ORFS run RUN_SCRIPT=\$PWD/flow/final_hold.tcl RUN_LOG_NAME_STEM=6_1_hold\" && eval \"\$ORFS do-6_final.sdc do-6_report elapsed do-gds\""
 )
 declare -A link=(
