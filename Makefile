@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/rxll
-NUM_CORES ?= 8
+# Runs repeat exactly only at a fixed thread count; run21 and later runs were made at 10.
+NUM_CORES ?= 10
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CHECKED ?= $(BUILD)/gplaced.odb
 

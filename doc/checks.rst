@@ -579,6 +579,21 @@ A dry run on a copy of run14's ECO database (``6_1_fill.odb`` taken from
 pins under 1 ps and legalized their cells with no other cell moved. Its other
 stops have not been seen to fail.
 
+``flow/eco_setup.tcl`` stops when the ECO's extraction is missing, when SS
+setup does not read as a number, when repair removed a cell, when
+legalization moves any cell other than the new and resized ones, and when a
+signal net is left without a wire. It was run on the ORFS example design
+``gcd``, routed in ASAP7 by the stock flow in a scratch folder with this
+project's corners, and timed with a clock 8 ps too tight at SS: it resized
+one buffer, legalized it and routed its two nets, with no marker left
+(-8.1 to -7.0 ps). With that design's extraction removed it stopped::
+
+    Error: eco_setup.tcl, 29 ECO setup: no extraction .../results/asap7/gcd/base/5_5_eco_out.spef
+
+A copy of that database with the wire of one net taken up did not stop it:
+the session's incremental routing routed that net again. Its other stops
+have not been seen to fail.
+
 ``scripts/worst_ten.tcl`` (``make worst-paths``, the ten worst paths of the
 run records) stops on an unset variable, a corner other than SS or FF, a file
 it cannot read, a library set other than the kit's 15 of that corner, a

@@ -187,7 +187,11 @@ second session applies the list to the routed database with odb alone and
 checks that every signal net keeps its wire. Where pins are still over their
 slew limit, a third session (`flow/eco_buffer.tcl`) splits each such net
 with one buffer halfway to its far loads, legalizes the new buffers with
-every other cell locked, and routes only the split nets again. A last
+every other cell locked, and routes only the split nets again. Where SS
+setup is still missed, a fourth session (`flow/eco_setup.tcl`) runs
+`repair_timing` with sizing, pin swaps and buffers up to a 5 ps margin,
+legalizes only the new and resized cells with every other cell locked, and
+routes only their nets again. A last
 session (`flow/eco_reroute.tcl`) fences off any marker that detailed routing
 left, routes its nets again and fails unless none is left. The sessions that
 route do so through `flow/eco_route.tcl`, which routes again when the router
