@@ -34,13 +34,13 @@ specification.
    * - ``rxll_pins.csv``
      - pin order, one row for each pin
 
-The views in ``views/`` at the head of ``main`` are run21's (``runs/run21.rst``),
+The views in ``views/`` at the head of ``main`` are run31's (``runs/run31.rst``),
 whose sign-off passed with +6.5 ps of FF hold and +5.1 ps of SS setup, which
-meets the block's hand-off margins; run21 is not a release, and release 1.0
+meets the block's hand-off margins. Run31 is not a release, and release 1.0
 (tag ``v1.0``) carries run13's views. The figures on this page were not read
-again on run21, save where a row names it; run21's clock and lane figures are
-in ``runs/run21_measure.csv`` and ``runs/run21_lanes.csv``, and its ten worst
-setup and hold paths in ``runs/run21_worst.csv``.
+again on run31, save where a row names it. Run31's clock and lane figures are
+in ``runs/run31_measure.csv`` and ``runs/run31_lanes.csv``, and its ten worst
+setup and hold paths in ``runs/run31_worst.csv``.
 
 Figures on this page come from run13, recorded in ``runs/run13.rst``: run9's
 database up to routing (``make signoff`` from a clean checkout, flow
@@ -502,10 +502,11 @@ the power and the IR drop.
 The block is handed off with the hold and setup margins that the
 specification states (RXLL specification, Hand-off margins): at least 6 ps
 of FF hold at every endpoint, the SRAM inputs included, and setup met at SS.
-Run21 meets both in sign-off, after its ECO and the final stage's delay
-cells and hold pass have mended hold at FF.
+Run31 meets both in sign-off, after its ECO and the final stage's delay
+cells and hold pass have mended hold at FF. Hold at SS is +3.0 ps and at TT
++5.7 ps, on one scan hop, which the margin does not cover.
 
-.. list-table:: Margins of run21 (sign-off, ``runs/run21_signoff.txt``)
+.. list-table:: Margins of run31 (sign-off, ``runs/run31_signoff.txt``)
    :header-rows: 1
 
    * - Check
@@ -513,32 +514,34 @@ cells and hold pass have mended hold at FF.
      - Path
    * - ``func`` setup, SS
      - +5.1 ps
-     - ``u_fec.l_err_val[0]`` to ``u_fec.u_crc.c_residue[31]``, and
-       ``u_eb_b.rd_index[0]`` to ``u_flit_assembly.flit_b[298]``
+     - ``u_fec.l_err_val[3]`` to ``u_fec.u_crc.c_residue[9]``
    * - ``func`` and ``shift`` hold, FF
      - +6.5 ps
-     - ``u_capture_b.lane[7].data_q[1]`` to ``u_eb_b.entry[9].data[113]``
+     - ``u_window.hold_slots[459]`` to ``u_window.u_pay3.u_ram/wd_in[203]``
+   * - ``func`` and ``shift`` hold, SS
+     - +3.0 ps
+     - ``u_seq_check.req[1]`` to ``u_window.hold_slots[43]/SI``
    * - ``shift`` setup, SS
-     - +150.9 ps
-     - ``u_eb_b.entry[2].stamp_q[1]`` to ``u_flit_assembly.flit_a[192]``
+     - +158.6 ps
+     - ``u_eb_b.entry[0].stamp_q[2]`` to ``u_eb_b.rd_index[1]``
    * - Output hold, FF
-     - +34.0 ps
-     - ``u_msg_out.pl_msg_data[235]`` to ``pl_msg_data[235]``
+     - +32.4 ps
+     - ``u_msg_out.pl_msg_data[64]`` to ``pl_msg_data[64]``
 
 If your flat timing of the block reads hold lower than sign-off, these
 endpoints fail first.
 
-The capture-to-storage paths of the elastic buffers carry 51 hold cells in
-run21's final database (``make classes``), because the storage flops are
+The capture-to-storage paths of the elastic buffers carry 48 hold cells in
+run31's final database (``make classes``), because the storage flops are
 clocked one clock gate after the capture flops.
 
 The core tree is balanced at the tree step on estimated wires, and the router
 takes some trunk nets round ``u_pay2`` to their loads in the
 ``u_pay2``-``u_pay3`` channel. The ECO's first session moves such drivers to
-their loads; in run21 it moved five, and the ECO's threshold-voltage balance
-took the routed core tree to 43.7 ps of skew at SS (``runs/run21.rst``).
-The capture-to-storage writes of half B carry the block's worst FF hold
-(+6.5 ps).
+their loads. In run31 it moved four, and the ECO's threshold-voltage balance
+took the routed core tree to 30.9 ps of skew at SS (``runs/run31.rst``).
+A capture-to-storage write of half B reads +6.5 ps of FF hold, as does the
+block's worst endpoint.
 
 The IR drop leaves almost none of the budget to the top-level grid (see
 Power). The specification gives the placed size as about 56,000 logic cells

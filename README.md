@@ -9,78 +9,78 @@ reorder window in six SRAM macros, and hands two 16-byte message slots per
 cycle to the protocol layer. Credits, acknowledges and replay requests go to
 the transmit link layer, and the block is configured over AXI4-Lite.
 
-![RXLL placement by unit, run21](runs/run21_units.png)
+![RXLL placement by unit, run31](runs/run31_units.png)
 
-The picture is run21's final placement coloured by unit (`make picture`): the
+The picture is run31's final placement coloured by unit (`make picture`): the
 SRAM row along the north edge, the two elastic-buffer bands with their
 capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
 **Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.
-The RTL at the head of `main` is that of commit 52e77dc, and its layout,
-run28c, is not yet signed off.** In that RTL the x20 read side checks a
-doubtful first pairing after a reset on the FEC's S0 syndromes before it
-learns the halves' stamp offset, and repairs a rejected pairing from the
-waiting half's next flit (`doc/plan.rst`, Read scheduling; `+test=realign`
-on the bench, with its leading-half retrain phases). Run28c
-(`runs/run28.rst`) routed with no violation and read +12.1 ps of SS setup
-at global route. Its ECO left one endpoint, `u_fec.c_corrected`, at -5.9 ps
-of SS setup, and the final stage stops on a setup miss, so run28c has no
-final database, no views and no sign-off run. The table below gives run21,
-the last signed-off layout, whose RTL (commit 61efad9) is not the head's. The hand-off hold margin is 6 ps
-at FF (`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
+The head of `main` (RTL of commit 52e77dc) is signed off as run31, which is
+not a release.** In that RTL the x20 read side checks a doubtful first
+pairing after a reset on the FEC's S0 syndromes before it learns the halves'
+stamp offset, and repairs a rejected pairing from the waiting half's next
+flit (`doc/plan.rst`, Read scheduling; `+test=realign` on the bench, with
+its leading-half retrain phases). The hand-off hold margin is 6 ps at FF
+(`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
 112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
 the sign-off goal holds at 26,858 um2 at most.
 
-**Run21** (`runs/run21.rst`): `make final NUM_CORES=10` in a clean clone of
-commit 9d6e21f with an empty build folder. After `make views` and
-`make update-views` at commit 8018e61, `signoff run signoff/rxll.toml -j 10
---record` gave **SIGNOFF PASS, 29 checks** (`runs/run21_signoff.txt`), with
-**+6.5 ps of FF hold in both modes and +5.1 ps of SS setup**, so the hand-off
-margins are met. `make xcheck scan classes measure` passed in the same clone.
-No compare run and no `--release` run were made on run21. The table gives
-each target against run21; run19, the last layout before these RTL changes,
-is in `runs/run19.rst`.
+**Run31** (`runs/run31.rst`): `make final NUM_CORES=10` in a clean clone
+with an empty build folder, at the flow of commit e70db9e, whose ECO stage
+sizes and buffers where its threshold-voltage pass leaves SS setup missed.
+After `make views` and `make update-views` at commit adb3da3,
+`signoff run signoff/rxll.toml -j 10 --record` gave **SIGNOFF PASS, 29
+checks** (`runs/run31_signoff.txt`), with **+6.5 ps of FF hold in both
+modes and +5.1 ps of SS setup**, so the hand-off margins are met. Hold at
+SS is +3.0 ps (below). `make xcheck scan classes measure` passed in the
+same clone. No compare run and no `--release` run were made on run31. Runs
+repeat exactly only at a fixed thread count, and make's default is 10, the
+count of run21 and later.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run21 |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run31 |
 | In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.37 (x20), 14.38 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run21 | same |
-| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | same |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; the survivors (22, 28, 30; 94, 102) are argued in `doc/checks.rst` | same |
-| Placed instances | about 50,000 | 58,195 logic cells (9,374 flops, 46,117 combinational, 880 clock, 1,821 hold, 3 ECO), 16% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run21, `runs/run21_classes.csv` |
-| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run21 |
-| Starting utilization | 52% | 53.2% (57.7% placed) | run21, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.5 ps; shift SS setup +150.9 ps, FF hold +6.5 ps | `signoff run --record` on run21 |
-| Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.5 ps (`u_capture_b.lane[7].data_q[1]` to `u_eb_b.entry[9].data[113]`), SS setup +5.1 ps (CRC residue cone, `u_fec.l_err_val[0]` to `u_fec.u_crc.c_residue[31]`); ten worst of each in `runs/run21_worst.csv` | same |
+| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run31 | same |
+| Line and branch coverage | at least 90% | 98.7% lines, 98.2% branches | same |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; the survivors (25, 27, 30; 94, 103) are argued in `doc/checks.rst`, and 30 is proved equivalent | same |
+| Placed instances | about 50,000 | 58,129 logic cells (9,395 flops, 46,308 combinational, 763 clock, 1,593 hold, 70 ECO), 16% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run31, `runs/run31_classes.csv` |
+| Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run31 |
+| Starting utilization | 52% | 53.3% (57.9% placed) | run31, `scripts/measure/measure.py` |
+| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.5 ps, SS hold +3.0 ps, TT hold +5.7 ps; shift SS setup +158.6 ps, the same hold | `signoff run --record` on run31 |
+| Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.5 ps (`u_window.hold_slots[459]` to `u_window.u_pay3.u_ram/wd_in[203]`), SS setup +5.1 ps (CRC residue cone, `u_fec.l_err_val[3]` to `u_fec.u_crc.c_residue[9]`); ten worst of each in `runs/run31_worst.csv` | same |
 | Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing and after each ECO route; sign-off routing, drc, lvs and equiv pass | same |
-| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 10.6 ps from the mean (`core_clk`, FF); clock-pin slew 50.5 ps at TT; `clocks` 28 of 28 | same |
-| Static IR drop per rail | at most 2.5% | 2.41% VDD, 2.19% VSS | same |
-| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 299.9 / 43.5 ps at SS, 178.6 / 32.8 ps at FF; SRAM pins at most 15.1 ps early | run21, `runs/run21_measure.csv` |
-| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 109.1 / 1.3 / 6.5 ps at SS | run21 |
-| cfg_clk mean against core_clk mean | within 40 ps | 18.6 ps at SS, 12.0 ps at FF | run21 |
-| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 335.4 ps, hold at least 47.6 ps | run21, `runs/run21_lanes.csv` |
-| SLVT share | at most 32% of cells | 9.9% of logic cells | run21 |
-| Power, workload | reported | 69.8 mW at TT | `signoff run --record` on run21 |
-| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run21 |
-| Reset X check | no unknown control output | passes | `make xcheck` at run21's commit |
-| Sign-off | SIGNOFF PASS | run21: SIGNOFF PASS, 29 checks (`record` writes, so not compared). No compare and no `--release` run on run21. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run21, `runs/run21_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 24.7 ps from the mean (`rx_fclk_b`, SS); clock-pin slew 51.6 ps at TT; `clocks` 28 of 28 | same |
+| Static IR drop per rail | at most 2.5% | 2.39% VDD, 2.18% VSS | same |
+| core_clk insertion / skew, SRAM pins included | 350 / 80 ps | 294.9 / 30.7 ps at SS, 174.5 / 29.5 ps at FF; SRAM pins at most 10.0 ps early | run31, `runs/run31_measure.csv` |
+| Forwarded-clock insertion / lane spread / half spread | 120 / 20 / 50 ps | 110.5 / 1.9 / 6.0 ps at SS | run31 |
+| cfg_clk mean against core_clk mean | within 40 ps | 18.7 ps at SS, 11.6 ps at FF | run31 |
+| Per-lane table, SS and FF | all lanes in budget | 20 of 20; setup at least 354.4 ps, hold at least 48.9 ps | run31, `runs/run31_lanes.csv` |
+| SLVT share | at most 32% of cells | 10.6% of logic cells | run31 |
+| Power, workload | reported | 70.0 mW at TT | `signoff run --record` on run31 |
+| Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run31 |
+| Reset X check | no unknown control output | passes | `make xcheck` in run31's clone |
+| Sign-off | SIGNOFF PASS | run31: SIGNOFF PASS, 29 checks (`record` writes, so not compared). No compare and no `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
 
 | Hold cells | Scan inputs | Capture to storage | SRAM inputs | Other | Total |
 |---|---|---|---|---|---|
+| run31, tree step | 547 | 15 | 722 | 133 | 1,417 |
+| run31, after global route and final | 615 | 48 | 765 | 165 | 1,593 |
 | run21, tree step | 594 | 32 | 865 | 108 | 1,599 |
 | run21, after global route and final | 673 | 51 | 955 | 142 | 1,821 |
 | run19, tree step | 604 | 24 | 788 | 122 | 1,538 |
 | run19, after global route and final | 674 | 58 | 1,052 | 225 | 2,009 |
 | run5 and run6, tree step | 6,369 | 310 | 2,059 | 176 | 8,914 |
 
-Run21's final database also holds 3 ECO cells: one leaf clock driver
-(`eco_leaf_1`) and two delay cells (`eco_hold*`) that the final stage put
-ahead of register data pins under 6 ps of FF hold. The class rules for hold
+Run31's final database also holds 70 ECO cells: one leaf clock driver
+(`eco_leaf_1`), one slew buffer (`eco_slew_1`) and 68 delay cells
+(`eco_hold*`) that the final stage put ahead of register and SRAM data pins
+under 6 ps of FF hold. The class rules for hold
 cells count only cells that the flow's hold repair made
 (`scripts/cell_classes.tcl`); the `eco_hold*` cells are counted as ECO cells.
 
@@ -92,7 +92,7 @@ PHY pins, and the margin of the tree step follows from run5's estimated
 against routed hold (11 ps). `runs/run9.rst` gives the causes, the
 experiments and the figures before and after.
 
-Every ECO of run21 is a step of the flow's `eco` and `final` stages; no
+Every ECO of run31 is a step of the flow's `eco` and `final` stages; no
 script or patch outside the flow was applied to it. Two changes that run19's
 probes found and that the flow of `main` does not hold are kept as patches
 against commit 35e97c2, outside the build and CI (`runs/run19_unapplied.patch`,
@@ -112,15 +112,20 @@ Known weaknesses:
   offset is learned again. The repair after a rejected check is reached by
   the bench only along its main path (`doc/checks.rst`, Mutant survivors,
   gives the branches it misses and mutant 25, which no bench run catches).
-- Run21's global route read -23.0 ps of SS setup on the `asm_port` fan-out
-  into the FEC syndrome and CRC cones (run19: +16.6 ps); the ECO's
-  threshold-voltage swaps closed it to +5.1 ps. The cause of the longer
-  wires was not found.
-- The tree step's `core_clk` balance took back part of its last round in
-  run21 and went to routing at 63.7 ps of estimated skew; the ECO's
-  threshold-voltage balance then brought the routed tree to 43.7 ps. The
-  per-buffer review of run19's probes is in `runs/run19_unapplied.patch`
-  and not in the flow.
+- Run31's global route read +12.1 ps of SS setup, and its routed database
+  -23.8 ps before the ECO. The ECO's threshold-voltage swaps reached
+  -5.9 ps, on the 80-bit zero test into `u_fec.c_corrected`, whose gates
+  follow the `l_err_pos` flops across the die. The ECO's setup session
+  sized up one gate on it, to +5.1 ps (`runs/run31.rst`).
+- SS hold is +3.0 ps and TT hold +5.7 ps in run31's sign-off, on one scan
+  hop (`u_seq_check.req[1]` to the SI pin of `u_window.hold_slots[43]`).
+  The 6 ps hand-off margin is stated for FF, and the final stage mends
+  hold at FF only, so a top-level run that reads hold worse than the block
+  alone may take this path under zero at SS.
+- The tree step's `core_clk` balance took back its last round in run31 and
+  went to routing at 74.5 ps of estimated skew; the ECO's threshold-voltage
+  balance then brought the routed tree to 30.9 ps. The per-buffer review of
+  run19's probes is in `runs/run19_unapplied.patch` and not in the flow.
 - The ECO's own sessions (`flow/eco.tcl`, `eco_apply.tcl`,
   `eco_buffer.tcl`) source the SDC before they read the routed parasitics,
   so they pick the register from which the port budgets count on wires not
@@ -128,20 +133,23 @@ Known weaknesses:
   sign-off does. The fix is in `runs/run19_unapplied.patch`.
 - The storage flops of each elastic buffer are still clocked after the
   capture flops: one clock gate deeper. The capture-to-storage writes carry
-  51 hold cells and hold the block's worst FF hold (+6.5 ps in sign-off).
+  48 hold cells, and the worst of them reads +6.5 ps of FF hold in
+  `make worst-paths`, as does the block's worst endpoint, an SRAM input of
+  `u_pay3` (`runs/run31_worst.csv`).
   Clocking the storage no later than the capture mean was tried at the tree
   step and not reached within the capture trees' 120 ps (`runs/run14.rst`).
 - Detours round `u_pay2` are mended in the ECO, not the tree step: the tree
-  is built and balanced on straight estimated wires, and run21's ECO moved
-  five trunk drivers to their loads. The ECO's tree session routes the nets
+  is built and balanced on straight estimated wires, and run31's ECO moved
+  four trunk drivers to their loads. The ECO's tree session routes the nets
   it changes without the tree's double-spacing rule (`runs/run15.rst`);
   other clock nets keep it.
 - Every figure that touches the SRAMs rests on their typical-only views,
   derated by 10%, so those are estimates.
 - The setup margin is +5.1 ps at SS, on the CRC residue cone, the setup
   limit since run9, and the x20 read path into `u_flit_assembly.flit_b`.
-- Run21 is not a release: no `--release` run and no compare run were made
-  on it, so release 1.0 stays run13. `make hold-gap` was not run on it.
+- Run31 is not a release: no `--release` run and no compare run were made
+  on it, so release 1.0 stays run13. `make hold-gap` was not run on it, and
+  only the thread count of 10 was run.
 - The hand-off SDC names one register, nearest the mean clock arrival at
   both corners, from which the port budgets count; sign-off picks one for
   each corner.
