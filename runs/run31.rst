@@ -153,6 +153,20 @@ in the same clone after sign-off (``XCHECK PASS``, ``SCAN PASS``,
 ``runs/run31_units.png`` and ``runs/run31_worst.csv``. The views that
 ``make worst-paths`` wrote again were byte for byte those of the sign-off.
 
+Compare run
+-----------
+
+``make signoff`` with make's defaults in a clean clone of commit c28d4fe, on
+a copy of run31's build folder, found every stage up to date, wrote the
+views again and exited with status 0 (``runs/run31_compare.txt``)::
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxll: 30 passed; not applicable: frozen, antenna, levels, faults
+   XCHECK PASS
+   SCAN PASS
+   MEASURE PASS
+
 What failed or went unchecked
 -----------------------------
 
@@ -163,8 +177,8 @@ What failed or went unchecked
   at FF only.
 * Global route read +12.1 ps of SS setup, and the routed database -23.8 ps
   before the ECO. The ECO's swaps and one resized cell closed it.
-* No ``--release`` run and no compare run were made on run31, and
-  ``make hold-gap`` was not run on it.
+* No ``--release`` run was made on run31, and ``make hold-gap`` was not run
+  on it.
 * Only the thread count of 10 was run; a run at another count takes other
   paths through placement and routing.
 * Every figure that touches the SRAMs rests on their typical-only views.

@@ -35,8 +35,11 @@ After `make views` and `make update-views` at commit adb3da3,
 checks** (`runs/run31_signoff.txt`), with **+6.5 ps of FF hold in both
 modes and +5.1 ps of SS setup**, so the hand-off margins are met. Hold at
 SS is +3.0 ps (below). `make xcheck scan classes measure` passed in the
-same clone. No compare run and no `--release` run were made on run31. Runs
-repeat exactly only at a fixed thread count, and make's default is 10, the
+same clone. `make signoff` with make's defaults, in a clean clone of commit
+c28d4fe on a copy of run31's build folder, found every stage up to date and
+gave SIGNOFF PASS with 30 checks, `rebuilt` and `record` included, and its
+own checks passed (`runs/run31_compare.txt`). No `--release` run was made
+on run31. Runs repeat exactly only at a fixed thread count, and make's default is 10, the
 count of run21 and later.
 
 | Target | Limit | Measured | Run |
@@ -62,7 +65,7 @@ count of run21 and later.
 | Power, workload | reported | 70.0 mW at TT | `signoff run --record` on run31 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run31 |
 | Reset X check | no unknown control output | passes | `make xcheck` in run31's clone |
-| Sign-off | SIGNOFF PASS | run31: SIGNOFF PASS, 29 checks (`record` writes, so not compared). No compare and no `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | run31: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Compare run (`make signoff` at c28d4fe on run31's build): SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18. No `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
@@ -147,8 +150,8 @@ Known weaknesses:
   derated by 10%, so those are estimates.
 - The setup margin is +5.1 ps at SS, on the CRC residue cone, the setup
   limit since run9, and the x20 read path into `u_flit_assembly.flit_b`.
-- Run31 is not a release: no `--release` run and no compare run were made
-  on it, so release 1.0 stays run13. `make hold-gap` was not run on it, and
+- Run31 is not a release: no `--release` run was made on it, so release
+  1.0 stays run13. `make hold-gap` was not run on it, and
   only the thread count of 10 was run.
 - The hand-off SDC names one register, nearest the mean clock arrival at
   both corners, from which the port budgets count; sign-off picks one for
