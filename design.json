@@ -49,7 +49,7 @@
       "+test=reset_cfg",
       "+test=regs",
       "+test=realign",
-      "+test=reset_core_axi"
+      "+test=pairing"
     ]
   },
   "spec": "doc/plan.rst",

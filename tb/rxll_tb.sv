@@ -28,6 +28,8 @@ module rxll_tb;
   localparam int ERR_SINGLE = 0;
   localparam int ERR_BURST = 1;
   localparam int ERR_FAIL = 2;
+  localparam int ERR_EACH = 3;
+  localparam int ERR_CHECK = 4;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -144,6 +146,12 @@ module rxll_tb;
   bit    window_on [2];
   bit    released [2];
   int    edges_since_release [2];
+  // A valid-low beat counts as a half's first null after its release when
+  // edges_since_release has reached this value at its capture, 1 at the
+  // second edge after the pin rises. The capture flops leave reset only on
+  // the third edge, so the write side does not see a null captured on the
+  // second. Only the pairing test waits for the third.
+  int    first_null_edge = 1;
   bit    release_request [2];
   bit    release_aligned [2];
   real   release_not_before [2];
@@ -158,6 +166,13 @@ module rxll_tb;
   logic [7:0] rmt_ack_now [2];
   bit         ack_step_one [2];
   bit         ack_hold [2];
+  bit         copy_each [2];
+  int         copy_serial [2];
+  int         gap_plan [2][$];
+  bit         watch_next = 0;
+  int         watch_txn = -1;
+  int         watch_cycle [2];
+  bit         watch_pending [2];
   int         since_null [2];
   int         null_gap_min [2];
   int         null_gap_max [2];
@@ -245,6 +260,7 @@ module rxll_tb;
   int         second_pending = -1;
   int         second_serial = 0;
   logic [7:0] last_rmt_ack [2];
+  bit         ack_forwarded [2][256];
   int         replay_seen [2];
   int         replay_log_seq [2][$];
   int         replay_log_cycle [2][$];
@@ -460,9 +476,29 @@ module rxll_tb;
   // Error masks
   function automatic flit_t pick_mask(int kind);
     int mode_index = x20 ? 0 : 1;
-    int count = mask_index[kind][mode_index].size();
-    int row = mask_index[kind][mode_index][$urandom_range(count - 1)];
+    int count;
+    int row;
+    if (kind == ERR_EACH || kind == ERR_CHECK)
+      return spread_mask(kind);
+    count = mask_index[kind][mode_index].size();
+    row = mask_index[kind][mode_index][$urandom_range(count - 1)];
     return err_mask[row][639:0];
+  endfunction
+
+  // One byte in each interleave, or one FEC check byte
+  function automatic flit_t spread_mask(int kind);
+    flit_t mask = '0;
+    int index;
+    if (kind == ERR_CHECK) begin
+      index = 74 + $urandom_range(5);
+      mask[8*index +: 8] = 8'($urandom_range(255, 1));
+      return mask;
+    end
+    for (int k = 0; k < 3; k++) begin
+      index = 3 * $urandom_range(interleave_length(k) - 1) + k;
+      mask[8*index +: 8] = 8'($urandom_range(255, 1));
+    end
+    return mask;
   endfunction
 
   // Transmitter
@@ -587,7 +623,7 @@ module rxll_tb;
       void'(null_txns[port].pop_front());
   endfunction
 
-  function automatic void transmit(int port, int serial, bit is_replay);
+  function automatic void transmit(int port, int serial, bit is_replay, bit same_ack);
     int index = serial % HIST;
     int error_kind = ERR_NONE;
     int txn = txn_count % TXN_RING;
@@ -598,7 +634,7 @@ module rxll_tb;
                       (valid_error_slot < 0 || since_null[port] == valid_error_slot);
 
     // current acknowledge, written on every send
-    if (!ack_hold[port]) begin
+    if (!ack_hold[port] && !same_ack) begin
       if (ack_step_one[port])
         rmt_ack_now[port] += 1;
       else
@@ -629,6 +665,14 @@ module rxll_tb;
     txn_optional[txn] = 0;
     txn_halves[txn] = 0;
     txn_count++;
+    if (watch_next) begin
+      watch_next = 0;
+      watch_txn = txn;
+      watch_cycle[0] = -1;
+      watch_cycle[1] = -1;
+      watch_pending[0] = 0;
+      watch_pending[1] = 0;
+    end
     if (hist_first_txn[port][index] < 0)
       hist_first_txn[port][index] = txn;
     hist_copies[port][index]++;
@@ -688,6 +732,7 @@ module rxll_tb;
   function automatic void produce(int port);
     int serial = -1;
     bit is_replay = 0;
+    bit same_ack = 0;
     bit want_null = 1;
 
     if (tx_live[port]) begin
@@ -703,22 +748,38 @@ module rxll_tb;
       end
     end
 
-    if (!want_null) begin
+    // second copy of the last new flit, with its acknowledge unchanged
+    if (!want_null && copy_serial[port] >= 0) begin
+      serial = copy_serial[port];
+      copy_serial[port] = -1;
+      is_replay = 1;
+      same_ack = 1;
+    end
+
+    if (!want_null && serial < 0) begin
       while (!hold_replays[port] && replay_queue[port].size() > 0 && serial < 0) begin
         serial = serial_of_seq(port, replay_queue[port].pop_front());
         is_replay = (serial >= 0);
       end
-      if (serial < 0 && tx_on[port] && tx_new_left[port] != 0)
+      if (serial < 0 && tx_on[port] && tx_new_left[port] != 0) begin
         serial = new_flit(port);
+        if (serial >= 0 && copy_each[port])
+          copy_serial[port] = serial;
+      end
     end
     if (force_data[port] > 0)
       force_data[port]--;
 
+    // a null after data takes the next spacing of the plan
     if (serial < 0) begin
+      if (since_null[port] > 0 && gap_plan[port].size() > 0) begin
+        null_gap_min[port] = gap_plan[port][0];
+        null_gap_max[port] = gap_plan[port].pop_front();
+      end
       push_null(port);
       since_null[port] = 0;
     end else begin
-      transmit(port, serial, is_replay);
+      transmit(port, serial, is_replay, same_ack);
       since_null[port]++;
     end
   endfunction
@@ -736,7 +797,7 @@ module rxll_tb;
     real late_rise;
 
     // first null after a release, then the null after it
-    if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= 1) begin
+    if (window_on[half] && released[half] && !in_reset && !item.valid && edges_since_release[half] >= first_null_edge) begin
       window_on[half] = 0;
       if (retrain_stage[half] == 0)
         retrain_stage[half] = 1;
@@ -886,6 +947,24 @@ module rxll_tb;
       drive_half(1);
     join_none
   end
+
+  // Note the core cycle at the forwarded edge after the capture of the
+  // watched flit's beat 0, the edge that writes it into the elastic buffer.
+  // The beat is visible to the read side two core edges later.
+  function automatic void watch_write(int half);
+    if (watch_pending[half]) begin
+      watch_cycle[half] = core_cycle;
+      watch_pending[half] = 0;
+    end
+    if (watch_txn >= 0 && on_pins[half].valid && on_pins[half].beat == 0 && on_pins[half].txn == watch_txn)
+      watch_pending[half] = 1;
+  endfunction
+
+  always @(posedge rx_fclk_a)
+    watch_write(0);
+
+  always @(posedge rx_fclk_b)
+    watch_write(1);
 
   // Message bus
   function automatic void compare_slots(int port, int serial, int upper);
@@ -1135,6 +1214,7 @@ module rxll_tb;
       // newer remote acknowledge only
       if (tl_rmt_ack_valid[port]) begin
         seq = tl_rmt_ack_seq[8*port +: 8];
+        ack_forwarded[port][seq] = 1;
         delta = (seq - last_rmt_ack[port]) & 255;
         if (delta < 1 || delta > 128)
           fail($sformatf("port %0d: remote acknowledge %0d forwarded after %0d, not newer", port, seq, last_rmt_ack[port]));
@@ -1555,14 +1635,19 @@ module rxll_tb;
     replay_log_seq[port].delete();
     replay_log_cycle[port].delete();
     ack_seq_before[port] = 8'd255;
+    copy_each[port] = 0;
+    copy_serial[port] = -1;
+    gap_plan[port].delete();
     head_moved_cycle[port] = core_cycle;
     request_open[port] = 0;
     stall_reported[port] = 0;
     misaligned[port] = 0;
     window_full[port] = 0;
     drop_mode[port] = DROP_NONE;
-    for (int v = 0; v < 256; v++)
+    for (int v = 0; v < 256; v++) begin
       ack_sent[port][v] = 0;
+      ack_forwarded[port][v] = 0;
+    end
     for (int i = 0; i < HIST; i++) begin
       hist_serial[port][i] = -1;
       hist_desc[port][i] = '0;
@@ -4045,6 +4130,518 @@ module rxll_tb;
     relearn_phase();
   endtask
 
+  // x20 first pairing after a reset, where the bytes of the flit cannot
+  // settle it. Two copies of one flit sent with the acknowledge held are the
+  // same 80 bytes, so a flit read from the marks of adjacent nulls is a valid
+  // codeword. A flit with a correctable line error is not a valid codeword,
+  // although its marks come from one null.
+
+  // Watch the next transmission from its first beat on
+  function automatic void arm_watch();
+    watch_txn = -1;
+    watch_cycle[0] = -1;
+    watch_cycle[1] = -1;
+    watch_pending[0] = 0;
+    watch_pending[1] = 0;
+    watch_next = 1;
+  endfunction
+
+  // Count the core cycles from half A's mark of the watched flit to half B's.
+  // Both cross the same two-flop synchronizer, so they become visible as far apart.
+  task automatic watched_gap(output int gap);
+    int cycles = 0;
+    while ((watch_cycle[0] < 0 || watch_cycle[1] < 0) && cycles < 300) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (watch_cycle[0] < 0 || watch_cycle[1] < 0)
+      gap = -99;
+    else
+      gap = watch_cycle[1] - watch_cycle[0];
+  endtask
+
+  function automatic string gap_name(int gap);
+    if (gap == -99)
+      return "marks never written";
+    if (gap == 2)
+      return "half A's mark waited two cycles";
+    if (gap == -2)
+      return "half B's mark waited two cycles";
+    if (gap == 1 || gap == -1)
+      return "marks one cycle apart";
+    return $sformatf("marks %0d cycles apart", gap < 0 ? -gap : gap);
+  endfunction
+
+  // Checked first pairing with line errors. Each start after a core reset
+  // sends flit 0 with one corrupted byte in each interleave, a null, and
+  // flits 1 to 22 with no null between, which carry no first mark and are
+  // lost with flit 0 if its pairing fails. A retrain of one half then sends a
+  // lone flit between nulls with one corrupted check byte, which the port
+  // sees at E as it would a replay. A run whose earlier mark waits two cycles
+  // goes through the checked pairing, and the sweep must reach some.
+  localparam int CHECKED_SKEWS = 4;
+  localparam int CHECKED_STARTS = 3;
+  localparam int BURST_FLITS = 22;
+  localparam int CHECKED_LIMIT = 400;
+  localparam int KIND_START = 0;
+  localparam int KIND_RETRAIN = 1;
+
+  int checked_runs [CHECKED_SKEWS][2];
+  int checked_waited [CHECKED_SKEWS][2];
+  int checked_missed [CHECKED_SKEWS][2];
+
+  task automatic checked_start(output int gap, output string problems);
+    logic [31:0] value;
+    logic [7:0] first_ack;
+    real shift;
+    int cycles = 0;
+
+    // move the forwarded clocks to a new phase, then restart the link
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(4);
+    link_start(1, 256, 0);
+
+    // send flit 0 with three line errors, a null, then flits 1 to 22 back to back
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = 1;
+    null_gap_max[0] = 1;
+    gap_plan[0].push_back(BURST_FLITS);
+    gap_plan[0].push_back(1);
+    new_error_queue[0].push_back(ERR_EACH);
+    tx_new_left[0] = BURST_FLITS + 1;
+    arm_watch();
+    tx_on[0] = 1;
+    watched_gap(gap);
+
+    // wait for all 23 to be taken
+    while (ack_serial[0] < BURST_FLITS && cycles < CHECKED_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    problems = "";
+    if (watch_txn < 0) begin
+      problems = "bench: flit 0 was never sent";
+      return;
+    end
+    first_ack = txn_ack[watch_txn];
+    if (ack_serial[0] < 0) begin
+      read_reg(ADDR_FAIL, value);
+      problems = $sformatf("flit 0, one corrupted byte in each interleave, not taken within %0d cycles, so flits 1 to 22 were lost with it (FAIL_A %0d, %0d replay requests)",
+                           CHECKED_LIMIT, value, replay_seen[0]);
+    end else if (!ack_forwarded[0][first_ack]) begin
+      problems = $sformatf("flit 0 taken, but its acknowledge %0d never forwarded on tl_rmt_ack", first_ack);
+    end else if (ack_serial[0] < BURST_FLITS) begin
+      problems = $sformatf("acknowledge stuck at seq %0d, seq %0d of flits 1 to 22 not taken", ack_serial[0] & 255,
+                           (ack_serial[0] + 1) & 255);
+    end else if (replay_seen[0] != 0) begin
+      problems = $sformatf("%0d replay requests, the first for seq %0d", replay_seen[0], replay_log_seq[0][0]);
+    end
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h after flit 22, port A not receiving", axi_rdata[7:0]);
+    end
+  endtask
+
+  task automatic checked_retrain(input int half, output int gap, output string problems);
+    logic [31:0] value;
+    logic [7:0] lone_ack;
+    real shift;
+    int requests_before;
+    int serial;
+    int cycles = 0;
+
+    // let every flit be taken, then send nulls only
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = 1;
+    null_gap_max[0] = 1;
+    while (ack_serial[0] + 1 < next_serial[0] && cycles < 1000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    requests_before = replay_seen[0];
+
+    // retrain the half, the forwarded clocks moved meanwhile
+    assert_half_reset(half);
+    core_cycles(4);
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(16 + $urandom_range(24));
+    release_half(half, 0, 0.0);
+    wait_released(half);
+    core_cycles(24);
+
+    // send one flit between nulls with a corrupted check byte
+    serial = next_serial[0];
+    for (int v = 0; v < 256; v++)
+      ack_forwarded[0][v] = 0;
+    new_error_queue[0].push_back(ERR_CHECK);
+    tx_new_left[0] = 1;
+    arm_watch();
+    tx_on[0] = 1;
+    watched_gap(gap);
+    cycles = 0;
+    while (ack_serial[0] < serial && cycles < CHECKED_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    problems = "";
+    if (watch_txn < 0) begin
+      problems = "bench: the lone flit was never sent";
+      tx_on[0] = 0;
+      tx_new_left[0] = -1;
+      return;
+    end
+    lone_ack = txn_ack[watch_txn];
+    if (ack_serial[0] < serial) begin
+      read_reg(ADDR_FAIL, value);
+      problems = $sformatf("seq %0d, the lone flit with a corrupted check byte, not taken within %0d cycles (its acknowledge %0d, FAIL_A %0d, %0d replay requests)",
+                           serial & 255, CHECKED_LIMIT, lone_ack, value, replay_seen[0] - requests_before);
+    end else if (!ack_forwarded[0][lone_ack]) begin
+      problems = $sformatf("seq %0d taken, but its acknowledge %0d never forwarded on tl_rmt_ack", serial & 255, lone_ack);
+    end else if (replay_seen[0] != requests_before) begin
+      problems = $sformatf("%0d replay requests, the last for seq %0d", replay_seen[0] - requests_before,
+                           replay_log_seq[0][$]);
+    end
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h after seq %0d, port A not receiving", axi_rdata[7:0], serial & 255);
+    end
+    tx_on[0] = 0;
+    tx_new_left[0] = -1;
+  endtask
+
+  // Count a run and report it, failing once for each skew and kind of run
+  function automatic void note_checked(int skew_index, int kind, int gap, string scenario, string what,
+                                       string problems);
+    checked_runs[skew_index][kind]++;
+    if (gap == 2 || gap == -2)
+      checked_waited[skew_index][kind]++;
+    if (problems == "") begin
+      progress($sformatf("%s, %s, %s: taken, acknowledge forwarded", scenario, what, gap_name(gap)));
+      return;
+    end
+    checked_missed[skew_index][kind]++;
+    if (checked_missed[skew_index][kind] == 1)
+      fail($sformatf("%s, %s, %s: %s", scenario, what, gap_name(gap), problems));
+    else
+      progress($sformatf("%s, %s, %s: also missed, %s", scenario, what, gap_name(gap), problems));
+  endfunction
+
+  task automatic checked_phase();
+    real skews [CHECKED_SKEWS] = '{1.75, 1.9, 1.97, -1.9};
+    real ppms [CHECKED_SKEWS] = '{100.0, -150.0, 200.0, -100.0};
+    real measured [CHECKED_SKEWS];
+    int total [2] = '{0, 0};
+    int gap;
+    string problems;
+    string scenario;
+    string what;
+
+    for (int s = 0; s < CHECKED_SKEWS; s++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        checked_runs[s][kind] = 0;
+        checked_waited[s][kind] = 0;
+        checked_missed[s][kind] = 0;
+      end
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      measured[s] = half_skew() / fclk_period[0];
+      scenario = $sformatf("line errors in the first pairing, half B %0.2f beats after A", measured[s]);
+      progress($sformatf("%s: %0d starts after a core reset, each followed by a retrain, %0.0f ppm", scenario,
+                         CHECKED_STARTS, ppms[s]));
+
+      for (int run = 0; run < CHECKED_STARTS; run++) begin
+        // start after a core reset
+        checked_start(gap, problems);
+        what = $sformatf("start %0d, flit 0 with a byte corrupted in each interleave", run + 1);
+        note_checked(s, KIND_START, gap, scenario, what, problems);
+        if (problems != "") begin
+          tx_on[0] = 0;
+          hold_replays[0] = 1;
+          link_start(1, 256, 0);
+        end
+
+        // retrain either half
+        checked_retrain(run % 2, gap, problems);
+        what = $sformatf("retrain %0d of half %s, lone flit with a check byte corrupted", run + 1, (run % 2) ? "B" : "A");
+        note_checked(s, KIND_RETRAIN, gap, scenario, what, problems);
+        if (problems == "")
+          finish_phase($sformatf("%s, run %0d", scenario, run + 1));
+      end
+    end
+
+    // outcome by skew
+    progress("pairing: first pairings with line errors, by skew of half B after A");
+    for (int s = 0; s < CHECKED_SKEWS; s++) begin
+      progress($sformatf("  %5.2f beats: core reset %0d runs, %0d through the checked pairing, %0d missed; half retrain %0d runs, %0d through the checked pairing, %0d missed",
+                         measured[s], checked_runs[s][0], checked_waited[s][0], checked_missed[s][0],
+                         checked_runs[s][1], checked_waited[s][1], checked_missed[s][1]));
+      for (int kind = 0; kind < 2; kind++)
+        total[kind] += checked_waited[s][kind];
+    end
+    if (total[KIND_START] == 0)
+      fail("pairing: no start after a core reset went through the checked pairing");
+    if (total[KIND_RETRAIN] == 0)
+      fail("pairing: no half retrain went through the checked pairing");
+  endtask
+
+  // Retrains of the leading half while every flit is sent twice, with a null
+  // after each copy and the acknowledge held, at 1.5 to 2 beats of skew. The
+  // copies go on for COPY_CYCLES after the release, then every flit is sent
+  // once. From the first flit after the second null of half A on, a flit
+  // that reaches both halves intact must be taken, and FAIL_A must not rise
+  // once single flits begin. A skew stops after COPY_MISSES_TO_STOP misses,
+  // to stay below the bench's stop at 25 errors.
+  localparam int COPY_SKEWS = 5;
+  localparam int COPY_RETRAINS = 6;
+  localparam int COPY_MISSES_TO_STOP = 2;
+  localparam int COPY_RESET_CYCLES = 300;
+  localparam int COPY_CYCLES = 200;
+  localparam int SINGLE_FLITS = 24;
+  localparam int COPY_LIMIT = 4000;
+
+  int copy_paired [COPY_SKEWS];
+  int copy_missed [COPY_SKEWS];
+
+  task automatic copies_traffic();
+    copy_each[0] = 1;
+    spaced_traffic();
+  endtask
+
+  // Name a dropped flit while flits are still coming
+  function automatic string copies_problem(int first_request, int lowest);
+    int request = good_copy_requested(first_request, lowest);
+    if (head_dropped())
+      return $sformatf("seq %0d reached both halves intact after the second null and was not taken within %0d cycles",
+                       (ack_serial[0] + 1) & 255, SETTLE_CYCLES);
+    if (request >= 0)
+      return $sformatf("seq %0d requested at core cycle %0d after a good copy of it had passed",
+                       replay_log_seq[0][request], replay_log_cycle[0][request]);
+    return "";
+  endfunction
+
+  task automatic copies_retrain(input int retrain, input int position, input int skew_index, input string scenario);
+    string what;
+    string problems = "";
+    logic [31:0] value;
+    real shift;
+    int fails_release;
+    int fails_single = -1;
+    int requests_before;
+    int lowest;
+    int event_cycle;
+    int release_cycle;
+    int must_txn;
+    int must_serial;
+    int optional_count = 0;
+    int last_serial = -1;
+    int request;
+    int quiet;
+    int edges = 0;
+    int cycles = 0;
+
+    // settle with the copies running
+    realign_catch_up(-1, 0, 30);
+    requests_before = replay_log_seq[0].size();
+    lowest = ack_serial[0] + 1;
+    event_cycle = core_cycle;
+
+    // Hold half A in reset for a few hundred cycles, and move both forwarded
+    // clocks by one random delay meanwhile, so that each release meets
+    // core_clk at a new phase.
+    retrain_stage[0] = 0;
+    retrain_must_txn[0] = -1;
+    assert_half_reset(0);
+    core_cycles(4);
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(COPY_RESET_CYCLES + $urandom_range(100));
+
+    // release as the chosen beat is driven
+    forever begin
+      @(posedge rx_fclk_a);
+      edges++;
+      if (pattern_position(on_pins[0]) == (position + 3) % 4 || edges > 16)
+        break;
+    end
+    if (edges > 16)
+      fail($sformatf("bench: %s, retrain %0d: no %s on the pins", scenario, retrain, pattern_name((position + 3) % 4)));
+    release_half(0, 0, 0.0);
+    wait_released(0);
+    release_cycle = core_cycle;
+    what = $sformatf("retrain %0d of half A, %0d cycles, released as %s reaches its pins", retrain,
+                     release_cycle - event_cycle, pattern_name(position));
+    read_reg(ADDR_FAIL, value);
+    fails_release = value;
+
+    // find the first flit after the second null of half A
+    while (retrain_stage[0] != 3 && cycles < 1000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    retrain_stage[0] = -1;
+    if (retrain_must_txn[0] < 0) begin
+      fail($sformatf("bench: %s, %s: no flit sent after the second null", scenario, what));
+      return;
+    end
+    must_txn = txn_count - ((txn_count - retrain_must_txn[0]) % TXN_RING + TXN_RING) % TXN_RING;
+    must_serial = txn_serial[retrain_must_txn[0]];
+
+    // flits before it that reached the pins after the release may fail
+    for (int txn = must_txn - 16; txn < must_txn; txn++)
+      if (txn >= 0 && txn_capture[txn % TXN_RING] > release_time[0])
+        optional_count++;
+
+    // the copies go on
+    while (core_cycle - release_cycle < COPY_CYCLES && problems == "") begin
+      problems = copies_problem(requests_before, lowest);
+      core_cycles(1);
+    end
+
+    // then every flit once, each taken
+    if (problems == "") begin
+      read_reg(ADDR_FAIL, value);
+      fails_single = value;
+      copy_each[0] = 0;
+      last_serial = next_serial[0] + SINGLE_FLITS - 1;
+      tx_new_left[0] = SINGLE_FLITS;
+      cycles = 0;
+      while (ack_serial[0] < last_serial && cycles < COPY_LIMIT && problems == "") begin
+        problems = copies_problem(requests_before, lowest);
+        core_cycles(1);
+        cycles++;
+      end
+    end
+
+    // judge FAIL_A over both stretches
+    read_reg(ADDR_FAIL, value);
+    if (problems == "" && fails_single >= 0 && value != fails_single)
+      problems = $sformatf("FAIL_A up %0d after single flits began, acknowledge at seq %0d", value - fails_single,
+                           ack_serial[0] & 255);
+    else if (problems == "" && fails_single - fails_release > optional_count)
+      problems = $sformatf("FAIL_A up %0d while the copies went on, but only %0d flits reached the pins before the second null ended",
+                           fails_single - fails_release, optional_count);
+    else if (problems == "" && ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge stuck at seq %0d, short of seq %0d, %0d cycles after single flits began",
+                           ack_serial[0] & 255, last_serial & 255, COPY_LIMIT);
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    tx_new_left[0] = -1;
+    copy_each[0] = 1;
+    if (problems == "") begin
+      copy_paired[skew_index]++;
+      progress($sformatf("%s, %s: paired right, seq %0d on taken, %0d replay requests, caught up %0d cycles after the release",
+                         scenario, what, must_serial & 255, replay_log_seq[0].size() - requests_before,
+                         core_cycle - release_cycle));
+      return;
+    end
+
+    // Report, let the bus go quiet and start afresh, well short of
+    // REPLAY_TIMEOUT so that a repeated request does not report the miss again.
+    request = good_copy_requested(requests_before, lowest);
+    fail($sformatf("%s, %s (core cycle %0d): %s (first flit not taken seq %0d, seq %0d first after the second null, FAIL_A up %0d since the release, %0d replay requests)",
+                   scenario, what, event_cycle, problems,
+                   request >= 0 ? replay_log_seq[0][request] : (ack_serial[0] + 1) & 255, must_serial & 255,
+                   value - fails_release, replay_log_seq[0].size() - requests_before));
+    copy_missed[skew_index]++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < SETTLE_CYCLES && cycles < 150) begin
+      core_cycles(1);
+      cycles++;
+      quiet = pl_msg_valid ? 0 : quiet + 1;
+    end
+    link_start(1, replay_timeout_cycles, 0);
+    copies_traffic();
+  endtask
+
+  task automatic copies_phase();
+    real skews [COPY_SKEWS] = '{1.5, 1.6, 1.75, 1.9, 1.97};
+    real ppms [COPY_SKEWS] = '{150.0, -100.0, 200.0, -200.0, 100.0};
+    real measured [COPY_SKEWS];
+    real magnitude;
+    int judged [COPY_SKEWS];
+    int total_judged = 0;
+    int total_missed = 0;
+    string scenario;
+
+    for (int s = 0; s < COPY_SKEWS; s++) begin
+      copy_paired[s] = 0;
+      copy_missed[s] = 0;
+      set_ppm(0, ppms[s]);
+      set_ppm(1, ppms[s]);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 256, 0);
+      measured[s] = half_skew() / fclk_period[0];
+      scenario = $sformatf("copies, half B %0.2f beats after A", measured[s]);
+      progress($sformatf("%s: %0d retrains of half A, every flit twice with a null after each copy, %0.0f ppm",
+                         scenario, COPY_RETRAINS, ppms[s]));
+      copies_traffic();
+
+      // judge nothing at a skew that the setter missed
+      magnitude = (measured[s] < 0.0) ? -measured[s] : measured[s];
+      if (magnitude < 1.45 || magnitude > 2.0) begin
+        fail($sformatf("bench: %s, skew outside 1.5 to 2 beats, retrains skipped", scenario));
+        judged[s] = 0;
+        copy_each[0] = 0;
+        finish_phase(scenario);
+        continue;
+      end
+      for (int r = 0; r < COPY_RETRAINS && copy_missed[s] < COPY_MISSES_TO_STOP; r++)
+        copies_retrain(r + 1, (r + s) % 4, s, scenario);
+      copy_each[0] = 0;
+      finish_phase(scenario);
+      judged[s] = copy_paired[s] + copy_missed[s];
+      total_judged += judged[s];
+      total_missed += copy_missed[s];
+      progress($sformatf("%s: %0d of %0d retrains paired right", scenario, copy_paired[s], judged[s]));
+    end
+
+    // outcome by skew
+    progress("pairing: leading half retrains with every flit sent twice, by skew of half B after A");
+    for (int s = 0; s < COPY_SKEWS; s++)
+      progress($sformatf("  %5.2f beats: %0d judged, %0d paired right, %0d wrong", measured[s], judged[s],
+                         copy_paired[s], copy_missed[s]));
+    progress($sformatf("pairing: %0d retrains with copies, %0d wrong", total_judged, total_missed));
+    if (total_judged == 0)
+      fail("pairing: no retrain with copies was judged");
+  endtask
+
+  task automatic test_pairing();
+    skew_wanted = 1;
+    first_null_edge = 2;
+    link_start(1, 256, 1);
+
+    // line errors in a checked first pairing, counters exact
+    checked_phase();
+
+    // copies of one flit around a retrain of the leading half
+    counters_exact = 0;
+    ack_end_check = 0;
+    copies_phase();
+  endtask
+
   // Core reset alone: link restart at sequence 0
   task automatic core_reset_case(input bit next_x20);
     int cycles;
@@ -4924,11 +5521,11 @@ module rxll_tb;
       "r2":         watchdog_ns = 15000.0;
       "ppm":        watchdog_ns = 50000.0;
       "reset_half": watchdog_ns = 20000.0;
-      "reset_core": watchdog_ns = 20000.0;
+      "reset_core": watchdog_ns = 60000.0;
       "reset_cfg":  watchdog_ns = 10000.0;
       "regs":       watchdog_ns = 30000.0;
       "realign":    watchdog_ns = 150000.0;
-      "reset_core_axi": watchdog_ns = 60000.0;
+      "pairing":    watchdog_ns = 100000.0;
       default: begin
         $display("unknown test '%s'", test_name);
         stop_run("BENCH FAIL");
@@ -4949,11 +5546,15 @@ module rxll_tb;
       "r2":         test_r2();
       "ppm":        test_ppm(ppm);
       "reset_half": test_reset_half();
-      "reset_core": test_reset_core();
+      // The bench may have twelve runs, so the core reset tests share one
+      "reset_core": begin
+        test_reset_core();
+        test_reset_core_axi();
+      end
       "reset_cfg":  test_reset_cfg();
       "regs":       test_regs();
       "realign":    test_realign();
-      "reset_core_axi": test_reset_core_axi();
+      "pairing":    test_pairing();
       default: ;
     endcase
 
