@@ -229,8 +229,11 @@ Bits that the table does not list read as 0, and writes to them are ignored.
        bit 3 port B receiving, bit 4 half A in reset, bit 5 half B in reset,
        bit 6 link started, bit 7 sampled ``X20``. A port is receiving while it
        is running and framed on flits, from the first flit after a null until
-       a half reset, a framing mismatch or a misalignment sends its read side
-       back to the hunt.
+       its read side goes back to the hunt. That happens on a half reset, a
+       framing mismatch, a misalignment of the halves' marks or stamps, a
+       flush of both halves (a lone mark that waits too long, or a half that
+       fills while it waits) and a failed check of a held x20 flit, whose
+       repair then runs with the bit low.
    * - 0x010
      - ``ERROR``
      - RW1C

@@ -298,26 +298,52 @@ those of adjacent nulls at least two (four beats, less the skew). Two
 one null, and the read side learns the offset from them. When the earlier
 ``first`` has waited two cycles the pair can be either.
 
-The read side then reads that flit as usual and holds it back for two cycles,
-in which the FEC forms and registers the three S0 syndromes of the flit
-register (see FEC). If all three are zero, the flit goes on to stage A two
-cycles late and the offset is learned from the pair. Otherwise the ``first`` that waited came from a null that the other
-half missed, and its half's next flit belongs to the null whose flit the other
-half already gave. The read side reads that next flit over the waiting half's
-part of the flit register, keeps the other part, and checks the result again.
-If it passes, the flit goes on and the offset is learned from the new mark and
-the kept one. If it fails, or a buffer reaches ``EB_DEPTH - 4`` beats while
-the other half waits, the read side flushes or hunts again, and every later
-pair is checked until the offset is learned. A flit built from two nulls
-leaves the syndromes zero only by chance (one in 2\ :sup:`24` for random
-data).
+The read side then reads that flit as usual and holds it back while the FEC
+judges the flit register:
 
-So the offset is learned only from the marks of one null, and the halves pair
-at the first null that both carry, or at the one after it. A line error in
-the first flit of a checked pair also fails the check, and the pairing then
-moves to a later null. A pair that needs no check is taken with a
-correctable error, which the FEC corrects. The two hold-back cycles leave two
-more beats in the buffers until the next null.
+* all three S0 syndromes zero: the flit passes two cycles after its last beat;
+* every interleave correctable and at least one in error: the flit is held
+  two cycles more, until stage C has corrected it, and passes when the CRC of
+  its corrected bytes matches and its type is 1, as in stage K;
+* anything else: the flit fails.
+
+So a flit with a correctable line error is corrected and taken like any other
+flit. A flit read from the marks of two nulls passes only by chance (one in
+2\ :sup:`24` on the S0 test, one in 2\ :sup:`32` on the CRC, for random
+data) or when the flits after the two nulls are equal. A flit that passes goes
+on to stage A, and the offset is learned from the pair. If it fails, the
+``first`` that waited came from a null that the other half missed, and its
+half's next flit belongs to the null whose flit the other half already gave.
+The read side reads that next flit over the waiting half's part of the flit
+register, keeps the other part, and checks the result again. If it passes,
+the flit goes on and the offset is learned from the new mark and the kept
+one. If it fails, or a buffer reaches ``EB_DEPTH - 4`` beats while the other
+half waits or while a flit is held for its CRC, the read side flushes or
+hunts again, and every later pair is checked until the offset is learned.
+
+An offset learned from a checked pair is on trial. At a skew near two beats
+with a null after every flit, the marks of adjacent nulls reach the heads as
+far apart as those of one null. When the flits after them are copies of one
+flit (a flit sent again with its acknowledge unchanged), both pairings give
+the same flit, so neither time nor content tells them apart at that flit.
+While the offset is on trial, a lone ``first`` waits three cycles, as before
+the offset is known, and every pair of marks is checked as above. A pairing
+across adjacent nulls survives only while every null spacing is one flit and
+the flits after adjacent nulls are equal, so it fails at the first flit that
+differs from the one before it. The half whose mark waited when the offset
+was learned then reads its next flit, as in the repair above. A failed check
+after a repair, a misalignment, a dropped ``first`` or a flush ends the trial,
+and the offset is learned again with every pair checked. The trial ends with
+the offset kept when a checked flit passes whose corrected CRC field differs
+from that of the last flit that passed on trial.
+
+So the offset is kept only from the marks of one null, and the halves pair at
+the first null that both carry, or at the one after it. Every flit taken
+during the trial is the flit that the marks of one null give. A pair that
+needs no check is taken with a correctable error, which the FEC corrects.
+Each check holds the read side for two cycles, or four for a flit with a
+correctable error, and leaves that many more beats in the buffers until the
+next null.
 
 After the offset is learned, a ``first`` head that is dropped by stamp or by a
 flush counts as a miss. Eight misses, with no four nulls in a row paired on
@@ -337,11 +363,13 @@ therefore 8 + 1.23, rounded up to an even count: 10 entries. x20 needs less.
 There the oldest beat waits three edges, then at most three cycles for the
 other half's beat of its flit (two beats of skew and a cycle of jitter), so
 at most seven beats stand behind it, and the 0.61 beats of offset make 8.61.
-Before the offset is known that wait is two cycles, and a checked pairing
-holds its flit for two more, so eight beats stand behind it and the total is
-9.61. A rejected check holds the other half while the waiting half's next
-flit is read, and a flush ends that wait once the held half shows
-``EB_DEPTH - 4`` beats. ``EB_DEPTH`` is 10. The
+Before the offset is known, and while it is on trial, that wait is two
+cycles, and a checked pairing holds its flit for two more, so eight beats
+stand behind it and the total is 9.61. A flit held two cycles more for its
+CRC would make 11.61 at the largest skew, so the read side flushes both
+halves if either shows ``EB_DEPTH - 4`` beats in those cycles. A rejected
+check holds the other half while the waiting half's next flit is read, and a
+flush ends that wait once the held half shows ``EB_DEPTH - 4`` beats. ``EB_DEPTH`` is 10. The
 requirements accept 6 to 12 and let the placed instance count choose, but the
 placement at 10 entries already holds 54,104 instances (2,863 of them taps),
 so 12 entries, which add about 650 flops and their read multiplexers, would

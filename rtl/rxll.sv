@@ -117,6 +117,10 @@ module rxll #(
   logic         asm_port;
   logic [639:0] asm_flit;
   logic         s_clean;
+  logic         s_kill;
+  logic         s_correctable;
+  logic         c_intact;
+  logic [31:0]  l_check_field;
   logic         c_valid;
   logic         c_port;
   logic [639:0] c_flit;
@@ -269,6 +273,10 @@ module rxll #(
     .asm_port       (asm_port),
     .asm_flit       (asm_flit),
     .s_clean        (s_clean),
+    .s_kill         (s_kill),
+    .s_correctable  (s_correctable),
+    .c_intact       (c_intact),
+    .l_check_field  (l_check_field),
     .port_running   (port_running),
     .port_receiving (port_receiving),
     .err_align      (err_align)
@@ -282,6 +290,10 @@ module rxll #(
     .asm_port        (asm_port),
     .asm_flit        (asm_flit),
     .s_clean         (s_clean),
+    .s_kill          (s_kill),
+    .s_correctable   (s_correctable),
+    .c_intact        (c_intact),
+    .l_check_field   (l_check_field),
     .c_valid         (c_valid),
     .c_port          (c_port),
     .c_flit          (c_flit),

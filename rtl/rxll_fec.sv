@@ -9,6 +9,10 @@ module rxll_fec (
   input  logic         asm_port,
   input  logic [639:0] asm_flit,
   output logic         s_clean,
+  input  logic         s_kill,
+  output logic         s_correctable,
+  output logic         c_intact,
+  output logic [31:0]  l_check_field,
 
   // stage C
   output logic         c_valid,
@@ -80,6 +84,8 @@ module rxll_fec (
   logic [3:0]       flit_type;
   logic             c_header_ok;
   logic [31:0]      c_residue;
+  logic             l_correctable;
+  logic             c_held_ok;
 
   // Form the syndromes
   for (genvar k = 0; k < 3; k++) begin : syndrome
@@ -100,7 +106,7 @@ module rxll_fec (
       s_valid <= 1'b0;
       s_port <= 1'b0;
     end else begin
-      s_valid <= asm_valid;
+      s_valid <= asm_valid && !s_kill;
       s_port <= asm_port;
     end
   end
@@ -138,6 +144,8 @@ module rxll_fec (
     assign uncorrectable[k] = nonzero0 ? match == '0 : nonzero1;
   end
 
+  assign s_correctable = uncorrectable == 3'b000;
+
   // Stage L
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -145,16 +153,22 @@ module rxll_fec (
       l_port <= 1'b0;
       l_uncorrectable <= 1'b0;
     end else begin
-      l_valid <= s_valid;
+      l_valid <= s_valid && !s_kill;
       l_port <= s_port;
       l_uncorrectable <= s_valid && uncorrectable != 3'b000;
     end
   end
 
   always_ff @(posedge core_clk) begin
+    l_correctable <= uncorrectable == 3'b000;
     l_flit <= s_flit;
     l_err_pos <= error_pos;
     l_err_val <= s_syndrome0;
+  end
+
+  // Correct the CRC field of the flit register
+  for (genvar j = 70; j < 74; j++) begin : check_byte
+    assign l_check_field[8*(j-70) +: 8] = l_flit[8*j +: 8] ^ ({8{l_err_pos[j]}} & l_err_val[j%3]);
   end
 
   // Check the corrected CRC
@@ -184,6 +198,14 @@ module rxll_fec (
       c_corrected <= l_valid && l_err_pos != 80'd0;
     end
   end
+
+  // Judge the flit register whether or not it holds a valid flit
+  // The read side holds a doubtful flit in the register and reads this verdict four cycles on.
+  always_ff @(posedge core_clk) begin
+    c_held_ok <= l_correctable && flit_type == 4'd1;
+  end
+
+  assign c_intact = c_held_ok && c_residue == 32'd0;
 
   // Pass the flit when the CRC residue is zero
   // The zero test stays after the stage C flops, because the correction tree fills that stage.

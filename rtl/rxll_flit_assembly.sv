@@ -35,6 +35,11 @@ module rxll_flit_assembly #(
   output logic         asm_port,
   output logic [639:0] asm_flit,
   input  logic         s_clean,
+  input  logic         s_correctable,
+  input  logic         c_intact,
+  input  logic [31:0]  l_check_field,
+
+  output logic         s_kill,
 
   // status
   output logic [1:0]   port_running,
@@ -74,7 +79,22 @@ module rxll_flit_assembly #(
   logic                  checking;
   logic                  verdict_wait;
   logic                  verdict_due;
-  logic                  flit_clean;
+  logic                  late_wait;
+  logic                  late_due;
+  logic                  go_late;
+  logic                  late_held;
+  logic                  late_passed;
+  logic                  late_reject;
+  logic                  deep_any;
+  logic                  trial;
+  logic                  trial_drop;
+  logic                  trial_check;
+  logic                  reference_valid;
+  logic [31:0]           reference_crc;
+  logic                  new_content;
+  logic [31:0]           check_field;
+  logic [31:0]           reference_next;
+  logic                  reference_load;
   logic [1:0]            waiter;
   logic                  waited_long;
   logic [1:0]            check_waiter;
@@ -137,7 +157,7 @@ module rxll_flit_assembly #(
   // End the wait of a lone first mark after four cycles, or before its half overruns
   // Until the offset is known the wait ends a cycle sooner. A skew of up to two beats then still
   // pairs, and the mark of an adjacent null, four beats away, cannot pair at a skew of a beat or less.
-  assign wait_limit = offset_known ? 2'd3 : 2'd2;
+  assign wait_limit = offset_known && !trial ? 2'd3 : 2'd2;
   assign held_out[0] = alone[0] && (wait_count[0] == wait_limit || deep[0]);
   assign held_out[1] = alone[1] && (wait_count[1] == wait_limit || deep[1]);
 
@@ -160,9 +180,24 @@ module rxll_flit_assembly #(
 
   assign need_check = waited_long || must_check;
 
-  // Take the S0 check of a held flit from the FEC, which registers the syndromes of the flit
-  // register a cycle after it holds the flit
-  assign flit_clean = s_clean;
+  // Judge a held flit on its S0 syndromes, or on the corrected CRC when the FEC finds errors
+  // A flit with a correctable line error is held two cycles more, until stage C has its CRC
+  // residue, because correctability alone would pass one flit in about 860 read from two nulls.
+  // A half that fills meanwhile makes the read side pass the flit on and go on reading, and a
+  // flit that then fails is taken out of the pipeline.
+  assign go_late = verdict_due && !s_clean && s_correctable;
+  assign deep_any = (visible & deep) != 2'b00;
+  assign late_reject = late_due && late_passed && !c_intact;
+  assign s_kill = late_reject;
+
+  // Compare the CRC field of a held flit with the last one that passed on trial
+  // Flits read from the marks of two nulls pass only while the flits after adjacent nulls are
+  // equal, so a passing flit that differs from the last one ends the trial.
+  assign check_field = late_due ? l_check_field : flit_a[8*70 +: 32];
+  assign new_content = reference_valid && check_field != reference_crc;
+
+  // Check every paired mark while the offset is on trial, or learned from a flit still in judgement
+  assign trial_check = trial && (offset_known || late_wait || late_due);
 
   // Schedule the reads
   always_comb begin
@@ -190,9 +225,19 @@ module rxll_flit_assembly #(
         hunting_next[0] = 1'b1;
       end else if (verdict_wait) begin
         // Hold the flit while the FEC forms its syndromes
-      end else if (verdict_due) begin
+      end else if (verdict_due || (late_held && (late_wait || late_due))) begin
         // Pass a checked flit on, or read the next flit of the half whose mark waited
-        if (flit_clean) begin
+        if (late_held && late_wait) begin
+          if (deep_any) begin
+            done[0] = 1'b1;
+            hunting_next[0] = 1'b0;
+          end
+        end else if (go_late) begin
+          if (deep_any) begin
+            done[0] = 1'b1;
+            hunting_next[0] = 1'b0;
+          end
+        end else if (late_due ? c_intact : s_clean) begin
           done[0] = 1'b1;
           confirm = 1'b1;
           hunting_next[0] = 1'b0;
@@ -228,7 +273,7 @@ module rxll_flit_assembly #(
         if (visible == 2'b11 && first == 2'b11 && (!offset_known || same_null)) begin
           load[0] = 1'b1;
           learn = !offset_known;
-          check_start = !offset_known && need_check;
+          check_start = !offset_known ? need_check : trial_check;
           matched = 1'b1;
           hunting_next[0] = 1'b0;
           beat_next[0] = 2'd1;
@@ -270,6 +315,7 @@ module rxll_flit_assembly #(
             hunting_next[0] = 1'b1;
           end else if (sof == 2'b11) begin
             matched = first == 2'b11;
+            check_start = first == 2'b11 && trial_check;
             load[0] = 1'b1;
             beat_next[0] = 2'd1;
           end else begin
@@ -290,6 +336,19 @@ module rxll_flit_assembly #(
         missed = 1'b1;
         misaligned = 1'b1;
         hunting_next[0] = 1'b1;
+      end
+
+      // Take the corrected CRC's verdict on a flit already passed on
+      // A failing flit came from two nulls or from an error the FEC cannot mend. The read side
+      // has moved on from its parts, so both halves are flushed and every later pair is checked.
+      if (late_reject) begin
+        flush = 2'b11;
+        done = 2'b00;
+        rejected = 1'b1;
+        hunting_next[0] = 1'b1;
+        beat_next[0] = 2'd0;
+      end else if (late_due && late_passed && !hunting[0]) begin
+        confirm = 1'b1;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -340,15 +399,20 @@ module rxll_flit_assembly #(
     end
   end
 
-  // Check the first flit of a pair whose marks may come from two nulls
-  // The flit is read as usual but held back for a cycle, and it is passed on only if its S0
-  // syndromes are zero. After a rejection the half whose mark waited reads its next flit over its
-  // part of the flit register, and the result is checked once more.
+  // Check the flit of a pair whose marks may come from two nulls
+  // The flit is read as usual but held back, and it is passed on only if it holds a valid or
+  // correctable codeword whose corrected CRC matches. After a rejection the half whose mark waited at the pairing reads its next
+  // flit over its part of the flit register, and the result is checked once more. A repaired
+  // pairing that fails later goes back to the hunt.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !x20) begin
       checking <= 1'b0;
       verdict_wait <= 1'b0;
       verdict_due <= 1'b0;
+      late_wait <= 1'b0;
+      late_due <= 1'b0;
+      late_held <= 1'b0;
+      late_passed <= 1'b0;
       check_waiter <= 2'b00;
       check_stamp[0] <= '0;
       check_stamp[1] <= '0;
@@ -356,12 +420,21 @@ module rxll_flit_assembly #(
     end else begin
       checking <= check_start || (repair != 2'b00 && load[0]) ||
                   (checking && !load[1] && flush == 2'b00 && (repair != 2'b00 || !hunting_next[0]));
-      verdict_wait <= checking && load[1];
+      verdict_wait <= checking && load[1] && flush == 2'b00;
       verdict_due <= verdict_wait && flush == 2'b00;
+      late_wait <= go_late;
+      late_due <= late_wait;
+      late_held <= (go_late || (late_wait && late_held)) && !deep_any && flush == 2'b00;
+      late_passed <= ((go_late || (late_wait && late_held)) && deep_any && flush == 2'b00) ||
+                     (late_wait && late_passed);
       if (check_start) begin
-        check_waiter <= waiter;
         check_stamp[0] <= rd_a_stamp;
         check_stamp[1] <= rd_b_stamp;
+      end
+      if (check_start && learn) begin
+        check_waiter <= waiter;
+      end else if (repair_start) begin
+        check_waiter <= 2'b00;
       end
       if (repair_start) begin
         repair <= check_waiter;
@@ -377,23 +450,29 @@ module rxll_flit_assembly #(
     if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || confirm ||
         (learn && !check_start)) begin
       must_check <= 1'b0;
-    end else if (rejected || (missed && misses == 3'd7)) begin
+    end else if (rejected || trial_drop || (missed && misses == 3'd7)) begin
       must_check <= 1'b1;
     end
   end
 
+  // Drop an offset on trial at the first mark that it fails to pair
+  assign trial_drop = trial_check && (misaligned || missed);
+
   // Learn the halves' stamp offset at the first pairing after a reset
-  // A checked pairing takes its offset at the start and holds it only once its flit passes.
+  // A checked pairing takes its offset at the start and holds it only while its flits pass.
   // Eight first marks dropped, with no four matching nulls in a row between them, show an
   // offset that no longer holds, so it is learned again.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || (missed && misses == 3'd7)) begin
+    if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || (missed && misses == 3'd7) ||
+        trial_drop) begin
       offset_known <= 1'b0;
       offset <= '0;
       misses <= 3'd0;
       match_run <= 2'd0;
     end else if (confirm) begin
       offset_known <= 1'b1;
+    end else if (rejected) begin
+      offset_known <= 1'b0;
     end else if (repair_load) begin
       offset <= repair[0] ? rd_a_stamp - check_stamp[1] : check_stamp[0] - rd_b_stamp;
     end else if (learn) begin
@@ -410,6 +489,36 @@ module rxll_flit_assembly #(
       end else begin
         match_run <= match_run + 2'd1;
       end
+    end
+  end
+
+  // Keep a checked pairing's offset on trial until a passing flit differs from the one before
+  // A null after every flit puts the marks of adjacent nulls as far apart as those of one null,
+  // and copies of one flit then pass on either pairing. Every paired mark is checked meanwhile.
+  // A flit that the FEC corrects is compared on its corrected CRC field, so that a line error
+  // there cannot make a copy look new.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !x20 || half_in_reset != 2'b00 || !port_running[0] || trial_drop ||
+        (learn && !check_start)) begin
+      trial <= 1'b0;
+      reference_valid <= 1'b0;
+    end else if (learn) begin
+      trial <= 1'b1;
+      reference_valid <= 1'b0;
+    end else if (confirm) begin
+      trial <= !new_content;
+      reference_valid <= 1'b1;
+    end else if (rejected) begin
+      reference_valid <= 1'b0;
+    end
+  end
+
+  // Load the reference a cycle after the verdict, to keep the verdict off its enables
+  always_ff @(posedge core_clk) begin
+    reference_next <= check_field;
+    reference_load <= confirm;
+    if (reference_load) begin
+      reference_crc <= reference_next;
     end
   end
 
