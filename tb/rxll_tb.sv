@@ -30,6 +30,7 @@ module rxll_tb;
   localparam int ERR_FAIL = 2;
   localparam int ERR_EACH = 3;
   localparam int ERR_CHECK = 4;
+  localparam int ERR_TYPE = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -200,6 +201,8 @@ module rxll_tb;
   bit         align_grace = 0;
   bit         optional_flits [2];
   bit         pairing_open = 0;
+  // first copies of new flits below this number may be lost
+  int         open_serials = 0;
   // -1 idle, 0 in a retrain, 1 after its first null, 2 after the next, 3 flit after that noted
   int         retrain_stage [2];
   int         retrain_must_txn [2];
@@ -242,6 +245,7 @@ module rxll_tb;
   int           hist_first_txn [2][HIST];
   bit           hist_good_seen [2][HIST];
   real          hist_settled_at [2][HIST];
+  real          hist_done_at [2][HIST];
 
   // Transmissions
   int         txn_count = 0;
@@ -571,6 +575,7 @@ module rxll_tb;
     hist_first_txn[port][index] = -1;
     hist_good_seen[port][index] = 0;
     hist_settled_at[port][index] = -1.0;
+    hist_done_at[port][index] = -1.0;
     next_serial[port]++;
     if (tx_new_left[port] > 0)
       tx_new_left[port]--;
@@ -652,8 +657,12 @@ module rxll_tb;
     flit = '0;
     flit[47:0] = pack_header(serial[7:0], rmt_ack_now[port], hist_desc[port][index], hist_credit[port][index]);
     flit[48 +: 512] = hist_slots[port][index];
+    if (error_kind == ERR_TYPE)
+      flit[3:0] = 4'd2;
     flit = encode(flit);
-    if (error_kind != ERR_NONE)
+    if (error_kind == ERR_TYPE)
+      flit ^= spread_mask(ERR_EACH);
+    else if (error_kind != ERR_NONE)
       flit ^= pick_mask(error_kind);
 
     txn_port[txn] = port;
@@ -680,7 +689,7 @@ module rxll_tb;
     ack_sent[port][rmt_ack_now[port]] = 1;
     if (error_kind == ERR_FAIL)
       exp_fail[port]++;
-    else if (error_kind != ERR_NONE)
+    else if (error_kind != ERR_NONE && error_kind != ERR_TYPE)
       exp_corr[port]++;
 
     // map onto the lanes, a cut flit with valid low after beat 0
@@ -702,7 +711,7 @@ module rxll_tb;
     if (one_half_null || valid_error || misaligned[port] || cut != 2'b00 || drop_mode[port] != DROP_NONE) begin
       txn_discard[txn] = 1;
       hist_discards[port][index]++;
-    end else if (optional_flits[port] || pairing_open) begin
+    end else if (optional_flits[port] || pairing_open || (!is_replay && serial < open_serials)) begin
       txn_optional[txn] = 1;
     end
     if (one_half_null || (x20 && cut != 2'b00 && cut != 2'b11)) begin
@@ -854,13 +863,14 @@ module rxll_tb;
     if (txn_halves[txn] < half_count())
       return;
 
-    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL) begin
+    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL && txn_error[txn] != ERR_TYPE) begin
       last_good_ack[port] = txn_ack[txn];
       any_good_ack[port] = 1;
     end
 
     // note good copies, and when one must have reached the port state
-    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL && hist_serial[port][index] == txn_serial[txn]) begin
+    if (!txn_discard[txn] && !txn_optional[txn] && txn_error[txn] != ERR_FAIL && txn_error[txn] != ERR_TYPE &&
+        hist_serial[port][index] == txn_serial[txn]) begin
       hist_good_seen[port][index] = 1;
       if (hist_settled_at[port][index] < 0.0)
         hist_settled_at[port][index] = $realtime + SETTLE_CYCLES * core_period;
@@ -1020,6 +1030,7 @@ module rxll_tb;
         pl_fifo.push_back(port * 12 + vn * 6 + cls);
       end
     end
+    hist_done_at[port][index] = $realtime;
     bus_serial[port]++;
     deliveries[port]++;
     last_delivery_cycle[port] = core_cycle;
@@ -1658,6 +1669,7 @@ module rxll_tb;
       hist_first_txn[port][i] = -1;
       hist_good_seen[port][i] = 0;
       hist_settled_at[port][i] = -1.0;
+      hist_done_at[port][i] = -1.0;
     end
     for (int vn = 0; vn < 2; vn++)
       for (int cls = 0; cls < 6; cls++) begin
@@ -3327,7 +3339,7 @@ module rxll_tb;
   int series_fails = 0;
   int series_lost = 0;
 
-  task automatic series_error(input logic [1:0] low_a, input logic [1:0] low_b, input int number,
+  task automatic series_error(input logic [1:0] low_a, input logic [1:0] low_b, input int number, input int probes,
                               input string scenario, inout logic [31:0] fails_base);
     string what;
     string problems = "";
@@ -3360,6 +3372,16 @@ module rxll_tb;
     requests_before = replay_log_seq[0].size();
     lowest = ack_serial[0] + 1;
     window_full[0] = 0;
+
+    // Queue type 2 for the new flits after the second null. The hit flit is
+    // the next new one, since every earlier flit has been taken.
+    if (probes > 0) begin
+      new_error_queue[0].delete();
+      new_error_queue[0].push_back(ERR_NONE);
+      new_error_queue[0].push_back(ERR_NONE);
+      repeat (probes)
+        new_error_queue[0].push_back(ERR_TYPE);
+    end
 
     // hit the next flit
     valid_error_low[0] = low_a;
@@ -3399,6 +3421,12 @@ module rxll_tb;
       core_cycles(1);
       cycles++;
     end
+    for (int serial = mark; serial < mark + probes; serial++)
+      if (txn_error[hist_first_txn[0][serial % HIST]] != ERR_TYPE) begin
+        fail($sformatf("bench: %s, %s: seq %0d after the second null was not sent as type 2", scenario, what,
+                       serial & 255));
+        return;
+      end
 
     // wait for the lost flits to be replayed and the later ones taken
     cycles = 0;
@@ -3428,9 +3456,12 @@ module rxll_tb;
     fails_base = value;
     series_fails += fails;
     series_lost += lost;
-    if (problems == "" && fails > lost)
-      problems = $sformatf("FAIL_A up %0d since the last error, but only %0d flits were sent from the hit one to the second null",
-                           fails, lost);
+    if (problems == "" && fails > lost + probes)
+      problems = $sformatf("FAIL_A up %0d since the last error, but only %0d flits were sent from the hit one to the second null and %0d of type 2 after it",
+                           fails, lost, probes);
+    else if (problems == "" && fails < probes)
+      problems = $sformatf("FAIL_A up %0d since the last error, short of the %0d flits of type 2 after the second null, so a pair was checked although the offset was known",
+                           fails, probes);
     if (problems != "")
       problems = {problems, $sformatf(" (seq %0d hit, acknowledge at %0d, %0d replay requests, FAIL_A up %0d)",
                                       txn_serial[valid_error_txn % TXN_RING] & 255, ack_serial[0] & 255,
@@ -3493,7 +3524,7 @@ module rxll_tb;
       spaced_traffic();
       read_reg(ADDR_FAIL, fails_base);
       for (int e = 0; e < SERIES_ERRORS && series_missed - missed_before < SERIES_MISSES_TO_STOP; e++)
-        series_error(s ? low_late[e] : low_early[e], s ? low_early[e] : low_late[e], e + 1, scenario, fails_base);
+        series_error(s ? low_late[e] : low_early[e], s ? low_early[e] : low_late[e], e + 1, 0, scenario, fails_base);
       finish_phase(scenario);
       progress($sformatf("%s: %0d errors, %0d problems, FAIL_A up %0d in all for %0d flits lost",
                          scenario, series_events - events_before, series_missed - missed_before,
@@ -3888,7 +3919,7 @@ module rxll_tb;
     for (int e = 0; e < CORRECTED_ERRORS && series_missed - missed_before < SERIES_MISSES_TO_STOP; e++) begin
       random_error_permille[0] = 1000;
       random_error_fail[0] = 0;
-      series_error(2'b00, 2'b11, e + 1, scenario, fails_base);
+      series_error(2'b00, 2'b11, e + 1, 0, scenario, fails_base);
     end
     random_error_permille[0] = 0;
     finish_phase(scenario);
@@ -4628,6 +4659,330 @@ module rxll_tb;
       fail("pairing: no retrain with copies was judged");
   endtask
 
+  // A held flit of type 2. Flit 0 after a core reset has type 2, a valid
+  // CRC and one corrupted byte in each interleave, and a null follows every
+  // flit. A checked pairing must reject it after the corrected CRC, so it
+  // never reaches stage A and FAIL_A stays 0. A pairing by time sends it on,
+  // and stage K counts it. The repair after a rejection reads flit 1 of the
+  // waiting half, and the halves then pair at the next null or the one after,
+  // so flits 1 and 2 may be lost. Every later flit, and the replays, must be
+  // taken.
+  localparam int TYPED_SKEWS = 2;
+  localparam int TYPED_STARTS = 2;
+  localparam int TYPED_FLITS = 12;
+  localparam int TYPED_LIMIT = 1500;
+
+  int typed_checked = 0;
+  int typed_missed = 0;
+
+  task automatic typed_start(input string scenario, input int run);
+    string problems = "";
+    logic [31:0] value;
+    real shift;
+    int gap;
+    int expected;
+    int cycles = 0;
+
+    // move the forwarded clocks to a new phase, then restart the link
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(4);
+    link_start(1, 64, 0);
+
+    // send flit 0 as type 2, then the rest, a null after each
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = 1;
+    null_gap_max[0] = 1;
+    new_error_queue[0].push_back(ERR_TYPE);
+    open_serials = 3;
+    tx_new_left[0] = TYPED_FLITS;
+    arm_watch();
+    tx_on[0] = 1;
+    watched_gap(gap);
+    while (ack_serial[0] < TYPED_FLITS - 1 && cycles < TYPED_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+
+    open_serials = 0;
+
+    // judge FAIL_A on how the pair was settled
+    expected = (gap == 2 || gap == -2) ? 0 : 1;
+    if (expected == 0)
+      typed_checked++;
+    read_reg(ADDR_FAIL, value);
+    if (value != expected && expected == 0)
+      problems = $sformatf("FAIL_A is %0d, so flit 0 of type 2, held at a checked pairing, went on to stage A", value);
+    else if (value != expected)
+      problems = $sformatf("FAIL_A is %0d, expected 1 for flit 0 of type 2 paired by time", value);
+    else if (ack_serial[0] < TYPED_FLITS - 1)
+      problems = $sformatf("acknowledge at seq %0d, short of seq %0d, %0d cycles after the start (%0d replay requests)",
+                           ack_serial[0] & 255, TYPED_FLITS - 1, TYPED_LIMIT, replay_seen[0]);
+    exp_fail[0] = expected;
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems == "") begin
+      progress($sformatf("%s, start %0d, %s: FAIL_A %0d, seq 0 to %0d taken, %0d replay requests", scenario, run,
+                         gap_name(gap), value, TYPED_FLITS - 1, replay_seen[0]));
+      finish_phase($sformatf("%s, start %0d", scenario, run));
+      return;
+    end
+    fail($sformatf("%s, start %0d, %s: %s", scenario, run, gap_name(gap), problems));
+    typed_missed++;
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+  endtask
+
+  task automatic typed_phase();
+    real skews [TYPED_SKEWS] = '{1.97, -1.9};
+    string scenario;
+
+    for (int s = 0; s < TYPED_SKEWS; s++) begin
+      set_ppm(0, 150.0);
+      set_ppm(1, 150.0);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 64, 0);
+      scenario = $sformatf("type 2 in the first pairing, half B %0.2f beats after A", half_skew() / fclk_period[0]);
+      progress($sformatf("%s: %0d starts after a core reset", scenario, TYPED_STARTS));
+      for (int run = 0; run < TYPED_STARTS; run++)
+        typed_start(scenario, run + 1);
+    end
+    progress($sformatf("pairing: %0d starts with flit 0 of type 2, %0d through the checked pairing, %0d missed",
+                       TYPED_SKEWS * TYPED_STARTS, typed_checked, typed_missed));
+    if (typed_checked == 0)
+      fail("pairing: no start with flit 0 of type 2 went through the checked pairing");
+  endtask
+
+  // Pin-to-bus latency after a pairing by time. At half a beat of skew the
+  // marks reach their heads within a cycle, so the first pairing after a
+  // core reset is not checked and the offset is not on trial. No later flit
+  // is then held, and with the clocks at one frequency every flit of the
+  // run takes the same time from pin to bus, to within a cycle.
+  localparam int TIMED_STARTS = 3;
+  localparam int TIMED_FLITS = 10;
+  localparam int TIMED_LIMIT = 600;
+
+  task automatic timed_phase();
+    string scenario;
+    string problems;
+    real latency [TIMED_FLITS];
+    real fastest;
+    int slowest;
+    int gap;
+    int cycles;
+
+    set_ppm(0, 0.0);
+    set_ppm(1, 0.0);
+    wanted_skew = 0.5 * core_period;
+    for (int run = 0; run < TIMED_STARTS; run++) begin
+      fclk_delay[0] = 0.001 * $urandom_range(880);
+      fclk_delay[1] = fclk_delay[0];
+      core_cycles(4);
+      link_start(1, 256, 0);
+      scenario = $sformatf("pairing by time, half B %0.2f beats after A, start %0d", half_skew() / fclk_period[0],
+                           run + 1);
+
+      // send full flits, a null after each
+      traffic(0, 0, 1000, 1, 0, 0, 0);
+      null_gap_min[0] = 1;
+      null_gap_max[0] = 1;
+      tx_new_left[0] = TIMED_FLITS;
+      arm_watch();
+      tx_on[0] = 1;
+      watched_gap(gap);
+      cycles = 0;
+      while (bus_serial[0] < TIMED_FLITS && cycles < TIMED_LIMIT) begin
+        core_cycles(1);
+        cycles++;
+      end
+
+      // compare each flit with the fastest
+      problems = "";
+      fastest = 1.0e9;
+      slowest = 0;
+      if (bus_serial[0] < TIMED_FLITS)
+        problems = $sformatf("seq %0d not delivered within %0d cycles", bus_serial[0] & 255, TIMED_LIMIT);
+      else if (gap > 1 || gap < -1)
+        problems = $sformatf("bench: %s at half a beat of skew", gap_name(gap));
+      for (int serial = 0; serial < TIMED_FLITS && problems == ""; serial++) begin
+        int txn = hist_first_txn[0][serial];
+        if (hist_copies[0][serial] != 1) begin
+          problems = $sformatf("seq %0d sent %0d times", serial, hist_copies[0][serial]);
+          break;
+        end
+        latency[serial] = (hist_done_at[0][serial] - core_period - txn_capture[txn]) / core_period;
+        if (latency[serial] < fastest)
+          fastest = latency[serial];
+        if (latency[serial] > latency[slowest])
+          slowest = serial;
+      end
+      if (problems == "" && latency[slowest] - fastest > 1.5)
+        problems = $sformatf("seq %0d took %0.2f cycles from pin to bus, %0.2f more than the fastest flit, so a flit was held after the pairing by time",
+                             slowest, latency[slowest], latency[slowest] - fastest);
+      if (problems != "") begin
+        fail($sformatf("%s, %s: %s", scenario, gap_name(gap), problems));
+        continue;
+      end
+      progress($sformatf("%s, %s: %0d flits, pin to bus %0.2f to %0.2f cycles", scenario, gap_name(gap),
+                         TIMED_FLITS, fastest, latency[slowest]));
+      finish_phase(scenario);
+    end
+  endtask
+
+  // A burst behind a held flit. Flit 0 after a core reset carries one
+  // corrupted byte in each interleave and is followed by flits 1 to
+  // RELEASE_BURST - 1 with no null between, then a null after every flit.
+  // At a skew near two beats the earlier mark waits two cycles, so the burst
+  // fills that half to about EB_DEPTH - 4 beats while flit 0 is held for its
+  // corrected CRC. A half that fills during the hold may cost the burst a
+  // flush, so the burst may come back by replay. Flit 0 of type 2 must never
+  // be counted in FAIL_A at a checked pairing, a correct flit 0 must be
+  // counted in CORR_A whenever its first copy is taken, and every flit after
+  // the burst must be taken.
+  localparam int RELEASE_SKEWS = 2;
+  localparam int RELEASE_BURST = 8;
+  localparam int RELEASE_FLITS = 16;
+  localparam int RELEASE_LIMIT = 2000;
+
+  int release_checked = 0;
+
+  task automatic release_start(input int kind, input string scenario, input int run);
+    string problems = "";
+    string what;
+    logic [31:0] fails;
+    logic [31:0] corrected;
+    real shift;
+    int gap;
+    int expected_fails;
+    int expected_corrected;
+    int cycles = 0;
+
+    // move the forwarded clocks to a new phase, then restart the link
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(4);
+    link_start(1, 64, 0);
+
+    // send the burst with flit 0 corrupted, then a null after every flit
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = RELEASE_BURST;
+    null_gap_max[0] = RELEASE_BURST;
+    gap_plan[0].push_back(1);
+    new_error_queue[0].push_back(kind);
+    open_serials = RELEASE_BURST;
+    tx_new_left[0] = RELEASE_FLITS;
+    arm_watch();
+    tx_on[0] = 1;
+    watched_gap(gap);
+    while (ack_serial[0] < RELEASE_FLITS - 1 && cycles < RELEASE_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    open_serials = 0;
+    what = (kind == ERR_TYPE) ? "flit 0 of type 2 with a byte corrupted in each interleave" :
+                                "flit 0 with a byte corrupted in each interleave";
+
+    // judge the counters
+    if (gap == 2 || gap == -2)
+      release_checked++;
+    expected_fails = (kind == ERR_TYPE && gap != 2 && gap != -2) ? 1 : 0;
+    expected_corrected = (kind == ERR_EACH && hist_copies[0][0] == 1) ? 1 : 0;
+    read_reg(ADDR_FAIL, fails);
+    read_reg(ADDR_CORR, corrected);
+    if (fails != expected_fails)
+      problems = $sformatf("FAIL_A is %0d, expected %0d", fails, expected_fails);
+    else if (corrected != expected_corrected)
+      problems = $sformatf("CORR_A is %0d, expected %0d, flit 0 sent %0d times", corrected, expected_corrected,
+                           hist_copies[0][0]);
+    else if (ack_serial[0] < RELEASE_FLITS - 1)
+      problems = $sformatf("acknowledge at seq %0d, short of seq %0d, %0d cycles after the start (%0d replay requests)",
+                           ack_serial[0] & 255, RELEASE_FLITS - 1, RELEASE_LIMIT, replay_seen[0]);
+    exp_fail[0] = expected_fails;
+    exp_corr[0] = expected_corrected;
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems == "") begin
+      progress($sformatf("%s, start %0d, %s, %s: FAIL_A %0d, CORR_A %0d, seq 0 to %0d taken, %0d replay requests",
+                         scenario, run, what, gap_name(gap), fails, corrected, RELEASE_FLITS - 1, replay_seen[0]));
+      finish_phase($sformatf("%s, start %0d", scenario, run));
+      return;
+    end
+    fail($sformatf("%s, start %0d, %s, %s: %s", scenario, run, what, gap_name(gap), problems));
+    tx_on[0] = 0;
+    hold_replays[0] = 1;
+  endtask
+
+  task automatic release_phase();
+    real skews [RELEASE_SKEWS] = '{1.97, -1.9};
+    string scenario;
+
+    for (int s = 0; s < RELEASE_SKEWS; s++) begin
+      set_ppm(0, -150.0);
+      set_ppm(1, -150.0);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 64, 0);
+      scenario = $sformatf("burst after a checked flit, half B %0.2f beats after A", half_skew() / fclk_period[0]);
+      progress($sformatf("%s: starts after a core reset, %0d flits with no null between", scenario, RELEASE_BURST));
+      release_start(ERR_EACH, scenario, 1);
+      release_start(ERR_TYPE, scenario, 2);
+    end
+    progress($sformatf("pairing: %0d bursts after a corrupted flit 0, %0d through the checked pairing",
+                       2 * RELEASE_SKEWS, release_checked));
+    if (release_checked == 0)
+      fail("pairing: no burst after a corrupted flit 0 went through the checked pairing");
+  endtask
+
+  // The valid error series with two flits of type 2 after each second null.
+  // Both beats low on half B drop three first marks, and ten nulls pair
+  // between errors, so the port keeps the offset that it learned at link
+  // start and checks no pair. Each flit of type 2 then reaches stage K and is
+  // counted in FAIL_A. Were the count of dropped marks never cleared, the
+  // third error would make the read side learn the offset again, and its
+  // checked pairs would reject a flit of type 2 before stage A.
+  localparam int PROBED_ERRORS = 4;
+  localparam int PROBED_FLITS = 2;
+
+  task automatic probed_series_phase();
+    logic [31:0] fails_base;
+    int events_before = series_events;
+    int missed_before = series_missed;
+    string scenario;
+
+    align_grace = 1;
+    set_ppm(0, 200.0);
+    set_ppm(1, 200.0);
+    wanted_skew = 1.97 * core_period;
+    link_start(1, 256, 0);
+    scenario = $sformatf("valid error series with type 2 after each, half B %0.2f beats after A",
+                         half_skew() / fclk_period[0]);
+    progress($sformatf("%s: %0d errors on both beats of half B, %0d nulls apart, %0d flits of type 2 after each second null",
+                       scenario, PROBED_ERRORS, SERIES_NULLS, PROBED_FLITS));
+    spaced_traffic();
+    read_reg(ADDR_FAIL, fails_base);
+    for (int e = 0; e < PROBED_ERRORS && series_missed - missed_before < SERIES_MISSES_TO_STOP; e++)
+      series_error(2'b00, 2'b11, e + 1, PROBED_FLITS, scenario, fails_base);
+    finish_phase(scenario);
+    align_grace = 0;
+    progress($sformatf("%s: %0d errors, %0d problems", scenario, series_events - events_before,
+                       series_missed - missed_before));
+  endtask
+
   task automatic test_pairing();
     skew_wanted = 1;
     first_null_edge = 2;
@@ -4636,10 +4991,18 @@ module rxll_tb;
     // line errors in a checked first pairing, counters exact
     checked_phase();
 
+    // a checked flit of type 2, and the latency after a pairing by time
+    typed_phase();
+    release_phase();
+    timed_phase();
+
     // copies of one flit around a retrain of the leading half
     counters_exact = 0;
     ack_end_check = 0;
     copies_phase();
+
+    // marks dropped in a series, flits of type 2 after each
+    probed_series_phase();
   endtask
 
   // Core reset alone: link restart at sequence 0
