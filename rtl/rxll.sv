@@ -102,6 +102,7 @@ module rxll #(
   logic         rd_a_first;
   logic [4:0]   rd_a_stamp;
   logic         rd_a_deep;
+  logic         rd_a_near_deep;
   logic         rd_b_flush;
   logic         rd_b_en;
   logic         rd_b_visible;
@@ -110,6 +111,7 @@ module rxll #(
   logic         rd_b_first;
   logic [4:0]   rd_b_stamp;
   logic         rd_b_deep;
+  logic         rd_b_near_deep;
   logic [1:0]   half_in_reset;
 
   // Pipeline
@@ -220,6 +222,7 @@ module rxll #(
     .rd_first         (rd_a_first),
     .rd_stamp         (rd_a_stamp),
     .rd_deep          (rd_a_deep),
+    .rd_near_deep     (rd_a_near_deep),
     .wr_in_reset_sync (half_in_reset[0]),
     .scan_en          (scan_en)
   );
@@ -242,6 +245,7 @@ module rxll #(
     .rd_first         (rd_b_first),
     .rd_stamp         (rd_b_stamp),
     .rd_deep          (rd_b_deep),
+    .rd_near_deep     (rd_b_near_deep),
     .wr_in_reset_sync (half_in_reset[1]),
     .scan_en          (scan_en)
   );
@@ -260,6 +264,7 @@ module rxll #(
     .rd_a_first     (rd_a_first),
     .rd_a_stamp     (rd_a_stamp),
     .rd_a_deep      (rd_a_deep),
+    .rd_a_near_deep (rd_a_near_deep),
     .rd_b_flush     (rd_b_flush),
     .rd_b_en        (rd_b_en),
     .rd_b_visible   (rd_b_visible),
@@ -268,6 +273,7 @@ module rxll #(
     .rd_b_first     (rd_b_first),
     .rd_b_stamp     (rd_b_stamp),
     .rd_b_deep      (rd_b_deep),
+    .rd_b_near_deep (rd_b_near_deep),
     .half_in_reset  (half_in_reset),
     .asm_valid      (asm_valid),
     .asm_port       (asm_port),

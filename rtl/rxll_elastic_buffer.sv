@@ -22,6 +22,7 @@ module rxll_elastic_buffer #(
   output logic         rd_first,
   output logic [STAMP_BITS-1:0] rd_stamp,
   output logic         rd_deep,
+  output logic         rd_near_deep,
   output logic         wr_in_reset_sync,
 
   // test
@@ -197,6 +198,7 @@ module rxll_elastic_buffer #(
   // with DEPTH - 4 beats visible would let the writer overrun it within a cycle.
   assign visible_count = flush_ptr >= rd_ptr ? flush_ptr - rd_ptr : flush_ptr - rd_ptr - PTR_BITS'(2 ** PTR_BITS - 2 * DEPTH);
   assign rd_deep = visible_count >= PTR_BITS'(DEPTH - 4);
+  assign rd_near_deep = visible_count >= PTR_BITS'(DEPTH - 5);
 
   // Advance or flush the read pointer
   always_ff @(posedge rd_clk) begin

@@ -17,6 +17,7 @@ module rxll_flit_assembly #(
   input  logic         rd_a_first,
   input  logic [STAMP_BITS-1:0] rd_a_stamp,
   input  logic         rd_a_deep,
+  input  logic         rd_a_near_deep,
 
   // elastic buffer of half B
   output logic         rd_b_flush,
@@ -27,6 +28,7 @@ module rxll_flit_assembly #(
   input  logic         rd_b_first,
   input  logic [STAMP_BITS-1:0] rd_b_stamp,
   input  logic         rd_b_deep,
+  input  logic         rd_b_near_deep,
 
   input  logic [1:0]   half_in_reset,
 
@@ -85,7 +87,7 @@ module rxll_flit_assembly #(
   logic                  late_held;
   logic                  late_passed;
   logic                  late_reject;
-  logic                  deep_any;
+  logic                  near_deep;
   logic                  trial;
   logic                  trial_drop;
   logic                  trial_check;
@@ -183,10 +185,10 @@ module rxll_flit_assembly #(
   // Judge a held flit on its S0 syndromes, or on the corrected CRC when the FEC finds errors
   // A flit with a correctable line error is held two cycles more, until stage C has its CRC
   // residue, because correctability alone would pass one flit in about 860 read from two nulls.
-  // A half that fills meanwhile makes the read side pass the flit on and go on reading, and a
-  // flit that then fails is taken out of the pipeline.
+  // A half one beat short of EB_DEPTH - 4 makes the read side pass the flit on and read on in the
+  // next cycle, and a flit that then fails is taken out of the pipeline.
   assign go_late = verdict_due && !s_clean && s_correctable;
-  assign deep_any = (visible & deep) != 2'b00;
+  assign near_deep = (visible & {rd_b_near_deep, rd_a_near_deep}) != 2'b00;
   assign late_reject = late_due && late_passed && !c_intact;
   assign s_kill = late_reject;
 
@@ -228,12 +230,12 @@ module rxll_flit_assembly #(
       end else if (verdict_due || (late_held && (late_wait || late_due))) begin
         // Pass a checked flit on, or read the next flit of the half whose mark waited
         if (late_held && late_wait) begin
-          if (deep_any) begin
+          if (near_deep) begin
             done[0] = 1'b1;
             hunting_next[0] = 1'b0;
           end
         end else if (go_late) begin
-          if (deep_any) begin
+          if (near_deep) begin
             done[0] = 1'b1;
             hunting_next[0] = 1'b0;
           end
@@ -424,8 +426,8 @@ module rxll_flit_assembly #(
       verdict_due <= verdict_wait && flush == 2'b00;
       late_wait <= go_late;
       late_due <= late_wait;
-      late_held <= (go_late || (late_wait && late_held)) && !deep_any && flush == 2'b00;
-      late_passed <= ((go_late || (late_wait && late_held)) && deep_any && flush == 2'b00) ||
+      late_held <= (go_late || (late_wait && late_held)) && !near_deep && flush == 2'b00;
+      late_passed <= ((go_late || (late_wait && late_held)) && near_deep && flush == 2'b00) ||
                      (late_wait && late_passed);
       if (check_start) begin
         check_stamp[0] <= rd_a_stamp;
