@@ -318,8 +318,17 @@ The read side reads that next flit over the waiting half's part of the flit
 register, keeps the other part, and checks the result again. If it passes,
 the flit goes on and the offset is learned from the new mark and the kept
 one. If it fails, or a buffer reaches ``EB_DEPTH - 4`` beats while the other
-half waits or while a flit is held for its CRC, the read side flushes or
-hunts again, and every later pair is checked until the offset is learned.
+half waits, the read side flushes or hunts again, and every later pair is
+checked until the offset is learned.
+
+A flit held for its CRC is passed on to stage A at once if either half shows
+``EB_DEPTH - 5`` beats in the first two hold cycles, and the read side reads
+on in the next cycle. When the CRC is in, a flit that fails is taken out of
+stage A or S, before it can reach stage K, both halves are flushed, and
+every later pair is checked. A flit that passes confirms the pairing, as
+long as the read side has not gone back to the hunt in the meantime. Marks
+that the read side pairs while that verdict is pending are checked as on
+trial (below).
 
 An offset learned from a checked pair is on trial. At a skew near two beats
 with a null after every flit, the marks of adjacent nulls reach the heads as
@@ -341,9 +350,9 @@ So the offset is kept only from the marks of one null, and the halves pair at
 the first null that both carry, or at the one after it. Every flit taken
 during the trial is the flit that the marks of one null give. A pair that
 needs no check is taken with a correctable error, which the FEC corrects.
-Each check holds the read side for two cycles, or four for a flit with a
-correctable error, and leaves that many more beats in the buffers until the
-next null.
+Each check holds the read side for two cycles, or up to four for a flit with
+a correctable error, and leaves that many more beats in the buffers until
+the next null.
 
 After the offset is learned, a ``first`` head that is dropped by stamp or by a
 flush counts as a miss. Eight misses, with no four nulls in a row paired on
@@ -366,11 +375,11 @@ at most seven beats stand behind it, and the 0.61 beats of offset make 8.61.
 Before the offset is known, and while it is on trial, that wait is two
 cycles, and a checked pairing holds its flit for two more, so eight beats
 stand behind it and the total is 9.61. A flit held two cycles more for its
-CRC would make 11.61 at the largest skew, so the read side flushes both
-halves if either shows ``EB_DEPTH - 4`` beats in those cycles. A rejected
-check holds the other half while the waiting half's next flit is read, and a
-flush ends that wait once the held half shows ``EB_DEPTH - 4`` beats. ``EB_DEPTH`` is 10. The
-requirements accept 6 to 12 and let the placed instance count choose, but the
+CRC would make 11.61 at the largest skew, so it is passed on before either
+half shows ``EB_DEPTH - 4`` beats in a cycle in which the read side holds
+its head. A rejected check holds the other half while the waiting half's
+next flit is read, and a flush ends that wait once the held half shows
+``EB_DEPTH - 4`` beats. ``EB_DEPTH`` is 10. The requirements accept 6 to 12 and let the placed instance count choose, but the
 placement at 10 entries already holds 54,104 instances (2,863 of them taps),
 so 12 entries, which add about 650 flops and their read multiplexers, would
 only move it further from the planned size.
