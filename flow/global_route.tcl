@@ -31,6 +31,22 @@ if {[llength $misses]} {
   puts "Global route: $count delay buffers on [llength $misses] scan inputs"
 }
 
+# Repair setup once more where the stock pass leaves it missed
+# The stock repair is followed by hold repair, legalization and an incremental route, and these
+# can leave a long net slower than the repair saw it (run34: -13.2 ps at the end of the repair,
+# -86.5 ps after it, on one buffer driving an inverter 94 um away). A database that meets setup
+# here is not touched, so earlier runs repeat.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup < 0.0} {
+  puts [format "Global route: setup %.1f ps after the stock repair, repairing again" $setup]
+  repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 # Stop ahead of detailed routing unless timing is nearly met
 # Detailed routing takes most of an hour here, so a database that misses setup by more than
 # 50 ps or hold by more than 5 ps is turned back at this point.
