@@ -684,6 +684,54 @@ of ``checking``), ``offset learned again`` (mutant 25) and ``every copy
 corrected`` (mutant 93, bit 1 of ``match_run``). Each was seen to fail on a
 copy of the RTL with its fault and to pass without it, at seeds 1 to 3.
 
+The check on commit 6af4fd1 left two more survivors in the flit assembly,
+29 and 106. The ``checked pair on trial`` phase of ``test=pairing`` was
+added for them. It starts the link with flit 0 corrupted in each interleave
+at a skew near two beats, so the first pair is checked, and then corrupts
+the flit after the next null as well, which the trial must check. With a
+burst after flit 0, flit 0 is passed on before its corrected CRC is in, and
+a flit of type 2 after the burst must then be taken out before stage K. A
+flit right after a null on the leading half then loses its beat 0, and
+``ERROR.ALIGN`` must be set. With flit 0 alone before the null, the second
+checked flit finds a half at ``EB_DEPTH - 5`` beats at its S0 verdict and
+is passed on at once, and a correct one must be taken on its first copy. A
+copy of the RTL that holds it instead loses that copy and fails with ``flit
+1 with a byte corrupted in each interleave sent 2 times, so its first copy
+was lost although its pair came from one null``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 29, ``rtl/rxll_flit_assembly.sv`` line 352, the confirm of a flit
+       passed on early stuck at 0
+     - Caught. The offset is never marked known, so the trial checks no
+       later pair and compares no stamps. A copy of the RTL with the fault
+       fails ``test=pairing`` with ``FAIL_A is 1, expected 0, so flit 8 of
+       type 2 went on to stage K`` and ``ERROR.ALIGN reads 0, so two first
+       marks one beat apart against the offset were paired``, at seeds 1
+       to 9, and the RTL without it passes.
+   * - 106, ``rtl/rxll_flit_assembly.sv`` line 430, the term
+       ``go_late || (late_wait && late_held)`` of ``late_passed`` stuck at 1
+     - Argued, no test. ``late_passed`` is read only in a ``late_wait`` or
+       ``late_due`` cycle, one or two cycles after ``go_late``, and
+       ``go_late`` never rises in two cycles in a row, because each verdict
+       needs a new beat 1. In the ``go_late`` cycle the term is 1 anyway.
+       The value at ``late_due`` changes only if the ``go_late`` cycle
+       flushed, so that neither ``late_held`` nor ``late_passed`` follows,
+       and the next cycle does not flush while a half shows
+       ``EB_DEPTH - 5`` beats. A flush moves both read
+       pointers to the synchronized write pointers, and a cycle later at
+       most two more beats are visible. Only a write pointer that jumps in
+       that cycle can show more. That needs a PHY half reset that the core
+       sees for exactly the verdict cycle, with the write side's pointer
+       reset arriving a cycle after the status bit, so ``rx_rst_a_n`` or
+       ``rx_rst_b_n`` low for less than about one forwarded-clock cycle. The
+       RTL without the fault then also reads entries written before the
+       reset. For a half reset held across two forwarded-clock edges the
+       fault changes no output.
+
 Branches that no bench run reaches (``signoff`` coverage on commit c109a36,
 98.7% of lines and 98.2% of branches) include the repair's wait for a second
 beat and its flush on a second beat that holds ``sof``.

@@ -4948,6 +4948,199 @@ module rxll_tb;
       fail("pairing: no burst after a corrupted flit 0 went through the checked pairing");
   endtask
 
+  // A checked pair on trial. Flit 0 after a core reset carries one
+  // corrupted byte in each interleave, and its pairing is checked at a skew
+  // near two beats. Once it has passed, the offset is on trial, so the pair
+  // after the next null is checked as well, and that flit carries the errors
+  // of the given kind. With a burst after flit 0, flit 0 is passed on before
+  // its corrected CRC is in. With flit 0 alone before the null, its full hold
+  // leaves three beats behind the next pair, and the burst after that flit
+  // brings the leading half to EB_DEPTH - 5 beats by its S0 verdict. A flit
+  // of type 2 must be taken out before stage K, so FAIL_A stays 0, and a
+  // correct one must be taken and counted in CORR_A, on its first copy when
+  // flit 0 stood alone. Every later flit must be taken.
+  localparam int TRIAL_FLITS = 20;
+  localparam int TRIAL_LIMIT = 2000;
+  localparam int OFFSET_FLITS = 12;
+  localparam int OFFSET_LIMIT = 1500;
+
+  int trial_checked = 0;
+
+  task automatic trial_start(input int kind, input int lead, input string scenario, input int run);
+    string problems = "";
+    string what;
+    logic [31:0] fails;
+    logic [31:0] corrected;
+    real shift;
+    int gap;
+    int expected_fails;
+    int expected_corrected;
+    int cycles = 0;
+
+    // move the forwarded clocks to a new phase, then restart the link
+    shift = 0.001 * $urandom_range(880);
+    fclk_delay[0] = shift;
+    fclk_delay[1] = shift;
+    core_cycles(4);
+    link_start(1, 64, 0);
+
+    // send flit 0 corrupted, then the flit of the given kind after the next null
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = lead;
+    null_gap_max[0] = lead;
+    if (lead < RELEASE_BURST)
+      gap_plan[0].push_back(RELEASE_BURST - lead);
+    gap_plan[0].push_back(1);
+    new_error_queue[0].push_back(ERR_EACH);
+    repeat (lead - 1)
+      new_error_queue[0].push_back(ERR_NONE);
+    new_error_queue[0].push_back(kind);
+    open_serials = (kind == ERR_TYPE) ? RELEASE_BURST + 3 : RELEASE_BURST;
+    tx_new_left[0] = TRIAL_FLITS;
+    arm_watch();
+    tx_on[0] = 1;
+    watched_gap(gap);
+    while (ack_serial[0] < TRIAL_FLITS - 1 && cycles < TRIAL_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    open_serials = 0;
+    what = (kind == ERR_TYPE) ? $sformatf("flit %0d of type 2", lead) :
+                                $sformatf("flit %0d with a byte corrupted in each interleave", lead);
+
+    // judge the counters
+    if (gap == 2 || gap == -2)
+      trial_checked++;
+    expected_fails = (kind == ERR_TYPE && gap != 2 && gap != -2) ? 1 : 0;
+    expected_corrected = (hist_copies[0][0] == 1) ? 1 : 0;
+    if (kind == ERR_EACH && hist_copies[0][lead] == 1)
+      expected_corrected++;
+    read_reg(ADDR_FAIL, fails);
+    read_reg(ADDR_CORR, corrected);
+    if (fails != expected_fails)
+      problems = $sformatf("FAIL_A is %0d, expected %0d, so %s went on to stage K", fails, expected_fails, what);
+    else if (corrected != expected_corrected)
+      problems = $sformatf("CORR_A is %0d, expected %0d, flits 0 and %0d sent %0d and %0d times", corrected,
+                           expected_corrected, lead, hist_copies[0][0], hist_copies[0][lead]);
+    else if (kind == ERR_EACH && lead == 1 && hist_copies[0][lead] != 1)
+      problems = $sformatf("%s sent %0d times, so its first copy was lost although its pair came from one null",
+                           what, hist_copies[0][lead]);
+    else if (ack_serial[0] < TRIAL_FLITS - 1)
+      problems = $sformatf("acknowledge at seq %0d, short of seq %0d, %0d cycles after the start (%0d replay requests)",
+                           ack_serial[0] & 255, TRIAL_FLITS - 1, TRIAL_LIMIT, replay_seen[0]);
+    exp_fail[0] = expected_fails;
+    exp_corr[0] = expected_corrected;
+
+    // check that the port is receiving
+    if (problems == "") begin
+      axi_transfer(0, 1, 0, ADDR_STATUS, 0, 0);
+      if (axi_rresp != 2'b00 || !axi_rdata[2])
+        problems = $sformatf("STATUS reads %02h, port A not receiving", axi_rdata[7:0]);
+    end
+    if (problems != "") begin
+      fail($sformatf("%s, start %0d, %s, %s: %s", scenario, run, what, gap_name(gap), problems));
+      tx_on[0] = 0;
+      hold_replays[0] = 1;
+      return;
+    end
+    progress($sformatf("%s, start %0d, %s, %s: FAIL_A %0d, CORR_A %0d, seq 0 to %0d taken, %0d replay requests",
+                       scenario, run, what, gap_name(gap), fails, corrected, TRIAL_FLITS - 1, replay_seen[0]));
+    finish_phase($sformatf("%s, start %0d", scenario, run));
+    if (kind == ERR_EACH && lead == RELEASE_BURST && (gap == 2 || gap == -2))
+      offset_event(scenario, run);
+  endtask
+
+  // A mark one beat late on one half, once the offset is confirmed. The
+  // leading half loses beat 0 of a flit right after a null, so its first mark
+  // sits on beat 1 and reaches its head about when the other half's mark
+  // does. The stamps then differ from the offset by one beat, so the read
+  // side must drop the older mark and set ERROR.ALIGN, and no flit may fail.
+  task automatic offset_event(input string scenario, input int run);
+    string problems = "";
+    logic [31:0] value;
+    int leading = (half_skew() >= 0.0) ? 0 : 1;
+    int last_serial;
+    int cycles = 0;
+
+    // clear ALIGN, then send a null after every flit
+    write_reg(ADDR_ERROR, 32'h4);
+    check_reg(ADDR_ERROR, 32'h0, 32'h4, $sformatf("%s, start %0d: ERROR.ALIGN before the late mark", scenario, run));
+    align_grace = 1;
+    traffic(0, 0, 300, 0, 0, 0, 0);
+    allow_empty[0] = 1;
+    ack_step_one[0] = 1;
+    null_gap_min[0] = 1;
+    null_gap_max[0] = 1;
+    valid_error_low[leading] = 2'b01;
+    valid_error_low[1 - leading] = 2'b00;
+    valid_error_slot = 0;
+    valid_error_gap = 1;
+    valid_error_null_permille = 0;
+    tx_new_left[0] = OFFSET_FLITS;
+    tx_on[0] = 1;
+    core_cycles(20);
+    valid_error_armed = 1;
+    while (valid_error_armed && cycles < 200) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (valid_error_armed) begin
+      valid_error_armed = 0;
+      fail($sformatf("bench: %s, start %0d: no flit after a null to hit", scenario, run));
+      return;
+    end
+
+    // wait for every flit, then judge ALIGN and the counters
+    last_serial = next_serial[0] - 1 + tx_new_left[0];
+    cycles = 0;
+    while (ack_serial[0] < last_serial && cycles < OFFSET_LIMIT) begin
+      core_cycles(1);
+      cycles++;
+    end
+    read_reg(ADDR_ERROR, value);
+    if (!value[2])
+      problems = "ERROR.ALIGN reads 0, so two first marks one beat apart against the offset were paired";
+    else if (ack_serial[0] < last_serial)
+      problems = $sformatf("acknowledge at seq %0d, short of seq %0d (%0d replay requests)", ack_serial[0] & 255,
+                           last_serial & 255, replay_seen[0]);
+    write_reg(ADDR_ERROR, 32'h4);
+    if (problems == "") begin
+      progress($sformatf("%s, start %0d, beat 0 of half %s low after a null: ERROR.ALIGN set, seq %0d taken, %0d replay requests",
+                         scenario, run, leading ? "B" : "A", last_serial & 255, replay_seen[0]));
+      finish_phase($sformatf("%s, start %0d, late mark", scenario, run));
+    end else begin
+      fail($sformatf("%s, start %0d, beat 0 of half %s low after a null: %s", scenario, run, leading ? "B" : "A",
+                     problems));
+      tx_on[0] = 0;
+      hold_replays[0] = 1;
+    end
+    align_grace = 0;
+  endtask
+
+  task automatic trial_phase();
+    real skews [RELEASE_SKEWS] = '{1.97, -1.9};
+    string scenario;
+
+    for (int s = 0; s < RELEASE_SKEWS; s++) begin
+      set_ppm(0, -150.0);
+      set_ppm(1, -150.0);
+      wanted_skew = skews[s] * core_period;
+      link_start(1, 64, 0);
+      scenario = $sformatf("checked pair on trial, half B %0.2f beats after A", half_skew() / fclk_period[0]);
+      progress($sformatf("%s: starts after a core reset, flit 0 and the flit after the next null corrected", scenario));
+      trial_start(ERR_EACH, RELEASE_BURST, scenario, 1);
+      trial_start(ERR_TYPE, RELEASE_BURST, scenario, 2);
+      trial_start(ERR_EACH, 1, scenario, 3);
+      trial_start(ERR_TYPE, 1, scenario, 4);
+    end
+    progress($sformatf("pairing: %0d starts with a checked pair on trial, %0d through the checked pairing",
+                       4 * RELEASE_SKEWS, trial_checked));
+    if (trial_checked == 0)
+      fail("pairing: no start with a checked pair on trial went through the checked pairing");
+  endtask
+
   // The valid error series with two flits of type 2 after each second null.
   // Both beats low on half B drop three first marks, and ten nulls pair
   // between errors, so the port keeps the offset that it learned at link
@@ -4995,6 +5188,9 @@ module rxll_tb;
     typed_phase();
     release_phase();
     timed_phase();
+
+    // pairs checked on trial, and a late mark once the offset is confirmed
+    trial_phase();
 
     // copies of one flit around a retrain of the leading half
     counters_exact = 0;
