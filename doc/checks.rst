@@ -628,11 +628,11 @@ most of them guard the sessions' own edits.
 Mutant survivors
 ----------------
 
-The mutant check of ``signoff`` on commit c109a36 (the RTL of commit 52e77dc)
-catches 27 of 30 drawn mutants and 18 of 20 control mutants. Five survive,
-and one of them (30) is proved equivalent. A survivor passes every
-bench run in the check itself. The table gives the reason, argued from the
-specification and not proved.
+The mutant check of ``signoff`` on commit 99b4de4 (``signoff run signoff/rxll.toml --only function``
+in a clean clone) catches 29 of 30 drawn mutants and 17 of 20 control
+mutants. Four survive. A survivor passes
+every bench run in the check itself. The table gives the reason, argued
+from the specification and the RTL, not proved.
 
 .. list-table::
    :header-rows: 1
@@ -644,94 +644,87 @@ specification and not proved.
      - The term matters only for a flit in stage K in the cycle right after a
        park. The pipeline takes one flit every two core cycles, so stage K
        never holds flits in two cycles in a row.
-   * - 103, ``rtl/rxll_seq_check.sv`` line 180, ``drain_turn`` stuck at 0
+   * - 102, ``rtl/rxll_seq_check.sv`` line 180, ``drain_turn`` stuck at 0
      - The order of the two ports' drains in one cycle is free in the
        specification (Drain), so either order is correct.
-   * - 94, ``rtl/rxll_elastic_buffer.sv`` line 122, bit 1 of the reset value
+   * - 95, ``rtl/rxll_elastic_buffer.sv`` line 123, bit 1 of the reset value
        of ``u_eb_b.stamp`` inverted
      - Only the difference of the two halves' stamps is used, and the read
        side learns it again after every reset of either half, so the value
        from which a stamp counter starts cannot change any output.
-   * - 25, ``rtl/rxll_flit_assembly.sv`` line 155, ``waiter[1]`` stuck at 1
-       in the branch that clears it when neither head holds ``first``
-     - ``waiter`` is written afresh in every cycle with a lone ``first`` and
-       cleared by every flush. The fault matters only for a checked pair
-       whose marks arrive together after a cycle with no ``first`` at either
-       head, and whose check then fails: the read side repairs half B
-       instead of hunting afresh, and the repair's own check fails, so the
-       pairing moves on by a null. The ``offset learned again`` phase of
-       ``test=realign`` caught this fault before the flush cleared
-       ``waiter`` (commit 46efec2 against commit a4cbda1), and does not on
-       commit f2fdb40. No bench run shows it now, so it stands as an open
-       gap of the bench.
-   * - 30, ``rtl/rxll_flit_assembly.sv`` line 191, ``verdict_wait`` stuck at
-       0 as the condition of the first hold-back cycle, in the logic of
-       ``confirm``
-     - As drawn, the fault touches only ``confirm``, which then also rises
-       when ``verdict_due`` and ``verdict_wait`` are high together. They
-       never are: ``tests/cases/verdict_overlap/run.sh`` proves
-       ``!(verdict_wait && verdict_due)`` by k-induction (sby, smtbmc) on the
-       flit assembly from any state, and fails on a copy whose
-       ``verdict_wait`` also follows ``verdict_due``. The mutant is therefore
-       equivalent. The wider fault, with the whole first hold-back cycle
-       lost, is caught by ``test=realign`` (FAIL_A rises in its leading-half
-       retrain phases, and in the phase with four flits between nulls of
-       commit df228d0).
+   * - 106, ``rtl/rxll_flit_assembly.sv`` line 430, the term
+       ``go_late || (late_wait && late_held)`` of ``late_passed`` stuck at 1
+     - ``late_passed`` is read only in a ``late_wait`` or ``late_due``
+       cycle, one or two cycles after ``go_late``, and ``go_late`` never
+       rises in two cycles in a row, because each verdict needs a new beat 1.
+       In the ``go_late`` cycle the term is 1 anyway. The value at
+       ``late_due`` changes only if the ``go_late`` cycle flushed, so that
+       neither ``late_held`` nor ``late_passed`` follows, and the next cycle
+       does not flush while a half shows ``EB_DEPTH - 5`` beats. A flush
+       moves both read pointers to the synchronized write pointers, and a
+       cycle later at most two more beats are visible. Only a write pointer
+       that jumps in that cycle can show more, which needs a PHY half reset
+       that the core sees for exactly the verdict cycle (``rx_rst_a_n`` or
+       ``rx_rst_b_n`` low for less than about one forwarded-clock cycle).
+       The RTL without the fault then also reads entries written before the
+       reset. For a half reset held across two forwarded-clock edges the
+       fault changes no output.
 
-Three phases of ``test=realign`` were added for the survivors of the
-previous check (commit a4cbda1): ``late beat 1`` (mutant 18, the hold term
-of ``checking``), ``offset learned again`` (mutant 25) and ``every copy
-corrected`` (mutant 93, bit 1 of ``match_run``). Each was seen to fail on a
-copy of the RTL with its fault and to pass without it, at seeds 1 to 3.
+``tests/cases/verdict_overlap/run.sh`` proves ``!(verdict_wait &&
+verdict_due)`` by k-induction (sby, smtbmc) on the flit assembly from any
+state, and fails on a copy whose ``verdict_wait`` also follows
+``verdict_due``. It passes on commit 99b4de4. It is run by hand and not in
+CI.
 
-The check on commit 6af4fd1 left two more survivors in the flit assembly,
-29 and 106. The ``checked pair on trial`` phase of ``test=pairing`` was
-added for them. It starts the link with flit 0 corrupted in each interleave
-at a skew near two beats, so the first pair is checked, and then corrupts
-the flit after the next null as well, which the trial must check. With a
-burst after flit 0, flit 0 is passed on before its corrected CRC is in, and
-a flit of type 2 after the burst must then be taken out before stage K. A
-flit right after a null on the leading half then loses its beat 0, and
-``ERROR.ALIGN`` must be set. With flit 0 alone before the null, the second
-checked flit finds a half at ``EB_DEPTH - 5`` beats at its S0 verdict and
-is passed on at once, and a correct one must be taken on its first copy. A
-copy of the RTL that holds it instead loses that copy and fails with ``flit
-1 with a byte corrupted in each interleave sent 2 times, so its first copy
-was lost although its pair came from one null``.
+The x20 pairing has a bench run of its own, ``test=pairing``. Its phases
+and the faults that they were seen to catch on hand-made copies of the RTL:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Outcome
-   * - 29, ``rtl/rxll_flit_assembly.sv`` line 352, the confirm of a flit
-       passed on early stuck at 0
-     - Caught. The offset is never marked known, so the trial checks no
-       later pair and compares no stamps. A copy of the RTL with the fault
-       fails ``test=pairing`` with ``FAIL_A is 1, expected 0, so flit 8 of
-       type 2 went on to stage K`` and ``ERROR.ALIGN reads 0, so two first
-       marks one beat apart against the offset were paired``, at seeds 1
-       to 9, and the RTL without it passes.
-   * - 106, ``rtl/rxll_flit_assembly.sv`` line 430, the term
-       ``go_late || (late_wait && late_held)`` of ``late_passed`` stuck at 1
-     - Argued, no test. ``late_passed`` is read only in a ``late_wait`` or
-       ``late_due`` cycle, one or two cycles after ``go_late``, and
-       ``go_late`` never rises in two cycles in a row, because each verdict
-       needs a new beat 1. In the ``go_late`` cycle the term is 1 anyway.
-       The value at ``late_due`` changes only if the ``go_late`` cycle
-       flushed, so that neither ``late_held`` nor ``late_passed`` follows,
-       and the next cycle does not flush while a half shows
-       ``EB_DEPTH - 5`` beats. A flush moves both read
-       pointers to the synchronized write pointers, and a cycle later at
-       most two more beats are visible. Only a write pointer that jumps in
-       that cycle can show more. That needs a PHY half reset that the core
-       sees for exactly the verdict cycle, with the write side's pointer
-       reset arriving a cycle after the status bit, so ``rx_rst_a_n`` or
-       ``rx_rst_b_n`` low for less than about one forwarded-clock cycle. The
-       RTL without the fault then also reads entries written before the
-       reset. For a half reset held across two forwarded-clock edges the
-       fault changes no output.
+   * - Phase
+     - What it judges
+     - Seen to fail on
+   * - copies
+     - Half A retrained at 1.5 to 1.97 beats of skew while every flit is
+       sent twice with a null after each copy, then single flits. Every
+       intact flit after the second null that half A sees is taken.
+     - the RTL of commit 52e77dc (S0 check alone)
+   * - line errors in the first pairing
+     - Flit 0 with one bad byte in each interleave at a checked pairing after
+       a core reset, then flits 1 to 22 back to back, and a lone flit with a
+       bad check byte after a half reset. All are taken and acknowledged.
+     - the RTL of commit 52e77dc
+   * - type 2 in the first pairing
+     - A checked flit 0 of type 2 with correctable errors never reaches
+       stage K.
+     - ``c_held_ok`` stuck at 1
+   * - pairing by time
+     - No flit after a pairing by time is held for a check.
+     - the trial left set after a pairing by time
+   * - probed mark series
+     - Valid errors with type 2 flits after each second null: the offset
+       stays known, so they reach stage K.
+     - ``match_run`` bit 1 stuck at 0
+   * - burst
+     - Flit 0 with correctable errors, then seven flits with no null, at two
+       beats of skew. The held flit is passed on before a half reaches
+       ``EB_DEPTH - 4`` beats.
+     - (reaches the release; judged by the next phase)
+   * - checked pair on trial
+     - The flit after the next null is checked on trial; a released flit of
+       type 2 is taken out before stage K, a released flit that passes
+       confirms the offset (``ERROR.ALIGN`` on a later lone mark), and a
+       flit released at its S0 verdict is taken on its first copy.
+     - the late confirm stuck at 0, and a copy that holds the flit at its S0
+       verdict instead of passing it on
 
-Branches that no bench run reaches (``signoff`` coverage on commit c109a36,
-98.7% of lines and 98.2% of branches) include the repair's wait for a second
-beat and its flush on a second beat that holds ``sof``.
+Branches that no bench run reaches (``signoff`` coverage on commit
+99b4de4, 98.35% of lines and 97.81% of branches) are, in
+``rtl/rxll_flit_assembly.sv``, the repair's flush when the other half is
+deep (line 256), its discard of a next beat that carries no ``first`` mark
+(259), its wait for a second beat (266) and its flush on a second beat that
+holds ``sof`` (267), the flushes of a head whose half is deep at a
+misalignment (302, 310), and a beat 0 in both halves with equal ``first``
+marks and ``sof`` not in both (318); and in ``rtl/rxll_seq_check.sv`` a
+``REPLAY_TIMEOUT`` of 0 (line 245).

@@ -104,17 +104,20 @@ balance review, which took run19's tree-step skew from 84.8 to 51.0 ps on a
 probe, and sourcing the SDC after the SPEF in the ECO's own sessions.
 
 Known weaknesses:
-- x20 first pairing: a pair whose earlier `first` waited two cycles is
-  taken only if its first flit folds to zero S0 syndromes, so a flit read
-  from the marks of two nulls passes by chance, one in 2^24 for random
-  data. The time rule for the other pairs assumes that a beat becomes
-  visible less than a cycle early or late against its write; a write that
-  falls inside a synchronizer's aperture at exactly two beats of skew is
-  outside that argument. A line error in the first flit of a checked pair
-  moves the pairing to a later null, and the bench makes one only after the
-  offset is learned again. The repair after a rejected check is reached by
-  the bench only along its main path (`doc/checks.rst`, Mutant survivors,
-  gives the branches it misses and mutant 25, which no bench run catches).
+- x20 first pairing: the time rule assumes that a beat becomes visible less
+  than a cycle early or late against its write. A write that falls inside a
+  synchronizer's aperture at exactly two beats of skew is outside that
+  argument, and a pair that time settles is taken without a check. A held
+  flit that is passed on early because a half is one beat short of
+  `EB_DEPTH - 4`, and that then fails its corrected CRC, flushes both
+  halves instead of repairing the pairing, so the halves pair at a later
+  null. The trial on a checked pairing ends at the first passing flit whose
+  corrected CRC field differs from the last one's, so a pairing across
+  adjacent nulls whose flit passes by chance (one in 2^24 on S0, one in
+  2^32 on the CRC) just as the flits change is kept. The bench retrains
+  only half A in its copies phase, with half B behind at 1.5 to 1.97
+  beats, and reaches the repair after a rejected check only along its main
+  path (`doc/checks.rst`, Mutant survivors, gives the branches it misses).
 - Run31's global route read +12.1 ps of SS setup, and its routed database
   -23.8 ps before the ECO. The ECO's threshold-voltage swaps reached
   -5.9 ps, on the 80-bit zero test into `u_fec.c_corrected`, whose gates
