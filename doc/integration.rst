@@ -36,7 +36,10 @@ specification.
 
 The views in ``views/`` at the head of ``main`` are run31's (``runs/run31.rst``),
 whose sign-off passed with +6.5 ps of FF hold and +5.1 ps of SS setup, which
-meets the block's hand-off margins. Run31 is not a release, and release 1.0
+meets the block's hand-off margins. They are of the RTL of commit 52e77dc,
+not of the RTL at the head of ``main``, whose layout (run34,
+``runs/run34.rst``) has not reached sign-off. The head RTL changes the x20
+pairing check inside the block and no port of ``rtl/rxll.sv``. Run31 is not a release, and release 1.0
 (tag ``v1.0``) carries run13's views. The figures on this page were not read
 again on run31, save where a row names it. Run31's clock and lane figures are
 in ``runs/run31_measure.csv`` and ``runs/run31_lanes.csv``, and its ten worst

@@ -17,15 +17,34 @@ capture flops along the south edge under the PHY pins, and the pipeline
 between them.
 
 **Status: release 1.0 is commit a22edf1, tag `v1.0` (run13), signed off.
-The head of `main` (RTL of commit 52e77dc) is signed off as run31, which is
-not a release.** In that RTL the x20 read side checks a doubtful first
-pairing after a reset on the FEC's S0 syndromes before it learns the halves'
-stamp offset, and repairs a rejected pairing from the waiting half's next
-flit (`doc/plan.rst`, Read scheduling; `+test=realign` on the bench, with
-its leading-half retrain phases). The hand-off hold margin is 6 ps at FF
-(`doc/plan.rst`, Hand-off margins). The outline is a core of 225.936 x
-112.32 um (25,377 um2) in a die of 230.256 x 116.64 um (26,857 um2), which
-the sign-off goal holds at 26,858 um2 at most.
+The RTL at the head of `main` (commits 2a8cfd8 and 5f35077) is not signed
+off: its layout, run34, was stopped in the ECO stage (`runs/run34.rst`).
+The latest layout signed off is run31, of the RTL of commit 52e77dc, which
+is not a release; `views/` holds its views.** The head RTL judges a
+doubtful x20 first pairing after a reset on the FEC's S0 syndromes or, for
+a correctable flit, on its corrected CRC and type, keeps the offset of a
+checked pairing on trial until a later flit confirms it, and repairs a
+rejected pairing from the waiting half's next flit (`doc/plan.rst`, Read
+scheduling; `+test=pairing` and `+test=realign` on the bench). Its
+function figures below come from `signoff run --only function` at commit
+99b4de4; every layout, timing and power figure is run31's, of the RTL of
+52e77dc, which passes two copies of one flit at a checked pairing and
+rejects a correctable line error in it (`+test=pairing` fails on it). The
+hand-off hold margin is 6 ps at FF (`doc/plan.rst`, Hand-off margins). The
+outline is a core of 225.936 x 112.32 um (25,377 um2) in a die of 230.256
+x 116.64 um (26,857 um2), which the sign-off goal holds at 26,858 um2 at
+most.
+
+**Run34** (`runs/run34.rst`): `make final NUM_CORES=10` in a clean clone of
+commit 84911ef (the head RTL, and the flow whose global route repairs setup
+once more), from an empty build folder. Global route met setup at +2.6 ps
+(after the second repair; -86.5 ps after the stock one) and hold at
++10.4 ps with no overflow, and detailed routing left no violation. The routed database read -75.7 ps of SS setup (SRAM write data of
+`u_pay3` and `u_pay2`, the CRC residue), the ECO's threshold-voltage swaps
+took it to -13.2 ps, and its setup session's repair left -13.5 ps on one
+port-budget path into `u_credit.tl_crd_count[2]`. The run was stopped in
+that session's detailed routing, before the final stage, and was not
+signed off.
 
 **Run31** (`runs/run31.rst`): `make final NUM_CORES=10` in a clean clone
 with an empty build folder, at the flow of commit e70db9e, whose ECO stage
@@ -44,15 +63,15 @@ count of run21 and later.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload` in the `--record` run on run31 |
-| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.37 (x20), 14.38 (x10) against 17 and 19 | same |
-| Bench runs | all pass | all: `bench` 18 of 18 items on the RTL, `gatesim` 24 of 24 on both netlists of run31 | same |
-| Line and branch coverage | at least 90% | 98.7% lines, 98.2% branches | same |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; the survivors (25, 27, 30; 94, 103) are argued in `doc/checks.rst`, and 30 is proved equivalent | same |
+| Sustained throughput (flits per 1,000 core cycles) | at least 500 | 500 | bench `test=workload`, `signoff run --only function` on the head RTL (commit 99b4de4); also 500 in the `--record` run on run31 (RTL 52e77dc) |
+| In-order latency, first read to bus (cycles) | at most 12 | 8 (x20), 10 (x10) by construction; pin to bus 11.37 (x20), 14.38 (x10) against 17 and 19 | same, at 99b4de4 and on run31 |
+| Bench runs | all pass | `bench` 18 of 18 items on the head RTL (99b4de4); `gatesim` 24 of 24 on both netlists of run31 (RTL 52e77dc); no netlist of the head RTL has been simulated | `signoff run --only function` at 99b4de4; `signoff run --record` on run31 |
+| Line and branch coverage | at least 90% | 98.35% lines, 97.81% branches | `signoff run --only function` at 99b4de4 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20; the survivors (27; 95, 102, 106) are argued in `doc/checks.rst`, one of each draw is proved equivalent | same |
 | Placed instances | about 50,000 | 58,129 logic cells (9,395 flops, 46,308 combinational, 763 clock, 1,593 hold, 70 ECO), 16% over; the specification gives this size by class (`doc/plan.rst`, Placed size) | run31, `runs/run31_classes.csv` |
 | Die area (sign-off goal) | at most 26,858 um2 | 26,857 um2 | run31 |
 | Starting utilization | 52% | 53.3% (57.9% placed) | run31, `scripts/measure/measure.py` |
-| Setup and hold, both modes, SS and FF, sign-off | met | func SS setup +5.1 ps, FF hold +6.5 ps, SS hold +3.0 ps, TT hold +5.7 ps; shift SS setup +158.6 ps, the same hold | `signoff run --record` on run31 |
+| Setup and hold, both modes, SS and FF, sign-off | met | run31 (RTL 52e77dc): func SS setup +5.1 ps, FF hold +6.5 ps, SS hold +3.0 ps, TT hold +5.7 ps; shift SS setup +158.6 ps, the same hold | `signoff run --record` on run31 |
 | Hand-off margins (`doc/plan.rst`) | hold at least 6 ps at FF, setup met at SS | met in sign-off: FF hold +6.5 ps (`u_window.hold_slots[459]` to `u_window.u_pay3.u_ram/wd_in[203]`), SS setup +5.1 ps (CRC residue cone, `u_fec.l_err_val[3]` to `u_fec.u_crc.c_residue[9]`); ten worst of each in `runs/run31_worst.csv` | same |
 | Detailed routing, DRC, LVS, equivalence | no violation | router no marker after routing and after each ECO route; sign-off routing, drc, lvs and equiv pass | same |
 | Port skew and clock slew (sign-off `clocks`) | 44.4 ps, 60 ps at TT | port registers at most 24.7 ps from the mean (`rx_fclk_b`, SS); clock-pin slew 51.6 ps at TT; `clocks` 28 of 28 | same |
@@ -65,7 +84,7 @@ count of run21 and later.
 | Power, workload | reported | 70.0 mW at TT | `signoff run --record` on run31 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run31 |
 | Reset X check | no unknown control output | passes | `make xcheck` in run31's clone |
-| Sign-off | SIGNOFF PASS | run31: SIGNOFF PASS, 29 checks (`record` writes, so not compared). Compare run (`make signoff` at c28d4fe on run31's build): SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18. No `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | head RTL (2a8cfd8, 5f35077): not signed off, run34 stopped in the ECO stage (`runs/run34.rst`). run31 (RTL 52e77dc): SIGNOFF PASS, 29 checks (`record` writes, so not compared). Compare run (`make signoff` at c28d4fe on run31's build): SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18. No `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
@@ -104,6 +123,11 @@ balance review, which took run19's tree-step skew from 84.8 to 51.0 ps on a
 probe, and sourcing the SDC after the SPEF in the ECO's own sessions.
 
 Known weaknesses:
+- The head RTL is not signed off. Run34 reached detailed routing with no
+  violation and was stopped in the ECO stage (`runs/run34.rst`); the views
+  in `views/` and every layout figure above are run31's, of the RTL of
+  52e77dc, whose x20 checked first pairing passes two copies of one flit
+  and rejects a correctable line error (`+test=pairing` fails on it).
 - x20 first pairing: the time rule assumes that a beat becomes visible less
   than a cycle early or late against its write. A write that falls inside a
   synchronizer's aperture at exactly two beats of skew is outside that
