@@ -94,6 +94,8 @@ the second try::
    ECO setup: place12739 resized BUFx3_ASAP7_75t_SL to BUFx4f_ASAP7_75t_SL
    ECO setup: 17 nets to route again
    [WARNING RSZ-0062] Unable to repair all setup violations.
+   ECO setup: setup still missed at the slow corner, -19.5 ps
+   ECO reroute: no marker, the database is left as it is
 
 Before the ECO, the routed database read -75.7 ps of SS setup on
 ``u_window.u_pay3.u_ram/wd_in[114]``, -55.3 ps into ``u_pay2`` and about
@@ -108,7 +110,8 @@ cells, as in run31.
 The setup session's ``repair_timing`` sized one buffer and swapped pins on
 three cells, and could not buffer the path (RSZ-0075, ``makeBufferedNet
 failed`` for the drivers ``input441/Y`` and ``_68392_/Y``), so it left
--13.5 ps on ``u_credit.tl_crd_count[2]``. That endpoint is fed from an input
+-13.5 ps on ``u_credit.tl_crd_count[2]`` before routing. After
+its routing the stage read -19.5 ps; which endpoint that is was not read. That endpoint is fed from an input
 port's buffer, so the miss is on a port budget path; its cause (the
 distance from the port to the credit counter, or the budget) has not been
 read from a path report yet. With that miss the final stage would stop on
@@ -117,9 +120,9 @@ setup, as run28c's did.
 What failed or went unchecked
 -----------------------------
 
-* The run did not reach sign-off: the run was stopped in the ECO setup session's detailed routing,
-when the work had to be handed in, with -13.5 ps of SS setup left after
-that session's repair and -4.1 ps of FF hold before the final stage. Nothing of run34 is in
+* The run did not reach sign-off: the ECO stage ended with -19.5 ps of SS setup after its setup
+session and no routing marker, and the run was stopped at the start of the
+final stage, when the work had to be handed in and -4.1 ps of FF hold before the final stage. Nothing of run34 is in
   ``views/``, which still holds run31's views (RTL 52e77dc).
 * No gate-level simulation, equivalence, timing, power, IR drop, DRC or LVS
   figure of the head RTL exists.

@@ -52,4 +52,4 @@ run28,6b0eeee (flow as run21; empty build folder),5_1_grt (turned back),-61.4,,1
 run28b,f2fdb40 (empty build folder),4_1_cts (stopped),-129.6,-6182,,0 (placed),,25377,placement slack on asm_port through the FEC's stage-A syndromes into checking; see runs/run28.rst
 run28c,52e77dc (clone of c7b87d8 with the RTL copied in; empty build folder),6_1 final stage (stopped on setup),-5.9,-5.9,3.1,0,0,25377,after the ECO: one endpoint (u_fec.c_corrected) at -5.9 ps SS setup; global route +12.1 ps; detailed route 0 violations in 36.5 min (25.2 GB); final stage 68 delay cells then stopped; not signed off; see runs/run28.rst
 run31,52e77dc RTL; flow e70db9e (clean clone of 8328f55 brought to e70db9e during placement; empty build folder),6_final (signed off),5.1,,3.0,0,0,25377,"SIGNOFF PASS, 29 checks (--record); ECO setup session resized one AND4 on u_fec.c_corrected (-5.9 to +5.1 ps SS setup); FF hold +6.5, SS hold +3.0; detailed route 0 violations in 40.4 min (25.1 GB); see runs/run31.rst"
-run34,5f35077 RTL; flow 84911ef (clean clone of 84911ef; empty build folder),5_6 ECO setup session (stopped),-13.5,,-4.1,0,,25377,"global route +2.6 ps setup after the second repair (-86.5 after the stock one), +10.4 hold; detailed route 0 violations in 87.6 min (24.9 GB) on a slower machine; routed -75.7 ps SS setup, -13.2 after 490 Vt swaps, -13.5 after the setup session (u_credit.tl_crd_count[2], port budget path); stopped before the final stage; not signed off; see runs/run34.rst"
+run34,5f35077 RTL; flow 84911ef (clean clone of 84911ef; empty build folder),5_6 ECO (stopped before the final stage),-19.5,,-4.1,0,,25377,"global route +2.6 ps setup after the second repair (-86.5 after the stock one), +10.4 hold; detailed route 0 violations in 87.6 min (24.9 GB) on a slower machine; routed -75.7 ps SS setup, -13.2 after 490 Vt swaps, -13.5 after the setup session's repair and -19.5 after its routing (u_credit.tl_crd_count[2], port budget path); stopped before the final stage; not signed off; see runs/run34.rst"

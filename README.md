@@ -41,10 +41,10 @@ once more), from an empty build folder. Global route met setup at +2.6 ps
 (after the second repair; -86.5 ps after the stock one) and hold at
 +10.4 ps with no overflow, and detailed routing left no violation. The routed database read -75.7 ps of SS setup (SRAM write data of
 `u_pay3` and `u_pay2`, the CRC residue), the ECO's threshold-voltage swaps
-took it to -13.2 ps, and its setup session's repair left -13.5 ps on one
-port-budget path into `u_credit.tl_crd_count[2]`. The run was stopped in
-that session's detailed routing, before the final stage, and was not
-signed off.
+took it to -13.2 ps, and its setup session's repair left -13.5 ps on one port-budget path
+into `u_credit.tl_crd_count[2]`, -19.5 ps after its routing (endpoint not
+read). The run was stopped at
+the start of the final stage and was not signed off.
 
 **Run31** (`runs/run31.rst`): `make final NUM_CORES=10` in a clean clone
 with an empty build folder, at the flow of commit e70db9e, whose ECO stage
@@ -84,7 +84,7 @@ count of run21 and later.
 | Power, workload | reported | 70.0 mW at TT | `signoff run --record` on run31 |
 | Scan shift through all 21 chains | passes | passes on the final netlist, longest chain 928 flops | `make scan` on run31 |
 | Reset X check | no unknown control output | passes | `make xcheck` in run31's clone |
-| Sign-off | SIGNOFF PASS | head RTL (2a8cfd8, 5f35077): not signed off, run34 stopped in the ECO stage (`runs/run34.rst`). run31 (RTL 52e77dc): SIGNOFF PASS, 29 checks (`record` writes, so not compared). Compare run (`make signoff` at c28d4fe on run31's build): SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18. No `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
+| Sign-off | SIGNOFF PASS | head RTL (2a8cfd8, 5f35077): not signed off, run34 stopped after the ECO stage at -19.5 ps of SS setup (`runs/run34.rst`). run31 (RTL 52e77dc): SIGNOFF PASS, 29 checks (`record` writes, so not compared). Compare run (`make signoff` at c28d4fe on run31's build): SIGNOFF PASS, 30 checks, `rebuilt` 6 of 6 and `record` 18 of 18. No `--release` run on run31. Release 1.0 (run13): `--release`, 30 checks, `rebuilt` and `record` included | `signoff run --record` on run31, `runs/run31_signoff.txt`; `make signoff SIGNOFF_ARGS=--release` at a22edf1 on run13, `runs/run13_release.txt` |
 
 Hold cells by the endpoints they delay, at the tree step, after global route
 and in the final database (`make classes`):
